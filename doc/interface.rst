@@ -106,8 +106,8 @@ Periphery words per eye and row     LP / 4
 Egress pixel beats per row          LP
 ==================================  =================================
 
-LP must be a multiple of 8 from 16 to 1920, and AR an even number from 4 to
-3840. Full size is LP = 1920 and AR = 3840, which gives two 3,840 x 3,840 eyes.
+LP must be a multiple of 8 from 16 to 1920, AR an even number from 4 to 3840,
+and FA at least PF, with PF at least 1. Full size is LP = 1920 and AR = 3840, which gives two 3,840 x 3,840 eyes.
 
 3.3 Row strobes and frames
 --------------------------
@@ -133,7 +133,10 @@ a core reset, and its low four bits are the frame tag. Until the first frame
 start after a core reset, no packet is sent and ingress packets are held.
 
 Configuration written through the register port is applied at an accepted
-strobe that carries a frame start, or that follows an early one.
+strobe that carries a frame start, or at the first accepted strobe after an
+early strobe that carried one.
+
+The row number saturates at 4095, so FA + AR must be at most 4095.
 
 3.4 Row packet timing
 ---------------------
@@ -230,7 +233,10 @@ A waiting packet is decided again from step 2 in every cycle. While a packet
 waits, ``ing_ready`` is 0. Packets are taken in order, so a waiting packet holds
 back all packets behind it. Packets are taken only while ``CONTROL.ENABLE`` is
 applied as 1, from the strobe of row FA-PF up to the strobe of row FA+AR.
-Outside this window ``ing_ready`` is 0.
+Outside this window ``ing_ready`` is 0. The window closes only between
+packets: a packet in transfer when it ends is taken to its last beat. After a
+core reset the next beat is taken as a header, so the link controller must
+restart at a packet boundary.
 
 4.3 Packet order
 ----------------
@@ -245,7 +251,9 @@ every packet in as soon as its buffer is free and meets every row.
    and eye 1, then, if Y is even and Y >= 4, periphery row Y/2+3 of eye 0 and
    eye 1.
 
-G(Y) is accepted from the strobe of row Y on and completes within that row.
+Rows that do not exist (periphery rows beyond AR/2-1, inset rows outside the
+inset) are skipped. G(Y) is accepted from the strobe of row Y on and completes
+within that row.
 At the minimum strobe spacing a group takes at most 1,650 of the 2,000 cycles
 at full size. PF = 3 or more is needed at full size.
 
@@ -267,8 +275,9 @@ each clamped to 0 to AR/2-1.
 --------------
 
 Each eye has two inset banks, one being read and one being written. At each
-accepted strobe the write bank becomes the read bank, and the other bank
-becomes the write bank. The write bank is free unless it holds a row
+accepted strobe of an active row the write bank becomes the read bank, and the
+other bank becomes the write bank. Strobes of blanking rows swap nothing, so an
+inset row 0 loaded during prefill is read at row 0. The write bank is free unless it holds a row
 Y > Y_s. Bank contents are forgotten at each frame start.
 
 5.3 Underrun
@@ -464,7 +473,8 @@ reset values until the first frame start, so ``CONTROL.ENABLE`` is 0.
 
 Each reset is asserted and released in its own clock domain, two to three
 cycles after the port changes, so a ready output only ever changes on its own
-clock. The following table says what a reset of one domain alone does.
+clock. A reset must be held for at least three cycles of its clock, with that
+clock running. The following table says what a reset of one domain alone does.
 
 ==============  =======================================================================
 Reset           Effect
@@ -486,7 +496,10 @@ reg_rst_n       The register file returns to its reset values, and no ``reg_ack`
 ==============  =======================================================================
 
 ``desc_ready`` is also 0 while the core is in reset. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. The core reset reaches the desc_clk side
+two to three desc_clk cycles after it starts in the core, so a descriptor taken
+in that interval is held on the desc_clk side and discarded, like any descriptor
+not yet committed.
 
 10 Requests that meet
 =====================

@@ -1,0 +1,128 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering runs
+.. ---------------------------------------------------------------------------
+
+=======================
+FOYER-FTU design review
+=======================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Each finding
+below was shown by a failing case, and each has been fixed. D1 to D11 concern
+the architecture, its floorplan and its budgets. D12 to D15 concern behaviour at
+the ports and are resolved in the *FOYER-FTU interface* specification, cited by
+section. Severity is high where normal operation fails, medium where a late
+input, a reset or an update fails, and low where a figure or count was wrong.
+
+The findings are given in the following table. A bench run is named by its
+test argument (test=NAME).
+
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                     |
++======+================================================+==========+================================================+================================+
+| D1   | An inset covers rows 1,280 to 2,559. On row 0  | high     | The blend stages on the periphery path are     | bench run test=inset, rows     |
+|      | the inset gate is closed, and the three stitch |          | behind the packer gate. Only the inset         | before, inside and after the   |
+|      | stages that every pixel passes were behind it, |          | operand, its alignment and alpha are behind    | inset checked pixel by pixel   |
+|      | so rows 0 to 1,279 would leave with frozen     |          | the inset gate, and alpha is forced to 0 by    | against the model              |
+|      | pixels.                                        |          | the inset region's active flag while that gate |                                |
+|      |                                                |          | is closed.                                     |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D2   | Four row words on one time-multiplexed 128-bit | high     | A lane reads its four row macros in the same   | RTL assertion on the           |
+|      | bus reach the window up to 3 cycles apart      |          | cycle, takes two consecutive slots at row      | read-to-beat distance of every |
+|      | (depth 19 to 22). At the start of lane B the   |          | start for the apron word and word 0 (depth     | word, all four lanes, in every |
+|      | apron word and word 0 share one macro read per |          | 17), and the slot frame restarts at each       | bench run                      |
+|      | 8-cycle frame (depth 27). The limit is 18.     |          | accepted strobe.                               |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D3   | Row 999 has no inset, so the inset gate is     | high     | Bank select, row tags, write pointer and the   | bench run test=inset, insets   |
+|      | closed. With the inset-buffer write side       |          | swap at the strobe are behind the ingress      | starting on row 0 and on a     |
+|      | behind it, the inset row for row 1,000 can be  |          | gate. The inset gate is open on row n when row | later row, and a descriptor    |
+|      | neither tagged nor switched into a bank. The   |          | n or row n+1 has an inset.                     | that turns the inset on        |
+|      | first inset row of every frame underruns, and  |          |                                                | mid-frame                      |
+|      | prefill cannot load an inset row in blanking.  |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D4   | The 35 um band below one lane's five macros    | high     | The end zones shrink to about 20 um (ingress)  | density map of the first       |
+|      | (3,766 um2) had to hold the lanes of both eyes |          | and 30 um (stitch and packer), the inner       | placement, floorplan check in  |
+|      | (3,738 um2), a density of 99% against the      |          | channels widen to about 20 um, and each lane's | CI                             |
+|      | limit of 70%.                                  |          | logic uses its own tier's channels and its     |                                |
+|      |                                                |          | half of the band. The strap pitch is set for   |                                |
+|      |                                                |          | the local density of about 8 W/mm2.            |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D5   | Eye 0 sends set A 100 cycles and set B 50      | medium   | Each eye has a staging, a shadow and an active | bench run test=descriptor,     |
+|      | cycles before a strobe. B overwrote A in the   |          | set. A set moves to shadow after 64 cycles in  | commits 63, 64 and 65 cycles   |
+|      | single staging register before A had           |          | staging, and the accepted strobe makes the     | before a strobe, two sets for  |
+|      | qualified, so the row kept the old set         |          | shadow set active. A descriptor waits in the   | one eye at 100 and 50 cycles,  |
+|      | although A had been committed in time. A       |          | crossing for at most 64 cycles.                | and the other eye's descriptor |
+|      | waiting eye 0 descriptor also held an eye 1    |          |                                                | queued behind                  |
+|      | descriptor behind it for up to a row.          |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D6   | A core reset during blanking forces the        | medium   | Signals that leave a gated region are          | bench run test=reset_core,     |
+|      | ingress gate open while the ready flop behind  |          | qualified by a region-active flag that resets  | core reset in blanking with    |
+|      | it is frozen at 1. ing_ready is then 1 for one |          | to 0, and each ready output falls before the   | ing_valid held high, and the   |
+|      | edge, and a header beat is taken into logic    |          | logic behind it resets (D15).                  | same with desc_valid           |
+|      | being reset and lost.                          |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D7   | Configuration crossings cleared both halves on | medium   | Either reset clears only handshake state. The  | bench run test=reset_reg,      |
+|      | either reset. reg_rst_n during active row 500  |          | core copy is reset by core_rst_n alone,        | reg_clk reset alone in an      |
+|      | then clears the core copy of the frame         |          | reloaded once both sides are out of reset and  | active row, then an access in  |
+|      | geometry and closes the gates in mid-packet.   |          | applied at the next frame start. Accesses to   | the first cycle after it ends  |
+|      |                                                |          | core registers wait for that reload.           |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D8   | Inset row n arrives after strobe n. With two   | medium   | The ingress discards and counts a packet whose | bench run test=late, one late  |
+|      | banks and an in-order link, one inset row      |          | output rows have all been strobed (FOYER-FTU   | inset packet and one late      |
+|      | enters per strobe, so every later inset row of |          | interface, 4.2, step 3).                       | periphery packet, with the     |
+|      | the frame is one row late (up to 1,280         |          |                                                | following rows checked         |
+|      | underruns).                                    |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D9   | The enable budget used fast-corner figures (50 | low      | The budget is derived at SS and leaves 290 ps  | gating slack at SS and FF in   |
+|      | ps clock to output, 30 ps gate setup). At SS   |          | for the enable wire. Each enable register is   | every sign-off run, and the    |
+|      | they are 93 ps and 63 ps, and a gate near the  |          | placed within 15 um of its gate.               | enable placement check         |
+|      | trunk centre sees its clock 230 ps before its  |          |                                                |                                |
+|      | flops.                                         |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D10  | The macro model is typical only, so its 50 ps  | low      | Hold cells count in the area that sets the     | hold slack at SS and FF in     |
+|      | hold applies at SS as well, where 60 ps of     |          | outline, and hold at the macro inputs is       | sign-off                       |
+|      | skew calls for about 53 ps of added delay. Up  |          | checked at SS and at FF.                       |                                |
+|      | to 3,864 macro inputs may need hold cells      |          |                                                |                                |
+|      | (about 800 um2, an estimate), which the        |          |                                                |                                |
+|      | outline did not count.                         |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D11  | The egress edge was counted as 134 pins. It    | low      | The count is corrected in the floorplan.       | pin count per edge in the      |
+|      | has 131 outputs and 2 inputs, 133 pins.        |          |                                                | floorplan check                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D12  | A packet sent late at the end of a frame       | medium   | Every ingress packet header carries a 4-bit    | bench run test=late, a packet  |
+|      | arrives after the next frame has started. It   |          | frame tag. A packet of an earlier frame is     | of the previous frame after    |
+|      | is taken as a row of the new frame and fills a |          | discarded at once and counted as late, and a   | the frame start and a packet   |
+|      | slot that the new frame needs, so the new      |          | packet of a later frame is held until its      | of the next frame sent early   |
+|      | frame's packets wait behind it and the frame   |          | frame starts (FOYER-FTU interface, 4.2, step   |                                |
+|      | stalls.                                        |          | 2).                                            |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D13  | The packet order was left open. A host that    | high     | The host follows a fixed packet order: a       | bench runs test=workload and   |
+|      | sends each inset row next to the periphery row |          | prefill of periphery rows 0 to 4 and inset row | test=inset, whose host sends   |
+|      | that covers it (inset row 100 with periphery   |          | 0, then for each output row Y the inset row    | in this order and expects no   |
+|      | row 50) must send that pair before the strobe  |          | Y+1 and, on even rows from 4, periphery row    | underrun                       |
+|      | of row 96, when periphery row 50 is first      |          | Y/2+3 (FOYER-FTU interface, 4.3). At the       |                                |
+|      | needed. Inset row 100 can enter its bank only  |          | minimum strobe spacing a row's group takes at  |                                |
+|      | after the strobe of row 99, so it waits about  |          | most 1,650 of 2,000 cycles.                    |                                |
+|      | five rows and holds back periphery row 51, and |          |                                                |                                |
+|      | rows 98 and 99 underrun. The pattern repeats   |          |                                                |                                |
+|      | down the inset.                                |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D14  | An early strobe was ignored. Its row was then  | medium   | An early strobe sends nothing and is counted,  | bench run test=strobe, strobes |
+|      | not counted, so every later row of the frame   |          | but its row number counts and a frame start on | 1,999 and 2,000 cycles apart,  |
+|      | went out one row behind its slot, and an early |          | it restarts the row count at once. The frame   | and an early strobe with frame |
+|      | strobe that carried the frame start lost that  |          | number, buffer clearing and configuration      | start                          |
+|      | frame start.                                   |          | apply at the next accepted strobe (FOYER-FTU   |                                |
+|      |                                                |          | interface, 3.3).                               |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| D15  | Resets were asserted asynchronously and gated  | medium   | Each ready is a register on its port's clock.  | bench runs test=reset_core,    |
+|      | ing_ready and desc_ready directly. A ready     |          | Each reset is synchronized on assertion and on | test=reset_desc and            |
+|      | could fall between the edges of the running    |          | release in its own domain, and the logic       | test=reset_reg, each reset     |
+|      | neighbour's clock, and desc_ready, pulled low  |          | behind a port resets only after its ready has  | alone in mid-traffic and on an |
+|      | by the core reset, could fall on a core_clk    |          | fallen (FOYER-FTU interface, 9).               | edge with a transfer, then an  |
+|      | edge, asynchronous to the sensor hub.          |          |                                                | access in the first cycle      |
+|      |                                                |          |                                                | after it, and the crossing     |
+|      |                                                |          |                                                | check in sign-off              |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

@@ -1,0 +1,587 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : FOYER-FTU block specification and budgets
+.. ---------------------------------------------------------------------------
+
+=======================
+FOYER-FTU specification
+=======================
+
+1 Design
+========
+
+FOYER-FTU is the foveated display-stream unpacker and panel row packer of the
+headset display bridge. The host GPU sends each eye as a periphery at half
+linear resolution and a full-resolution inset of up to 1,280 pixels wide at the
+gaze point. The link controller delivers these region packets on a 256-bit
+valid/ready port on the west edge. Periphery rows are written into line buffers
+and inset rows into double-buffered inset buffers. Each lane reads a 4 x 4
+window from the line buffers and upscales it 2x with an edge-aware four-tap
+filter at 10 bits per channel. A stitch stage blends the inset over the result
+with a feathered border, and the packer sends one CRC-protected packet per panel
+row on a 128-bit valid port to the panel PHY adapter on the east edge. Region
+descriptors from the sensor hub and a request/acknowledge register port enter on
+the north edge.
+
+The block is one level, ``foyer_ftu``, implemented flat in ASAP7 at 1.41 GHz.
+It is planned at about 80,000 cells as placed and contains 28
+``fakeram_256x128`` macros. Ports, packets, registers and their timing are given
+in the *FOYER-FTU interface* specification, which this document cites by
+section.
+
+2 Rates
+=======
+
+The output is two eyes of 3,840 x 3,840 pixels at 120 Hz with 30-bit pixels,
+scanned out in 70% of the frame. A row therefore lasts 0.7 x 8.333 ms / 3,840 =
+1.519 us, or 2,142 cycles of core_clk. Each lane makes one pixel per cycle, and
+the lanes run in lock step. The row budget at LANES = 4 is given in the
+following table.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+Lanes                                  4, two per eye, each owning half a row (1,920 pixels)
+Pixels per egress beat                 4 (120 of 128 bits)
+Beats per row packet                   1,922 (header, 1,920 pixel beats, CRC)
+Strobe to header beat (D_ROW)          24 cycles (section 4)
+Last beat sampled after its strobe     1,945 cycles
+Row period at 120 Hz                   2,142 cycles
+Minimum strobe spacing                 2,000 cycles
+Required output                        7,680 / 2,142 = 3.59 pixels per cycle (5.06 Gpixel/s)
+Sustained output at minimum spacing    7,680 / 2,000 = 3.84 pixels per cycle (5.41 Gpixel/s)
+Peak output                            4 pixels per cycle (5.64 Gpixel/s)
+=====================================  ==========================================
+
+The minimum spacing leaves 55 cycles between the last beat of a row and the
+next accepted strobe, so rows never overlap in the pipeline. A strobe closer
+than 2,000 cycles to the last accepted one is early and sends nothing
+(*FOYER-FTU interface*, section 3.3).
+
+LANES is the sizing parameter, with 2, 4 and 6 allowed, and 4 is taken. Two
+lanes make two pixels per cycle, so a row needs 3,842 beats, which fits only the
+4,284-cycle row of 60 Hz. Six lanes would need 180 bits per beat, but the egress
+port carries at most four 30-bit pixels in its 128 bits, so two of the six lanes
+would idle every cycle and add cells without adding rate.
+
+The workload bench run strobes full-width rows at the minimum spacing and
+measures the rate at the egress port from the first to the last beat. It prints
+the result as ``FIGURE pixels_per_cycle``, which must be at least 3.59.
+
+3 Units
+=======
+
+The RTL units, their regional gates and their estimated size at LANES = 4 are
+given in the following table. The cell counts are estimates made before the
+first synthesis, and placement adds about 5%.
+
++--------------------------+------------------------+------------+----------------------------------------------+
+| Unit                     | Regional gate          | Cells      | Function                                     |
++==========================+========================+============+==============================================+
+| ``ftu_ingress``          | ingress                | 4,000      | packet parser, acceptance, write scheduler   |
+|                          |                        |            | and write bus                                |
++--------------------------+------------------------+------------+----------------------------------------------+
+| ``ftu_line_buffer`` (x2, | none for the macros,   | 2 x 1,500  | 10 macros, slot schedule, read registers at  |
+| one per eye)             | lane or ingress for    |            | the macro pins                               |
+|                          | the registers          |            |                                              |
++--------------------------+------------------------+------------+----------------------------------------------+
+| ``ftu_inset_buffer``     | ingress (write side),  | 2 x 1,800  | 4 macros. Write side: bank select, row tags, |
+| (x2, one per eye)        | inset (read side)      |            | write pointer, swap at the strobe. Read      |
+|                          |                        |            | side: inset placement, pixel alignment,      |
+|                          |                        |            | alpha                                        |
++--------------------------+------------------------+------------+----------------------------------------------+
+| ``ftu_lane`` (x4)        | lane n                 | 4 x 13,000 | window assembly, luma, 4 x 4 gradients,      |
+|                          |                        |            | direction pick, four-tap interpolation       |
++--------------------------+------------------------+------------+----------------------------------------------+
+| ``ftu_stitch`` (x4)      | packer                 | 4 x 1,100  | feather blend of the inset over the upscaled |
+|                          |                        |            | pixel                                        |
++--------------------------+------------------------+------------+----------------------------------------------+
+| ``ftu_packer``           | packer                 | 4,000      | header, pixel beats, CRC-32, egress          |
+|                          |                        |            | registers                                    |
++--------------------------+------------------------+------------+----------------------------------------------+
+| ``ftu_row_control``      | none                   | 800        | strobe capture, row counters, frame state,   |
+|                          |                        |            | gate enables, row start timing               |
++--------------------------+------------------------+------------+----------------------------------------------+
+| ``ftu_descriptor``       | none                   | 1,500      | descriptor crossing, staging, shadow and     |
+|                          |                        |            | active sets per eye                          |
++--------------------------+------------------------+------------+----------------------------------------------+
+| ``ftu_registers``        | none (reg_clk)         | 3,000      | register file, request and acknowledge,      |
+|                          |                        |            | crossings to core_clk                        |
++--------------------------+------------------------+------------+----------------------------------------------+
+| Total                    |                        | 76,300     | synthesized, before scan, clock tree and     |
+|                          |                        |            | repair                                       |
++--------------------------+------------------------+------------+----------------------------------------------+
+
+Every library cell that the RTL names sits behind a wrapper:
+``ftu_sram_256x128``, ``ftu_clock_gate``, ``ftu_clock_mux``, ``ftu_sync`` and
+``ftu_reset_sync``.
+
+4 Pipeline
+==========
+
+Cycle t is the interval after rising edge t. The read-to-port depth of a word is
+counted from the cycle in which its read address is presented at the macro to
+the cycle in which the egress beat carries the first pixel whose window needs
+that word. A lane reads its four row macros in the same cycle, so a window never
+waits for a later read. The stages are given in the following table.
+
+==============================================  ======
+Stage                                           Cycles
+==============================================  ======
+Macro read and read register                    2
+Window assembly                                 1
+Luma and gradients                              3
+Direction pick                                  1
+Tap select, multiply-add, round and clamp       3
+Stitch blend                                    3
+Beat assembly, CRC and egress register          3
+Total for every word (limit 18)                 16
+==============================================  ======
+
+At row start the first pixel needs the apron word and word 0 of each row, which
+lie in one macro. They are read in two consecutive cycles, apron word first, so
+the apron word's depth is 17. Word w (w >= 1) is read in cycle k+4+8w, in the
+lane's fixed slot, and its first user is pixel 8w-4, so its depth is also 16.
+The RTL carries an assertion on the depth of every word.
+
+The output pipeline has no back-pressure, so every row leaves the same time
+after its strobe, with or without inset, descriptor swap or underrun. A row
+whose source rows have not arrived is sent at that time from whatever the
+buffers hold, and its header marks the underrun. The row start for a strobe
+sampled on edge k is given in the following table.
+
+=============================================  ==============
+Event                                          Cycle
+=============================================  ==============
+Strobe sampled                                 edge k
+Acceptance, row counters, swap, slot restart   k to k+6
+Apron word read                                k+7
+Word 0 read                                    k+8
+Pixel 0 enters its lane                        k+10
+Pixel 0 enters the stitch stage                k+18
+Header beat enters the packer                  k+20
+Header beat on the egress port                 k+23
+Pixel beat 0 on the egress port                k+24
+CRC beat on the egress port (LP = 1,920)       k+1,944
+=============================================  ==============
+
+Pixel beat 0 leaves 17 cycles after the apron read, in cycle k+24, and the
+header one cycle before it. The adapter samples the header on edge k+24, so
+
+    D_ROW = 7 + 17 = 24 cycles.
+
+The last read of a row (the right apron word) is in cycle k+1,924 and its last
+pixel leaves the stitch stage in cycle k+1,940. The next accepted strobe comes
+on edge k+2,000 at the earliest, so the slot frame restart and the descriptor
+swap that it starts change nothing in the row before.
+
+5 Memories
+==========
+
+Each macro is a single-port ``fakeram_256x128`` (256 words of 128 bits) behind
+``ftu_sram_256x128``, and a word holds four 30-bit pixels. The 28 macros are
+organized as the following table gives.
+
++----------------+---------+------------------------------------------------------------------------+
+| Buffer         | Macros  | Organization                                                           |
++================+=========+========================================================================+
+| Line buffers   | 20      | 2 eyes x 5 row slots x 2 macros, one macro per lane. Periphery row b   |
+|                |         | of an eye goes to slot b mod 5. A macro holds its lane's 240 words and |
+|                |         | one apron word on each side (242 of 256 words). The ingress writes the |
+|                |         | words next to the lane boundary into both macros of the slot, so a     |
+|                |         | lane never reads the other lane's macro.                               |
++----------------+---------+------------------------------------------------------------------------+
+| Inset buffers  | 8       | 2 eyes x 2 banks x 2 macros. A bank holds one inset row of up to 320   |
+|                |         | words and a tag with the output row it belongs to. An eye's two banks  |
+|                |         | swap at each accepted strobe of an active row, and blanking strobes    |
+|                |         | swap nothing.                                                          |
++----------------+---------+------------------------------------------------------------------------+
+
+Every macro runs a fixed slot frame of 8 cycles, restarted at each accepted
+strobe because 2,142 is not a multiple of 8. Four periphery pixels cover eight
+output pixels, so a lane needs one word per row every 8 cycles. It reads its
+four active row macros together in one fixed slot, bringing 4 x 128 bits into
+its window. At row start it takes two consecutive slots for the apron word and
+word 0, and the ingress is held off in those cycles. The inset banks give each
+lane of the eye one word every 4 cycles in fixed slots. The ingress writes in
+the remaining slots, so reads have a fixed latency and writes never delay them.
+When the target slot or bank is still in use, the ingress holds the link
+controller off, as given in *FOYER-FTU interface*, section 4.2.
+
+The macro clock pins are on the free-running core_clk tree, because the ingress
+and the lanes share every macro. ``ce_in`` is low in every slot without an
+access.
+
+6 Descriptor swap
+=================
+
+One 64-bit descriptor carries one eye's whole region set. It crosses from
+desc_clk to core_clk through a handshake crossing and is committed on the
+core_clk edge on which it is written into its eye's staging register. Each eye
+holds a staging, a shadow and an active set. After 64 cycles in staging a set
+moves to shadow and replaces any older shadow set. At each accepted strobe the
+shadow set, if any, becomes active. The active set of a row is therefore the
+newest set committed at least 64 cycles before its strobe (*FOYER-FTU
+interface*, section 7.2). A descriptor for an eye whose staging register is
+occupied waits in the crossing for at most 64 cycles.
+
+The swap takes effect on the first pixel of the row and never within a row,
+because the previous row has left the stitch stage before the next strobe can
+come (section 4). Early strobes activate nothing.
+
+7 Clocks
+========
+
+7.1 Clock list
+--------------
+
+The clocks are given in the following table.
+
+==========  ===========  =============================  ===================
+Clock       Period       Source                         Setup / hold
+                                                        uncertainty
+==========  ===========  =============================  ===================
+core_clk    709 ps       chip PLL, middle of south      21 ps / 8 ps
+desc_clk    4.0 ns       sensor hub, asynchronous       120 ps / 8 ps
+reg_clk     10.0 ns      system controller,             300 ps / 8 ps
+                         asynchronous
+scan_clk    10.0 ns      tester, shift mode only        300 ps / 8 ps
+==========  ===========  =============================  ===================
+
+7.2 core_clk trunk and gates
+----------------------------
+
+core_clk enters at the middle of the south edge, passes the test clock mux and
+rises on M7 to the centre of the core. From there the trunk runs west and east
+on M6, with non-default width and spacing, along the band between the macro
+tiers. The trunk is a placed, buffered structure, and the tree builder works
+only below its taps. Seven regional gates sit on the trunk at their regions, in
+data-flow order from west to east, as the following table gives.
+
++------------------+------------------------------------------+------------------------------------------------------------+
+| Gate             | Position on the trunk                    | Flops behind it                                            |
++==================+==========================================+============================================================+
+| ingress          | west zone                                | ingress unit, line-buffer write registers, inset-buffer    |
+|                  |                                          | write side                                                 |
++------------------+------------------------------------------+------------------------------------------------------------+
+| lane 0, lane 2   | in the band at lane A's macros           | lanes 0 and 2 with their read registers                    |
++------------------+------------------------------------------+------------------------------------------------------------+
+| lane 1, lane 3   | in the band at lane B's macros           | lanes 1 and 3 with their read registers                    |
++------------------+------------------------------------------+------------------------------------------------------------+
+| inset            | in the band at the inset macros          | inset-buffer read side (placement, alignment, alpha)       |
++------------------+------------------------------------------+------------------------------------------------------------+
+| packer           | east zone                                | stitch stages, packer                                      |
++------------------+------------------------------------------+------------------------------------------------------------+
+
+Ungated taps serve the row control, the descriptor unit, the register
+crossings, the enable registers and the macro clock pins. About 800 of an
+estimated 15,500 core_clk flops are on ungated taps, which puts about 95% behind
+a gate against the target of at least 85%.
+
+A gate closes in vertical blanking and outside the scan-out window. The ingress
+gate opens PF rows before the first active row, so that five periphery rows and
+the first inset row can be loaded. The inset-buffer write side is behind the
+ingress gate, because the bank written during row n belongs to row n+1. The
+inset gate is open on row n when row n or row n+1 has an inset in either eye.
+Each enable is one register on an ungated tap, placed within 15 um of its gate
+and loaded from the row counters one stage earlier, with no logic between the
+register and the gate. Every gate is held open while core_clk is in reset and in
+shift mode.
+
+A signal that leaves a gated region (``ing_ready``, the ingress write strobe and
+the inset alpha among them) is qualified on the receiving side by that region's
+active flag, which resets to 0. A value frozen by a closed gate is therefore
+never acted on.
+
+7.3 Insertion delay and skew
+----------------------------
+
+The insertion delay budget at SS with extracted parasitics is given in the
+following table.
+
+==============================================  ========
+Segment                                         Budget
+==============================================  ========
+Port, test clock mux and stem (100 um)          90 ps
+Trunk to the farthest tap (200 um)              80 ps
+Regional gate                                   30 ps
+Subtree below a gate or tap                     120 ps
+Farthest flop (limit 380 ps)                    320 ps
+==============================================  ========
+
+The limit of 380 ps matches the link controller and the PHY adapter, which are
+on the same tree. Skew is at most 60 ps over every core_clk flop, gated or not,
+so taps near the centre carry added delay to match the trunk ends.
+
+7.4 Enable timing
+-----------------
+
+A gate near the trunk centre sees its clock about 90 ps after the port, while
+its flops and the enable register see it at about 320 ps. The enable launched at
+320 ps must therefore arrive before the next edge at the gate, at 90 + 709 ps.
+The budget at SS is derived in the following table.
+
+==============================================  ========
+Item                                            ps
+==============================================  ========
+Period                                          709
+Setup uncertainty                               -21
+Gate clock ahead of the enable register         -230
+OCV, 5% of the clock path not in common         -12
+Enable register clock to output (SDFH)          -93
+Gate enable setup                               -63
+Left for the enable wire                        290
+==============================================  ========
+
+The 15 um from the register to its gate uses a small part of the 290 ps. Every
+enable meets setup and hold at its gate at SS and FF, with no exception.
+
+8 Modes and scan
+================
+
+The block has two timing modes, given in the following table. Capture is not a
+sign-off mode.
+
+======  ==========  ========  ====================================  =========
+Mode    scan_mode   scan_en   Clocks                                Gates
+======  ==========  ========  ====================================  =========
+func    0           0         core_clk, desc_clk, reg_clk           enabled
+shift   1           1         scan_clk in every domain              all open
+======  ==========  ========  ====================================  =========
+
+In shift, each domain's test clock mux selects scan_clk and the reset
+synchronizers are held deasserted. The flops are swapped to SDFH after the
+floorplan and stitched into 16 chains by location after the first global
+placement. A chain stays within one clock domain and never ends on the first
+stage of a synchronizer. SDFH has only a QN output, so each chain inverts at
+every stage. ``scan_en`` is driven through a buffer tree.
+
+9 Resets
+========
+
+Each domain has its own active-low reset. Its synchronizer asserts and releases
+the reset on the domain's own clock, two to three cycles after the port changes.
+ASAP7 has no scan flop with an asynchronous reset, so every flop has a
+synchronous reset. Each ready output is a register on its port's clock and falls
+before the logic behind it enters reset, so no beat is taken into logic in reset
+and no ready changes on another clock. Every regional gate is open during reset,
+so that the control flops behind it see the reset.
+
+The handshake state of a crossing is cleared by the reset of either side, and
+the other side's reset is synchronized across for this. Configuration held in
+the core is reset by ``core_rst_n`` only, reloaded from the register file once
+both sides are out of reset, and applied at the next frame start. A reset of
+reg_clk alone therefore leaves the current frame running. What each reset does
+at the ports is given in *FOYER-FTU interface*, section 9.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is 2:1 (west to east against south to north) at 62% utilization,
+with the macros counted. It is derived from the areas in the following table.
+The cell and hold-cell areas are the estimate before synthesis, and the hold
+cells rest on the typical-only SRAM model. The outline is recomputed from the
+first placed cell count and fixed at RTL freeze.
+
+==============================================  ==============
+Item                                            Area
+==============================================  ==============
+Standard cells, about 80,000 as placed          11,500 um2
+Hold cells at the 3,864 macro inputs            800 um2
+Macros, 28 x 16.72 x 84.0 um                    39,300 um2
+Total                                           51,600 um2
+Core at 62%                                     83,200 um2
+Core at 2:1                                     408 x 204 um
+==============================================  ==============
+
+10.2 Macros, channels and band
+------------------------------
+
+Eye 0's 14 macros stand upright along the north edge and eye 1's along the
+south edge, flush with the core boundary. From west to east each tier holds
+lane A's five line-buffer macros, lane B's five and the eye's four inset
+macros. The macros stand in seven back-to-back pairs per tier (R0 and MY), so
+each of the six inner channels takes the pin edges of two macros. The width
+left beside the macros is divided between the zones and channels in proportion
+to their nominal widths (20 um ingress zone, 20 um channels, 30 um stitch and
+packer zone). The core width and height are divided as the following tables
+give.
+
+==============================================  ========
+West to east                                    Width
+==============================================  ========
+Ingress zone                                    20.5 um
+14 macros x 16.72 um                            234.1 um
+6 inner channels x 20.5 um                      122.8 um
+Stitch and packer zone                          30.7 um
+Core width                                      408 um
+==============================================  ========
+
+==============================================  ========
+South to north                                  Height
+==============================================  ========
+South tier (eye 1)                              84 um
+Band                                            36 um
+North tier (eye 0)                              84 um
+Core height                                     204 um
+==============================================  ========
+
+Each lane's logic sits in its own tier's channels and its half of the band,
+next to its macros, with the read registers at the macro pins. Data therefore
+flows from west to east past the macros that the trunk threads between. Logic
+density stays under 70% in every channel and in the band.
+
+10.3 Pins
+---------
+
+Pins are grouped by interface, one edge per interface, as the following table
+gives. Signals use M1 to M7, and M8 and M9 carry power.
+
+===========================  =====  ========================================  ========
+Interface                    Pins   Edge                                      Layers
+===========================  =====  ========================================  ========
+Ingress                      259    west, spread along the edge               M4, M6
+Egress                       133    east, spread along the edge               M4, M6
+Descriptor                   68     north, above the middle of the tier       M5, M7
+Register                     82     north, above the middle of the tier       M5, M7
+core_clk                     1      south, middle                             M7
+core_rst_n and scan          36     south, beside core_clk                    M5, M7
+===========================  =====  ========================================  ========
+
+11 Power
+========
+
+The power corner is TT at 0.7 V. The estimate is given in the following table.
+
+==============================================  ================
+Item                                            Power
+==============================================  ================
+Macros, 28 x 3.5 mW                             98 mW
+Logic (estimate)                                about 100 mW
+Total                                           about 200 mW
+Average density over 83,200 um2                 2.4 W/mm2
+Local density in the lane sections              about 8 W/mm2
+==============================================  ================
+
+The grid layers are given in the following table.
+
+===========  ===============================================================
+Layer        Use
+===========  ===============================================================
+M1, M2       standard-cell rails
+M5           straps over the macros, down to their M4 supply pins
+M6, M7       straps, pitch set for the density of the lane sections
+M8, M9       wide straps, fed at the bump sites
+===========  ===============================================================
+
+The grid is fed at bump sites on a 40 um pitch for each rail, which sign-off
+takes as the power sources. The static drop is at most 3% of 0.7 V (21 mV) on
+VDD and on VSS, at about 290 mA per rail.
+
+Drops of the levels of a hierarchy add, so the 3% is divided between them.
+FOYER-FTU is implemented flat as one level and fed straight from the bumps, so
+the whole 3% belongs to this level. A parent level that feeds it through a grid
+of its own must take its share from the same 3%, which leaves less for the
+block.
+
+12 Timing targets
+=================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5%
+OCV derates early and late and extracted parasitics. Clock uncertainties are
+given in section 7.1. Port delays count from the mean clock arrival at the
+block's registers and are given in the following table.
+
+===========================  ======  ==========================================
+Interface                    Edge    Input and output delay
+===========================  ======  ==========================================
+Ingress (``ing_*``)          west    320 ps
+Egress (``egr_*``)           east    390 ps (adapter at the die edge)
+Descriptor (``desc_*``)      north   40% of 4.0 ns (1.6 ns)
+Register (``reg_*``)         north   40% of 10.0 ns (4.0 ns)
+Scan (``scan_*``)            south   40% of 10.0 ns (4.0 ns), shift mode
+===========================  ======  ==========================================
+
+The other targets of the block are given in the following table.
+
+==============================================  ==========================
+Target                                          Limit
+==============================================  ==========================
+core_clk insertion delay to every flop          at most 380 ps
+core_clk skew, gated or not                     at most 60 ps
+core_clk flops behind a regional gate           at least 85%
+Enable setup and hold at every gate             met, no exception
+Line-buffer read to egress port                 at most 18 cycles
+SLVT cells                                      at most 25% of cells
+Utilization, macros counted                     62%
+Static drop per rail                            at most 3%
+Sustained output (workload run)                 at least 3.59 pixels per cycle
+==============================================  ==========================
+
+The SRAM model has a typical view only, so its 218 ps clock to output and its
+50 ps setup and hold are used at every corner, and sign-off derates it further.
+The slack of the macro read stage and the hold cells at the macro inputs are
+therefore estimates.
+
+13 Hazards
+==========
+
+The hazards of the design and what covers each are given in the following
+table.
+
++------------------------------------------------------+----------------------------------------------------------+
+| Hazard                                               | Covered by                                               |
++======================================================+==========================================================+
+| Enable path to a gate tapped early on the trunk      | gating slack at SS and FF in sign-off, and the enable    |
+|                                                      | placement check (15 um)                                  |
++------------------------------------------------------+----------------------------------------------------------+
+| Value frozen in a closed region and acted on         | bench run test=gating, gates closing in mid-traffic      |
++------------------------------------------------------+----------------------------------------------------------+
+| Gated control flops that miss their reset            | bench run test=reset_core, reset in mid-traffic with     |
+|                                                      | gates closed                                             |
++------------------------------------------------------+----------------------------------------------------------+
+| Prefill in blanking before the first active row,     | bench run test=frame, frame start after blanking         |
+| inset row 0 included                                 |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| Read-to-port depth of every word, the apron word at  | RTL assertion on the read-to-beat distance, in every     |
+| row start included                                   | bench run                                                |
++------------------------------------------------------+----------------------------------------------------------+
+| Constant D_ROW with inset, descriptor swap and       | checked on every row of every bench run                  |
+| underrun                                             |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| Descriptor committed 63, 64 and 65 cycles before a   | bench run test=descriptor                                |
+| strobe                                               |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| Two descriptors for one eye 100 and 50 cycles before | bench run test=descriptor                                |
+| a strobe, the other eye's behind them                |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| Row without inset, and the first inset row after     | bench run test=inset, checked pixel by pixel against the |
+| rows without                                         | model                                                    |
++------------------------------------------------------+----------------------------------------------------------+
+| Strobe closer than the minimum spacing, early frame  | bench run test=strobe                                    |
+| start                                                |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| Late inset row, late periphery row, packet of an     | bench run test=late                                      |
+| earlier or later frame                               |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| Reset of one domain alone in mid-traffic, and an     | bench runs test=reset_core, test=reset_desc and          |
+| access in the first cycle after it                   | test=reset_reg                                           |
++------------------------------------------------------+----------------------------------------------------------+
+| Core reset during blanking with ing_valid or         | bench run test=reset_core                                |
+| desc_valid held high                                 |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| 50 ps hold at the macro inputs, typical-only SRAM    | hold slack at SS and FF in sign-off                      |
+| model                                                |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| Lane datapath between the macros (logic density)     | density map of the first placement, floorplan check in   |
+|                                                      | CI                                                       |
++------------------------------------------------------+----------------------------------------------------------+
+| Sustained throughput                                 | bench run test=workload, FIGURE pixels_per_cycle of at   |
+|                                                      | least 3.59                                               |
++------------------------------------------------------+----------------------------------------------------------+
+| Scan chains that invert at every stage               | scan shift simulation through every chain                |
++------------------------------------------------------+----------------------------------------------------------+
+| Control output unknown after reset                   | four-state simulation after each reset                   |
++------------------------------------------------------+----------------------------------------------------------+
