@@ -136,7 +136,8 @@ Configuration written through the register port is applied at an accepted
 strobe that carries a frame start, or at the first accepted strobe after an
 early strobe that carried one.
 
-The row number saturates at 4095, so FA + AR must be at most 4095.
+The row number is counted in 13 bits and saturates at 8191, which covers a
+full-size frame with its blanking rows. ``ROW_STATE`` shows its low 12 bits.
 
 3.4 Row packet timing
 ---------------------
@@ -284,7 +285,7 @@ Y > Y_s. Bank contents are forgotten at each frame start.
 ------------
 
 At an accepted strobe of output row Y, an eye underruns if one of its four
-periphery rows is not present, or if row Y lies in that eye's active inset and
+periphery rows is not present three cycles after the strobe, or if row Y lies in that eye's active inset and
 its read bank does not hold a present inset row Y. The packet is still sent at
 D_ROW from whatever the buffers hold. Its header marks the eye, ``STATUS.UNDERRUN``
 is set and ``UNDERRUN_COUNT`` increments once per row. Pixel values of an

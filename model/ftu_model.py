@@ -423,7 +423,7 @@ class Ftu:
             self.row = 0
             self.frame_start_pending = True
         else:
-            self.row = (self.row + 1) & 0xFFF
+            self.row = min(self.row + 1, 8191)
 
         accepted = self.last_accept is None or edge - self.last_accept >= STROBE_SPACING
         result = {"accepted": accepted, "row": self.row, "y": None, "header_edge": None,

@@ -1,0 +1,46 @@
+{
+  "top": "foyer_ftu",
+  "files": [
+    "rtl/ftu_sync.sv",
+    "rtl/ftu_reset_sync.sv",
+    "rtl/ftu_clock_mux.sv",
+    "rtl/ftu_clock_gate.sv",
+    "rtl/ftu_sram_256x128.sv",
+    "rtl/ftu_row_control.sv",
+    "rtl/ftu_descriptor.sv",
+    "rtl/ftu_registers.sv",
+    "rtl/ftu_ingress.sv",
+    "rtl/ftu_line_buffer.sv",
+    "rtl/ftu_inset_buffer.sv",
+    "rtl/ftu_lane.sv",
+    "rtl/ftu_stitch.sv",
+    "rtl/ftu_packer.sv",
+    "rtl/foyer_ftu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "desc_clk", "period_ns": 4.0, "target_ns": 4.0},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "desc_rst_n", "active": "low", "sync": false},
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ftu_tb",
+    "files": ["tb/ftu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ftu_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,429 @@
+// ---------------------------------------------------------------------------
+// ftu_ingress.sv : region packet parser and buffer write scheduler
+// ---------------------------------------------------------------------------
+module ftu_ingress (
+  input  logic         clk,
+  input  logic         gated_clk,
+  input  logic         reset,
+  input  logic         reset_early,
+
+  // link controller port
+  input  logic         ing_valid,
+  output logic         ing_ready,
+  input  logic [255:0] ing_data,
+  input  logic         ing_last,
+
+  // row control
+  input  logic         ingress_window,
+  input  logic         ingress_active,
+  input  logic         decision_hold,
+  input  logic [3:0]   frame_tag,
+  input  logic [12:0]  next_output_row,
+  input  logic [11:0]  active_rows,
+  input  logic [7:0]   lane_words,
+  input  logic         read_next,
+  input  logic [4:0]   slot_mask,
+  input  logic         inset_busy,
+
+  // buffer state, eye 1 in the upper bits
+  input  logic [9:0]   slot_free,
+  input  logic [1:0]   write_bank,
+  input  logic [1:0]   write_bank_free,
+
+  // claims and fills
+  output logic         slot_claim,
+  output logic         slot_fill,
+  output logic         bank_claim,
+  output logic         bank_fill,
+  output logic         packet_eye,
+  output logic [2:0]   packet_slot,
+  output logic [11:0]  packet_row,
+  output logic         packet_bank,
+
+  // write bus
+  output logic         write_valid,
+  output logic         write_periphery,
+  output logic         write_eye,
+  output logic [2:0]   write_slot,
+  output logic         write_half_a,
+  output logic         write_half_b,
+  output logic         write_target_bank,
+  output logic         write_part,
+  output logic [7:0]   write_address_a,
+  output logic [7:0]   write_address_b,
+  output logic [119:0] write_data,
+
+  // counted events
+  output logic         malformed_event,
+  output logic         late_event
+);
+
+  function automatic logic [2:0] modulo_five(input logic [10:0] value);
+    logic [3:0] remainder;
+    remainder = 4'd0;
+    for (int i = 10; i >= 0; i--) begin
+      remainder = {remainder[2:0], value[i]};
+      if (remainder >= 4'd5) begin
+        remainder = remainder - 4'd5;
+      end
+    end
+    return remainder[2:0];
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Skid buffer: two beats of {last, upper pixels, lower pixels}
+  // -------------------------------------------------------------------------
+  logic [240:0] entry0;
+  logic [240:0] entry1;
+  logic         head_select;
+  logic         tail_select;
+  logic [1:0]   fill_count;
+  logic         push;
+  logic         pop;
+  logic [240:0] head;
+  logic         head_valid;
+  logic         head_last;
+  logic [240:0] incoming;
+
+  assign push       = ing_valid & ing_ready;
+  assign incoming   = {ing_last, ing_data[247:128], ing_data[119:0]};
+  assign head       = head_select ? entry1 : entry0;
+  assign head_valid = (fill_count != 2'd0);
+  assign head_last  = head[240];
+
+  // The free entry loads whenever ready is high, so that ing_valid steers
+  // only the pointers. A load without a transfer leaves the entry free.
+  always_ff @(posedge gated_clk) begin
+    if (ing_ready && !tail_select) begin
+      entry0 <= incoming;
+    end
+    if (ing_ready && tail_select) begin
+      entry1 <= incoming;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      head_select <= 1'b0;
+      tail_select <= 1'b0;
+      fill_count  <= '0;
+    end else begin
+      if (push) begin
+        tail_select <= ~tail_select;
+      end
+      if (pop) begin
+        head_select <= ~head_select;
+      end
+      fill_count <= fill_count + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Packet state
+  // -------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    IDLE,
+    CHECK,
+    SETTLE,
+    DECIDE,
+    WRITE,
+    DISCARD
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  header_kind;
+  logic        header_last;
+  logic [3:0]  header_tag;
+  logic        header_periphery;
+  logic [12:0] late_limit;
+  logic        claimed_bank;
+  logic [3:0]  claimed_tag;
+
+  assign header_periphery = (header_kind == 2'd1);
+
+  // ready is registered on the free-running clock and implies an open gate
+  logic ready_next;
+
+  assign ready_next = ingress_window
+                      & ingress_active
+                      & ~reset_early
+                      & ~reset
+                      & (state != DECIDE)
+                      & ((fill_count == 2'd0) | ((fill_count == 2'd1) & ~push));
+
+  always_ff @(posedge clk) begin
+    ing_ready <= ready_next;
+  end
+
+  // header checks
+  logic        header_malformed;
+  logic [12:0] twice_row_limit;
+  logic [12:0] late_limit_next;
+
+  assign header_malformed = ((header_kind != 2'd1) && (header_kind != 2'd2))
+                            || header_last
+                            || (header_periphery && (packet_row >= {1'b0, active_rows[11:1]}))
+                            || (!header_periphery && (packet_row >= active_rows));
+  assign twice_row_limit  = {packet_row, 1'b0} + 13'd4;
+  assign late_limit_next  = !header_periphery ? {1'b0, packet_row} + 13'd1
+                          : (twice_row_limit < {1'b0, active_rows}) ? twice_row_limit
+                          : {1'b0, active_rows};
+
+  // decision conditions, one cycle old
+  logic [3:0] frame_distance;
+  logic       frame_late;
+  logic       frame_wait;
+  logic       row_late;
+  logic       space_free;
+  logic [4:0] eye_slots_free;
+  logic [4:0] slot_bit;
+
+  assign frame_distance = header_tag - frame_tag;
+  assign eye_slots_free = packet_eye ? slot_free[9:5] : slot_free[4:0];
+  assign slot_bit       = 5'd1 << packet_slot;
+
+  always_ff @(posedge gated_clk) begin
+    frame_late <= frame_distance[3];
+    frame_wait <= (frame_distance != 4'd0) && !frame_distance[3];
+    row_late   <= (next_output_row >= late_limit);
+    space_free <= header_periphery ? |(eye_slots_free & slot_bit)
+                : ({1'b0, packet_row} == next_output_row) && write_bank_free[packet_eye];
+  end
+
+  // -------------------------------------------------------------------------
+  // Write sequencing
+  // -------------------------------------------------------------------------
+  logic [8:0]  word_index;
+  logic        edge_step;
+  logic        overflow;
+  logic [7:0]  beat_index;
+  logic [8:0]  half_words;
+  logic [8:0]  last_word;
+  logic        beat_over;
+  logic        edge_next;
+  logic        conflict;
+  logic        issue;
+  logic        advance;
+  logic        finish;
+  logic        packet_ok;
+  logic [119:0] word_data;
+
+  assign beat_index = word_index[8:1];
+  assign half_words = {1'b0, lane_words};
+  assign last_word  = {lane_words, 1'b0} - 9'd1;
+  assign beat_over  = header_periphery ? ({1'b0, beat_index} >= half_words) : (beat_index >= 8'd160);
+  assign edge_next  = header_periphery && !edge_step && ((word_index == 9'd0) || (word_index == last_word));
+  assign conflict   = header_periphery ? (read_next & |(slot_mask & slot_bit))
+                                       : (inset_busy & (claimed_bank != write_bank[packet_eye]));
+  assign word_data  = word_index[0] ? head[239:120] : head[119:0];
+
+  always_comb begin
+    issue   = 1'b0;
+    advance = 1'b0;
+    pop     = 1'b0;
+    finish  = 1'b0;
+    case (state)
+      IDLE: begin
+        pop = head_valid;
+      end
+      WRITE: begin
+        if (claimed_tag == frame_tag && head_valid) begin
+          if (beat_over) begin
+            pop    = 1'b1;
+            finish = head_last;
+          end else if (!conflict) begin
+            issue   = 1'b1;
+            advance = !edge_next;
+            pop     = advance && word_index[0];
+            finish  = pop && head_last;
+          end
+        end
+      end
+      DISCARD: begin
+        pop = head_valid;
+      end
+      default: begin
+        pop = 1'b0;
+      end
+    endcase
+  end
+
+  assign packet_ok = !overflow && !beat_over
+                     && (!header_periphery || ({1'b0, beat_index} == half_words - 9'd1));
+
+  // -------------------------------------------------------------------------
+  // Packet state machine
+  // -------------------------------------------------------------------------
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      state           <= IDLE;
+      header_kind     <= '0;
+      header_last     <= 1'b0;
+      header_tag      <= '0;
+      packet_eye      <= 1'b0;
+      packet_row      <= '0;
+      packet_slot     <= '0;
+      late_limit      <= '0;
+      claimed_bank    <= 1'b0;
+      claimed_tag     <= '0;
+      word_index      <= '0;
+      edge_step       <= 1'b0;
+      overflow        <= 1'b0;
+      slot_claim      <= 1'b0;
+      bank_claim      <= 1'b0;
+      slot_fill       <= 1'b0;
+      bank_fill       <= 1'b0;
+      malformed_event <= 1'b0;
+      late_event      <= 1'b0;
+    end else begin
+      slot_claim      <= 1'b0;
+      bank_claim      <= 1'b0;
+      slot_fill       <= 1'b0;
+      bank_fill       <= 1'b0;
+      malformed_event <= 1'b0;
+      late_event      <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (head_valid) begin
+            header_kind <= head[1:0];
+            packet_eye  <= head[2];
+            header_tag  <= head[11:8];
+            packet_row  <= head[23:12];
+            header_last <= head_last;
+            state       <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          late_limit  <= late_limit_next;
+          packet_slot <= modulo_five(packet_row[10:0]);
+          if (header_malformed) begin
+            malformed_event <= 1'b1;
+            state           <= header_last ? IDLE : DISCARD;
+          end else begin
+            state <= SETTLE;
+          end
+        end
+
+        SETTLE: begin
+          state <= DECIDE;
+        end
+
+        DECIDE: begin
+          if (!decision_hold) begin
+            if (frame_late || (!frame_wait && row_late)) begin
+              late_event <= 1'b1;
+              state      <= DISCARD;
+            end else if (!frame_wait && space_free) begin
+              slot_claim   <= header_periphery;
+              bank_claim   <= !header_periphery;
+              claimed_bank <= write_bank[packet_eye];
+              claimed_tag  <= frame_tag;
+              word_index   <= '0;
+              edge_step    <= 1'b0;
+              overflow     <= 1'b0;
+              state        <= WRITE;
+            end
+          end
+        end
+
+        WRITE: begin
+          if (claimed_tag != frame_tag) begin
+            state <= DISCARD;
+          end else begin
+            if (issue) begin
+              edge_step <= edge_next;
+            end
+            if (advance) begin
+              word_index <= word_index + 9'd1;
+            end
+            if (pop && beat_over) begin
+              overflow <= 1'b1;
+            end
+            if (finish) begin
+              slot_fill       <= packet_ok && header_periphery;
+              bank_fill       <= packet_ok && !header_periphery;
+              malformed_event <= !packet_ok;
+              state           <= IDLE;
+            end
+          end
+        end
+
+        DISCARD: begin
+          if (head_valid && head_last) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign packet_bank = claimed_bank;
+
+  // -------------------------------------------------------------------------
+  // Write bus register
+  // -------------------------------------------------------------------------
+  // Lane A's last word and lane B's first word are also written as the
+  // other half's apron, in the same cycle. The eye's edge pixels are
+  // replicated into the outer aprons in one extra cycle each.
+  logic [7:0] lane_offset;
+  logic       lane_b_word;
+
+  assign lane_b_word = (word_index >= half_words);
+  assign lane_offset = word_index[7:0] - lane_words;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      write_periphery   <= header_periphery;
+      write_eye         <= packet_eye;
+      write_slot        <= packet_slot;
+      write_target_bank <= claimed_bank;
+      write_part        <= word_index[0];
+      if (!header_periphery) begin
+        write_half_a    <= 1'b0;
+        write_half_b    <= 1'b0;
+        write_address_a <= word_index[8:1];
+        write_address_b <= word_index[8:1];
+        write_data      <= word_data;
+      end else if (edge_step && !lane_b_word) begin
+        write_half_a    <= 1'b1;
+        write_half_b    <= 1'b0;
+        write_address_a <= 8'd0;
+        write_address_b <= 8'd0;
+        write_data      <= {4{word_data[29:0]}};
+      end else if (edge_step) begin
+        write_half_a    <= 1'b0;
+        write_half_b    <= 1'b1;
+        write_address_a <= 8'd0;
+        write_address_b <= lane_words + 8'd1;
+        write_data      <= {4{word_data[119:90]}};
+      end else if (!lane_b_word) begin
+        write_half_a    <= 1'b1;
+        write_half_b    <= (word_index == half_words - 9'd1);
+        write_address_a <= word_index[7:0] + 8'd1;
+        write_address_b <= 8'd0;
+        write_data      <= word_data;
+      end else begin
+        write_half_a    <= (word_index == half_words);
+        write_half_b    <= 1'b1;
+        write_address_a <= lane_words + 8'd1;
+        write_address_b <= lane_offset + 8'd1;
+        write_data      <= word_data;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,497 @@
+// ---------------------------------------------------------------------------
+// ftu_row_control.sv : row strobes, frame state and row schedule
+// ---------------------------------------------------------------------------
+module ftu_row_control (
+  input  logic         clk,
+  input  logic         reset,
+
+  // panel timing
+  input  logic         row_strobe,
+  input  logic         frame_start,
+
+  // configuration copy from the register file
+  input  logic         pending_enable,
+  input  logic [11:0]  pending_first_active,
+  input  logic [11:0]  pending_active_rows,
+  input  logic [3:0]   pending_prefill_rows,
+  input  logic [10:0]  pending_lane_pixels,
+
+  // active region sets, eye 1 in the upper half
+  input  logic [1:0]   region_enable,
+  input  logic [23:0]  region_top,
+  input  logic [23:0]  region_height,
+
+  // buffer state from the ingress region
+  input  logic [1:0]   rows_present,
+  input  logic [1:0]   inset_present,
+
+  // strobe and frame state
+  output logic         strobe_accept,
+  output logic         decision_hold,
+  output logic [11:0]  active_rows,
+  output logic [8:0]   lane_groups,
+  output logic [3:0]   frame_tag,
+  output logic [12:0]  next_output_row,
+  output logic         ingress_window,
+  output logic         event_accept,
+  output logic         event_clear,
+
+  // current row
+  output logic [11:0]  row_y,
+  output logic [43:0]  source_rows,
+  output logic [19:0]  slot_select,
+  output logic [4:0]   slot_mask,
+
+  // line-buffer reads and lanes
+  output logic         read_next,
+  output logic         read_now,
+  output logic [7:0]   read_address,
+  output logic         word_load,
+  output logic         pixel_valid,
+  output logic [2:0]   pixel_x,
+  output logic         phase_y,
+
+  // inset read side
+  output logic         inset_start,
+  output logic         inset_busy,
+
+  // packer
+  output logic         beat_valid,
+  output logic [1:0]   beat_kind,
+  output logic [127:0] header,
+
+  // regional gates: ingress, lane 0 to 3, inset, packer
+  output logic [6:0]   gate_enable,
+  output logic         ingress_active,
+  output logic [3:0]   lane_active,
+  output logic         inset_active,
+
+  // status
+  output logic         early_event,
+  output logic         underrun_event,
+  output logic         row_sent_event,
+  output logic [16:0]  row_state,
+  output logic [31:0]  timestamp,
+  output logic [31:0]  timestamp_next,
+  output logic [31:0]  strobe_time
+);
+
+  function automatic logic [2:0] modulo_five(input logic [10:0] value);
+    logic [3:0] remainder;
+    remainder = 4'd0;
+    for (int i = 10; i >= 0; i--) begin
+      remainder = {remainder[2:0], value[i]};
+      if (remainder >= 4'd5) begin
+        remainder = remainder - 4'd5;
+      end
+    end
+    return remainder[2:0];
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Strobe capture and spacing
+  // -------------------------------------------------------------------------
+  logic        strobe_q;
+  logic        frame_start_q;
+  logic [10:0] spacing_count;
+  logic        spacing_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      strobe_q      <= 1'b0;
+      frame_start_q <= 1'b0;
+    end else begin
+      strobe_q      <= row_strobe;
+      frame_start_q <= frame_start;
+    end
+  end
+
+  assign strobe_accept = strobe_q & spacing_done;
+
+  // done rises 2,000 edges after the sampling edge of an accepted strobe
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spacing_count <= '0;
+      spacing_done  <= 1'b1;
+    end else if (strobe_accept) begin
+      spacing_count <= 11'd1998;
+      spacing_done  <= 1'b0;
+    end else if (!spacing_done) begin
+      spacing_count <= spacing_count - 11'd1;
+      spacing_done  <= (spacing_count == 11'd0);
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Row number, frame and applied configuration
+  // -------------------------------------------------------------------------
+  logic [12:0] row_number;
+  logic        frame_pending;
+  logic        frame_started;
+  logic        apply_frame;
+  logic        enable_applied;
+  logic [10:0] lane_pixels;
+  logic [11:0] first_active;
+  logic [3:0]  prefill_rows;
+
+  assign apply_frame = strobe_accept & (frame_start_q | frame_pending);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_number     <= '0;
+      frame_pending  <= 1'b0;
+      frame_started  <= 1'b0;
+      frame_tag      <= '0;
+      enable_applied <= 1'b0;
+      first_active   <= 12'd8;
+      active_rows    <= 12'd3840;
+      prefill_rows   <= 4'd4;
+      lane_pixels    <= 11'd1920;
+    end else begin
+      if (strobe_q && frame_start_q) begin
+        row_number <= '0;
+      end else if (strobe_q && row_number != '1) begin
+        row_number <= row_number + 13'd1;
+      end
+
+      if (apply_frame) begin
+        frame_pending <= 1'b0;
+      end else if (strobe_q && frame_start_q) begin
+        frame_pending <= 1'b1;
+      end
+
+      if (apply_frame) begin
+        frame_started  <= 1'b1;
+        frame_tag      <= frame_started ? frame_tag + 4'd1 : 4'd0;
+        enable_applied <= pending_enable;
+        first_active   <= pending_first_active;
+        active_rows    <= pending_active_rows;
+        prefill_rows   <= pending_prefill_rows;
+        lane_pixels    <= pending_lane_pixels;
+      end
+    end
+  end
+
+  // derived from the applied configuration
+  logic [7:0]  lane_words;
+  logic [10:0] pixel_last;
+  logic [11:0] lane_stop;
+  logic [11:0] packer_stop;
+  logic [11:0] run_stop;
+  logic [10:0] source_last;
+
+  always_ff @(posedge clk) begin
+    lane_words  <= lane_pixels[10:3];
+    pixel_last  <= lane_pixels - 11'd1;
+    lane_stop   <= {1'b0, lane_pixels} + 12'd16;
+    packer_stop <= {1'b0, lane_pixels} + 12'd23;
+    run_stop    <= {1'b0, lane_pixels} + 12'd26;
+    source_last <= active_rows[11:1] - 11'd1;
+  end
+
+  // -------------------------------------------------------------------------
+  // Row decision, two cycles after the strobe
+  // -------------------------------------------------------------------------
+  logic               strobe_d1;
+  logic               strobe_d2;
+  logic               accept_d1;
+  logic               accept_d2;
+  logic               apply_d1;
+  logic               apply_d2;
+  logic signed [13:0] row_offset;
+  logic               row_negative;
+  logic               row_in_frame;
+  logic               row_in_window;
+  logic               row_send;
+  logic               row_send_q;
+  logic [12:0]        output_row_next;
+  logic               window_next;
+  logic [2:0]         hold_count;
+  logic [2:0]         hold_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      strobe_d1   <= 1'b0;
+      strobe_d2   <= 1'b0;
+      accept_d1   <= 1'b0;
+      accept_d2   <= 1'b0;
+      apply_d1    <= 1'b0;
+      apply_d2    <= 1'b0;
+      early_event <= 1'b0;
+    end else begin
+      strobe_d1   <= strobe_q;
+      strobe_d2   <= strobe_d1;
+      accept_d1   <= strobe_accept;
+      accept_d2   <= accept_d1;
+      apply_d1    <= apply_frame;
+      apply_d2    <= apply_d1;
+      early_event <= strobe_q & ~spacing_done;
+    end
+    row_offset <= $signed({1'b0, row_number}) - $signed({2'b00, first_active});
+  end
+
+  assign row_negative    = row_offset[13];
+  assign row_in_frame    = !row_negative && (row_offset[12:0] < {1'b0, active_rows});
+  assign row_in_window   = (row_offset + $signed({10'd0, prefill_rows}) >= 0)
+                           && (row_negative || (row_offset[12:0] < {1'b0, active_rows}))
+                           && enable_applied
+                           && frame_started;
+  assign row_send        = accept_d2 && row_in_frame && enable_applied && frame_started;
+  assign output_row_next = row_negative ? 13'd0 : row_offset[12:0] + 13'd1;
+  assign window_next     = strobe_d2 ? row_in_window : ingress_window;
+
+  // ingress decisions wait while a strobe updates the state they read
+  assign hold_next     = strobe_q ? 3'd6 : ((hold_count != 3'd0) ? hold_count - 3'd1 : 3'd0);
+  assign decision_hold = strobe_q | (hold_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_output_row <= '0;
+      ingress_window  <= 1'b0;
+      event_accept    <= 1'b0;
+      event_clear     <= 1'b0;
+      row_send_q      <= 1'b0;
+      row_y           <= '0;
+      hold_count      <= '0;
+    end else begin
+      if (strobe_d2) begin
+        next_output_row <= output_row_next;
+      end
+      ingress_window <= window_next;
+      event_accept   <= accept_d2;
+      event_clear    <= apply_d2;
+      row_send_q     <= row_send;
+      if (row_send) begin
+        row_y <= row_offset[11:0];
+      end
+      hold_count <= hold_next;
+    end
+  end
+
+  assign phase_y     = row_y[0];
+  assign lane_groups = lane_pixels[10:2];
+
+  // -------------------------------------------------------------------------
+  // Source rows and their slots
+  // -------------------------------------------------------------------------
+  logic [10:0] center_row;
+  logic [10:0] source_row_next [4];
+  logic        row_send_d;
+
+  assign center_row = row_y[11:1];
+
+  always_comb begin
+    source_row_next[0] = (center_row == 11'd0) ? 11'd0 : center_row - 11'd1;
+    source_row_next[1] = center_row;
+    source_row_next[2] = (center_row >= source_last) ? source_last : center_row + 11'd1;
+    source_row_next[3] = ({1'b0, center_row} + 12'd2 > {1'b0, source_last}) ? source_last : center_row + 11'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_send_d  <= 1'b0;
+      source_rows <= '0;
+      slot_select <= '0;
+      slot_mask   <= '0;
+    end else begin
+      row_send_d <= row_send_q;
+      if (row_send_q) begin
+        for (int j = 0; j < 4; j++) begin
+          source_rows[11*j +: 11] <= source_row_next[j];
+        end
+      end
+      if (row_send_d) begin
+        for (int j = 0; j < 4; j++) begin
+          slot_select[5*j +: 5] <= 5'd1 << modulo_five(source_rows[11*j +: 11]);
+        end
+        slot_mask <= (5'd1 << modulo_five(source_rows[10:0]))
+                   | (5'd1 << modulo_five(source_rows[21:11]))
+                   | (5'd1 << modulo_five(source_rows[32:22]))
+                   | (5'd1 << modulo_five(source_rows[43:33]));
+      end
+    end
+  end
+
+  // rows inside each eye's active inset
+  logic [1:0] inset_row;
+  logic       inset_any;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inset_row <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        inset_row[e] <= region_enable[e]
+                        && (row_y >= region_top[12*e +: 12])
+                        && ({1'b0, row_y} < {1'b0, region_top[12*e +: 12]} + {1'b0, region_height[12*e +: 12]});
+      end
+    end
+  end
+
+  assign inset_any = |inset_row;
+
+  // -------------------------------------------------------------------------
+  // Row schedule, tick = cycles since the registered strobe
+  // -------------------------------------------------------------------------
+  logic [11:0] tick;
+  logic        running;
+  logic [8:0]  next_address;
+  logic        word_load_d1;
+  logic [10:0] pixel_index;
+  logic [10:0] pixel_history;
+  logic        header_beat;
+  logic        pixel_beat;
+  logic        crc_beat;
+  logic [1:0]  underrun;
+  logic [1:0]  inset_flags;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      tick    <= '0;
+    end else if (row_send_q) begin
+      running <= 1'b1;
+      tick    <= 12'd4;
+    end else if (running) begin
+      tick <= tick + 12'd1;
+      if (tick == run_stop) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // apron word at tick 7, word 0 at tick 8, word w at tick 8w+4
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_next    <= 1'b0;
+      read_now     <= 1'b0;
+      read_address <= '0;
+      next_address <= '0;
+      word_load_d1 <= 1'b0;
+      word_load    <= 1'b0;
+    end else begin
+      read_next <= running
+                   && ((tick == 12'd5)
+                       || (tick == 12'd6)
+                       || ((tick[2:0] == 3'd2) && (tick >= 12'd10) && (next_address <= {1'b0, lane_words} + 9'd1)));
+      read_now  <= read_next;
+      if (row_send_q) begin
+        next_address <= '0;
+      end else if (read_next) begin
+        next_address <= next_address + 9'd1;
+      end
+      if (read_next) begin
+        read_address <= next_address[7:0];
+      end
+      word_load_d1 <= read_now;
+      word_load    <= word_load_d1;
+    end
+  end
+
+  // pixel n enters the lanes at tick 10+n
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pixel_valid   <= 1'b0;
+      pixel_index   <= '0;
+      pixel_history <= '0;
+      header_beat   <= 1'b0;
+      pixel_beat    <= 1'b0;
+      crc_beat      <= 1'b0;
+    end else begin
+      pixel_valid <= running && ((tick == 12'd9) || (pixel_valid && pixel_index != pixel_last));
+      if (running && tick == 12'd9) begin
+        pixel_index <= '0;
+      end else if (pixel_valid) begin
+        pixel_index <= pixel_index + 11'd1;
+      end
+      pixel_history <= {pixel_history[9:0], pixel_valid};
+      header_beat   <= pixel_history[8] & ~pixel_history[9];
+      pixel_beat    <= pixel_history[9];
+      crc_beat      <= pixel_history[10] & ~pixel_history[9];
+    end
+  end
+
+  assign pixel_x    = pixel_index[2:0];
+  assign beat_valid = header_beat | pixel_beat | crc_beat;
+  assign beat_kind  = {crc_beat, pixel_beat};
+
+  // underrun sampled at tick 8, header built at tick 9
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      underrun       <= '0;
+      inset_flags    <= '0;
+      header         <= '0;
+      underrun_event <= 1'b0;
+      row_sent_event <= 1'b0;
+      inset_start    <= 1'b0;
+      inset_busy     <= 1'b0;
+    end else begin
+      if (running && tick == 12'd8) begin
+        for (int e = 0; e < 2; e++) begin
+          underrun[e] <= ~(rows_present[e] & ingress_active)
+                         | (inset_row[e] & ~(inset_present[e] & ingress_active));
+        end
+        inset_flags <= inset_row;
+      end
+      if (running && tick == 12'd9) begin
+        header <= {97'd0, lane_pixels, inset_flags, underrun, frame_tag, row_y};
+      end
+      underrun_event <= running && (tick == 12'd9) && (|underrun);
+      row_sent_event <= header_beat;
+      inset_start    <= running && (tick == 12'd7);
+      inset_busy     <= running && inset_any && (tick >= 12'd10) && (tick <= lane_stop);
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Regional gate enables and region-active flags
+  // -------------------------------------------------------------------------
+  // An enable here passes the edge two cycles later (one more register sits
+  // at the gate), so each window opens two ticks before its first edge.
+  logic       lane_enable_next;
+  logic       inset_enable_next;
+  logic       packer_enable_next;
+  logic [5:0] active_d1;
+  logic [5:0] active_d2;
+
+  assign lane_enable_next   = running && (tick >= 12'd5) && (tick <= lane_stop);
+  assign inset_enable_next  = running && inset_any && (tick >= 12'd4) && (tick <= lane_stop);
+  assign packer_enable_next = running && (tick >= 12'd15) && (tick <= packer_stop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gate_enable <= '0;
+      active_d1   <= '0;
+      active_d2   <= '0;
+    end else begin
+      gate_enable <= {packer_enable_next, inset_enable_next, {4{lane_enable_next}},
+                      window_next | (hold_next != 3'd0)};
+      active_d1   <= gate_enable[5:0];
+      active_d2   <= active_d1;
+    end
+  end
+
+  assign ingress_active = active_d2[0];
+  assign lane_active    = active_d2[4:1];
+  assign inset_active   = active_d2[5];
+
+  // -------------------------------------------------------------------------
+  // Time stamps and row state
+  // -------------------------------------------------------------------------
+  assign timestamp_next = timestamp + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      timestamp   <= '0;
+      strobe_time <= '0;
+    end else begin
+      timestamp <= timestamp_next;
+      if (strobe_accept) begin
+        strobe_time <= timestamp;
+      end
+    end
+  end
+
+  assign row_state = {frame_started, frame_tag, row_number[11:0]};
+
+endmodule
