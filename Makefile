@@ -1,0 +1,112 @@
+# ---------------------------------------------------------------------------
+# Makefile : build targets of the FOYER-FTU block
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+PYTHON      ?= python3
+
+DESIGN_JSON  ?= design.json
+BUILD_DIR    ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+TOP       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+export TOP RTL_FILES BUILD_DIR PLATFORM_DIR THREADS
+
+.PHONY: all synth floorplan pdn place early picture check-floorplan check-floorplan-test clean FORCE
+all: place
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage reruns only when the bytes of its inputs change, whatever their dates.
+# Each stamp holds the digests of its inputs and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+SYNTH_INPUTS     := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/settings.tcl flow/common.tcl flow/outline.py \
+                    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl constraints/func.sdc
+PDN_INPUTS       := $(BUILD_DIR)/floorplan.odb flow/settings.tcl flow/common.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(BUILD_DIR)/pdn.odb flow/settings.tcl flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
+                    constraints/func.sdc
+
+$(BUILD_DIR)/synth.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(BUILD_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(BUILD_DIR)/pdn.sha: $(PDN_INPUTS) FORCE
+	$(call stamp,$(PDN_INPUTS))
+$(BUILD_DIR)/place.sha: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(BUILD_DIR)/synth.v $(BUILD_DIR)/cell_counts.txt
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha
+	/usr/bin/time -f "synth %e s" -o $(BUILD_DIR)/synth.time $(synth_command) > $(BUILD_DIR)/synth.log 2>&1
+	@tail -n 3 $(BUILD_DIR)/synth.log; cat $(BUILD_DIR)/synth.time
+
+$(BUILD_DIR)/cell_counts.txt: $(BUILD_DIR)/synth.v flow/cell_counts.py
+	$(PYTHON) flow/cell_counts.py $< | tee $@
+
+# ---------------------------------------------------------------------------
+# Floorplan, power grid, placement
+# ---------------------------------------------------------------------------
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/placed.def
+
+$(BUILD_DIR)/outline.tcl: $(BUILD_DIR)/synth.v flow/outline.py
+	$(PYTHON) flow/outline.py $< $@
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.sha $(BUILD_DIR)/outline.tcl
+	/usr/bin/time -f "floorplan %e s" -o $(BUILD_DIR)/floorplan.time \
+	  $(call layout_command,flow/floorplan.tcl,$(BUILD_DIR)/floorplan.log) > /dev/null
+	@grep -E "^(outline|macros|pins|scan)" $(BUILD_DIR)/floorplan.log || true; cat $(BUILD_DIR)/floorplan.time
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.sha
+	/usr/bin/time -f "pdn %e s" -o $(BUILD_DIR)/pdn.time \
+	  $(call layout_command,flow/pdn.tcl,$(BUILD_DIR)/pdn.log) > /dev/null
+	@cat $(BUILD_DIR)/pdn.time
+
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/place.sha
+	/usr/bin/time -f "place %e s" -o $(BUILD_DIR)/place.time \
+	  $(call layout_command,flow/place.tcl,$(BUILD_DIR)/place.log) > /dev/null
+	@head -n 2 $(BUILD_DIR)/global_place_timing.txt $(BUILD_DIR)/place_timing.txt; cat $(BUILD_DIR)/place.time
+
+# ---------------------------------------------------------------------------
+# Picture, checks and early sign-off
+# ---------------------------------------------------------------------------
+
+picture: doc/layout_placed.png
+
+doc/layout_placed.png: $(BUILD_DIR)/placed.def flow/picture.py
+	$(PYTHON) flow/picture.py $< $@
+	@ls -l $@
+
+check-floorplan: $(BUILD_DIR)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+
+check-floorplan-test:
+	$(PYTHON) tests/test_check_floorplan.py
+
+early: $(BUILD_DIR)/placed.def
+	$(SIGNOFF) run signoff/foyer_ftu.toml --early $< --out $(BUILD_DIR)/early -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

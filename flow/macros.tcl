@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# macros.tcl : SRAM tiers, keep-outs and channel density limits
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc to_dbu {microns} { expr {round($microns * $::dbu)} }
+proc on_sites {microns} { expr {ceil($microns / $::site_width - 1e-6) * $::site_width} }
+
+proc add_blockage {x1 y1 x2 y2 density} {
+    set blockage [odb::dbBlockage_create $::block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
+    $blockage setMaxDensity $density
+    return $blockage
+}
+
+# Remove the row sites that fall inside a box, keeping the pieces on either side
+proc cut_rows_in_box {x1 y1 x2 y2} {
+    set box_x1 [to_dbu $x1]
+    set box_x2 [to_dbu $x2]
+    foreach row [$::block getRows] {
+        set bbox [$row getBBox]
+        if {[$bbox yMax] <= [to_dbu $y1] || [$bbox yMin] >= [to_dbu $y2]} continue
+        if {[$bbox xMax] <= $box_x1 || [$bbox xMin] >= $box_x2} continue
+        set site    [$row getSite]
+        set width   [$row getSpacing]
+        set name    [$row getName]
+        set orient  [$row getOrient]
+        set y       [$bbox yMin]
+        set left    [expr {($box_x1 - [$bbox xMin]) / $width}]
+        set right_x [expr {[$bbox xMin] + int(ceil(($box_x2 - [$bbox xMin]) / double($width))) * $width}]
+        set right   [expr {([$bbox xMax] - $right_x) / $width}]
+        set x_start [$bbox xMin]
+        odb::dbRow_destroy $row
+        if {$left > 0} {
+            odb::dbRow_create $::block ${name}_west $site $x_start $y $orient HORIZONTAL $left $width
+        }
+        if {$right > 0} {
+            odb::dbRow_create $::block ${name}_east $site $right_x $y $orient HORIZONTAL $right $width
+        }
+    }
+}
+
+# Slot of each macro along its tier, west to east: lane A's line buffer (0 to 4),
+# lane B's (5 to 9), then the inset banks (10 to 13). Eye 0 is the north tier.
+proc macro_slot {name} {
+    set plain [string map {\\ ""} $name]
+    if {[regexp {g_eye[^0-9]*(\d+).*u_line_buffer.*g_half[^0-9]*(\d+).*g_slot[^0-9]*(\d+)} $plain -> eye half slot]} {
+        return [list $eye [expr {$half * 5 + $slot}]]
+    }
+    if {[regexp {g_eye[^0-9]*(\d+).*u_inset_buffer.*g_bank[^0-9]*(\d+).*g_part[^0-9]*(\d+)} $plain -> eye bank part]} {
+        return [list $eye [expr {10 + $bank * 2 + $part}]]
+    }
+    error "macro $name is neither a line-buffer nor an inset macro"
+}
+
+set macro_width  [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]]
+set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getHeight]]
+set pair_pitch   [expr {2 * $macro_width + $inner_channel}]
+
+# The north tier sits on the row grid, within one row of the core's top edge
+set north_y      [expr {floor(($core_height - $macro_height) / $row_height + 1e-6) * $row_height}]
+
+# Macro placement
+# Each pair stands back to back, R0 with its pins to the west and MY with its pins to the
+# east, so that every inner channel faces the pin edges of two macros.
+set placed 0
+set pairs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    lassign [macro_slot [$inst getName]] eye slot
+    set pair [expr {$slot / 2}]
+    set x [on_sites [expr {$west_zone + $pair * $pair_pitch}]]
+    set orientation R0
+    if {$slot % 2} {
+        set x [on_sites [expr {$x + $macro_width}]]
+        set orientation MY
+    }
+    set y [expr {$eye == 0 ? $north_y : 0.0}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    dict lappend pairs $eye,$pair $inst
+    incr placed
+}
+if {$placed != 28} {
+    error "found $placed $macro_master instances, expected 28"
+}
+
+# Keep-outs
+# Rows stop one halo short of every macro, so no cell stands at a pin edge or outer face.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set halo $macro_halo
+set extents {}
+dict for {key insts} $pairs {
+    lassign [split $key ,] eye pair
+    set xs {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend xs [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+    dict set extents $eye $pair [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+# Channel density
+# Partial blockages hold logic in the inner channels and the band under the density limit
+# during global placement. The legalizer counts them as hard, so placement removes them.
+foreach eye {0 1} {
+    set y1 [expr {$eye == 0 ? $north_y : 0.0}]
+    set y2 [expr {$eye == 0 ? $core_height : $macro_height}]
+    for {set pair 0} {$pair < 6} {incr pair} {
+        set left  [lindex [dict get $extents $eye $pair] 1]
+        set right [lindex [dict get $extents $eye [expr {$pair + 1}]] 0]
+        add_blockage [expr {$left + $halo}] $y1 [expr {$right - $halo}] $y2 $channel_density
+    }
+}
+set band_low  [expr {$macro_height + $halo}]
+set band_high [expr {$north_y - $halo}]
+set corridor_low  [expr {$core_height / 2 - $corridor_height / 2}]
+set corridor_high [expr {$core_height / 2 + $corridor_height / 2}]
+add_blockage 0 $band_low $core_width $corridor_low $channel_density
+add_blockage 0 $corridor_high $core_width $band_high $channel_density
+
+# Trunk corridor
+# The band's centre line has no rows, so it stays free of cells for the core_clk trunk
+# and its buffers, which are placed there later.
+cut_rows_in_box $west_zone $corridor_low [expr {$core_width - $east_zone}] $corridor_high
+
+puts [format "macros %d placed, pair pitch %.3f um, band %.3f um" $placed $pair_pitch [expr {$band_high - $band_low + 2 * $halo}]]

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# picture.py : layout picture of the placed block
+# ---------------------------------------------------------------------------
+import glob
+import os
+import re
+import struct
+import sys
+import zlib
+
+WIDTH = 1000
+MACRO = re.compile(r"^MACRO\s+(\S+)(.*?)^END\s+\1", re.M | re.S)
+SIZE = re.compile(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.M)
+COLORS = {"background": (255, 255, 255), "cell": (200, 60, 50), "tap": (150, 150, 150), "macro": (50, 90, 190),
+          "edge": (0, 0, 0)}
+
+
+def sizes(platform):
+    found = {}
+    for path in glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + [f"{platform}/lef/fakeram_256x128.lef"]:
+        for name, body in MACRO.findall(open(path).read()):
+            size = SIZE.search(body)
+            if size:
+                found[name] = (float(size.group(1)), float(size.group(2)))
+    return found
+
+
+def write_png(path, pixels, width, height):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def main():
+    definition, output = sys.argv[1], sys.argv[2]
+    text = open(definition).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    scale = WIDTH / (die[2] - die[0])
+    height = int(round((die[3] - die[1]) * scale))
+    pixels = bytearray(COLORS["background"] * (WIDTH * height))
+    masters = sizes(os.environ["PLATFORM_DIR"])
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+
+    def fill(x1, y1, x2, y2, color):
+        left, right = int(x1 * scale), max(int(x1 * scale) + 1, int(x2 * scale))
+        for y in range(max(0, int((die[3] - y2) * scale)), min(height, max(int((die[3] - y1) * scale), int((die[3] - y2) * scale) + 1))):
+            pixels[(y * WIDTH + left) * 3:(y * WIDTH + min(right, WIDTH)) * 3] = bytes(color) * (min(right, WIDTH) - left)
+
+    for kind in ("tap", "cell", "macro"):
+        for name, master, x, y, orient in COMPONENT.findall(section):
+            width, tall = masters.get(master, (0.0, 0.0))
+            found = "macro" if master.startswith("fakeram") else "tap" if master.startswith("TAPCELL") else "cell"
+            if found != kind:
+                continue
+            if orient in ("E", "W", "FE", "FW"):
+                width, tall = tall, width
+            fill(float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + tall, COLORS[kind])
+    for x1, y1, x2, y2 in ((die[0], die[1], die[2], die[1] + 0.4), (die[0], die[3] - 0.4, die[2], die[3]),
+                           (die[0], die[1], die[0] + 0.4, die[3]), (die[2] - 0.4, die[1], die[2], die[3])):
+        fill(x1, y1, x2, y2, COLORS["edge"])
+    write_png(output, pixels, WIDTH, height)
+
+
+if __name__ == "__main__":
+    main()
