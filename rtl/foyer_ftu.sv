@@ -155,9 +155,9 @@ module foyer_ftu #(
   logic         read_next;
   logic         read_now;
   logic [7:0]   read_address;
-  logic         word_load;
-  logic         pixel_valid;
-  logic [2:0]   pixel_x;
+  logic [LANES-1:0]   word_load;
+  logic [LANES-1:0]   pixel_valid;
+  logic [3*LANES-1:0] pixel_x;
   logic         phase_y;
   logic         inset_start;
   logic         inset_busy;
@@ -206,7 +206,9 @@ module foyer_ftu #(
     assign region_feather[3*e +: 3]   = region_active[47*e + 44 +: 3];
   end
 
-  ftu_row_control u_row_control (
+  ftu_row_control #(
+    .LANES (LANES)
+  ) u_row_control (
     .clk                  (core_clock),
     .reset                (core_reset),
     .row_strobe           (egr_row_strobe),
@@ -495,10 +497,10 @@ module foyer_ftu #(
     ftu_lane u_lane (
       .clk             (lane_clock[n]),
       .rst             (core_reset),
-      .word_load       (word_load),
+      .word_load       (word_load[n]),
       .row_words       (row_words[n]),
-      .pixel_valid     (pixel_valid),
-      .pixel_x         (pixel_x),
+      .pixel_valid     (pixel_valid[n]),
+      .pixel_x         (pixel_x[3*n +: 3]),
       .phase_y         (phase_y),
       .pixel_out_valid (upscaled_valid),
       .pixel_out       (upscaled)

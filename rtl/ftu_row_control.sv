@@ -1,7 +1,9 @@
 // ---------------------------------------------------------------------------
 // ftu_row_control.sv : row strobes, frame state and row schedule
 // ---------------------------------------------------------------------------
-module ftu_row_control (
+module ftu_row_control #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         reset,
 
@@ -46,9 +48,9 @@ module ftu_row_control (
   output logic         read_next,
   output logic         read_now,
   output logic [7:0]   read_address,
-  output logic         word_load,
-  output logic         pixel_valid,
-  output logic [2:0]   pixel_x,
+  output logic [LANES-1:0]   word_load,
+  output logic [LANES-1:0]   pixel_valid,
+  output logic [3*LANES-1:0] pixel_x,
   output logic         phase_y,
 
   // inset read side
@@ -240,9 +242,10 @@ module ftu_row_control (
   assign output_row_next = row_negative ? 13'd0 : row_offset[12:0] + 13'd1;
   assign window_next     = strobe_d2 ? row_in_window : ingress_window;
 
-  // ingress decisions wait while a strobe updates the state they read
-  assign hold_next     = strobe_q ? 3'd6 : ((hold_count != 3'd0) ? hold_count - 3'd1 : 3'd0);
-  assign decision_hold = strobe_q | (hold_count != 3'd0);
+  // Ingress decisions wait while a strobe updates the state they read. The
+  // hold is a register, since the ingress sits at the far end of the die; the
+  // state it guards changes only from the second cycle after the strobe.
+  assign hold_next = strobe_q ? 3'd6 : ((hold_count != 3'd0) ? hold_count - 3'd1 : 3'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -253,6 +256,7 @@ module ftu_row_control (
       row_send_q      <= 1'b0;
       row_y           <= '0;
       hold_count      <= '0;
+      decision_hold   <= 1'b0;
     end else begin
       if (strobe_d2) begin
         next_output_row <= output_row_next;
@@ -264,7 +268,8 @@ module ftu_row_control (
       if (row_send) begin
         row_y <= row_offset[11:0];
       end
-      hold_count <= hold_next;
+      hold_count    <= hold_next;
+      decision_hold <= strobe_q | (hold_count != 3'd0);
     end
   end
 
@@ -338,6 +343,7 @@ module ftu_row_control (
   logic [8:0]  next_address;
   logic        word_load_d1;
   logic [10:0] pixel_index;
+  logic        pixel_run;
   logic [10:0] pixel_history;
   logic        header_beat;
   logic        pixel_beat;
@@ -368,7 +374,7 @@ module ftu_row_control (
       read_address <= '0;
       next_address <= '0;
       word_load_d1 <= 1'b0;
-      word_load    <= 1'b0;
+      word_load    <= '0;
     end else begin
       read_next <= running
                    && ((tick == 12'd5)
@@ -384,34 +390,40 @@ module ftu_row_control (
         read_address <= next_address[7:0];
       end
       word_load_d1 <= read_now;
-      word_load    <= word_load_d1;
+      word_load    <= {LANES{word_load_d1}};
     end
   end
 
   // pixel n enters the lanes at tick 10+n
+  // Each lane gets its own copy of the pixel controls, because they drive
+  // hundreds of window flops in every lane across the whole die.
   always_ff @(posedge clk) begin
     if (reset) begin
-      pixel_valid   <= 1'b0;
+      pixel_run     <= 1'b0;
+      pixel_valid   <= '0;
+      pixel_x       <= '0;
       pixel_index   <= '0;
       pixel_history <= '0;
       header_beat   <= 1'b0;
       pixel_beat    <= 1'b0;
       crc_beat      <= 1'b0;
     end else begin
-      pixel_valid <= running && ((tick == 12'd9) || (pixel_valid && pixel_index != pixel_last));
+      pixel_run   <= running && ((tick == 12'd9) || (pixel_run && pixel_index != pixel_last));
+      pixel_valid <= {LANES{running && ((tick == 12'd9) || (pixel_run && pixel_index != pixel_last))}};
       if (running && tick == 12'd9) begin
         pixel_index <= '0;
-      end else if (pixel_valid) begin
+        pixel_x     <= '0;
+      end else if (pixel_run) begin
         pixel_index <= pixel_index + 11'd1;
+        pixel_x     <= {LANES{pixel_index[2:0] + 3'd1}};
       end
-      pixel_history <= {pixel_history[9:0], pixel_valid};
+      pixel_history <= {pixel_history[9:0], pixel_run};
       header_beat   <= pixel_history[8] & ~pixel_history[9];
       pixel_beat    <= pixel_history[9];
       crc_beat      <= pixel_history[10] & ~pixel_history[9];
     end
   end
 
-  assign pixel_x    = pixel_index[2:0];
   assign beat_valid = header_beat | pixel_beat | crc_beat;
   assign beat_kind  = {crc_beat, pixel_beat};
 

@@ -13,8 +13,8 @@ module ftu_stitch (
   output logic [29:0] pixel
 );
 
-  // The blend is written as U + ((alpha (I - U) + 8) >> 4), which equals
-  // (alpha I + (16 - alpha) U + 8) >> 4 because 16 U is a multiple of 16.
+  // The first stage only registers the inputs. The lanes sit up to 350 um
+  // west of the stitch, so their outputs get a whole cycle of wire.
 
   logic [3:1] valid;
 
@@ -29,53 +29,53 @@ module ftu_stitch (
   assign out_valid = valid[3];
 
   // ---------------------------------------------------------------------------
-  // Stage 1: inset minus upscaled
+  // Stage 1: input registers
   // ---------------------------------------------------------------------------
 
-  logic [10:0] difference    [3];
-  logic [29:0] upscaled_pipe [1:2];
-  logic [4:0]  weight;
+  logic [29:0] upscaled_q;
+  logic [29:0] inset_q;
+  logic [4:0]  weight_inset;
+  logic [4:0]  weight_upscaled;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      difference[c] <= {1'b0, inset_pixel[10*c +: 10]} - {1'b0, upscaled[10*c +: 10]};
-    end
-    upscaled_pipe[1] <= upscaled;
-    weight           <= alpha;
+    upscaled_q      <= upscaled;
+    inset_q         <= inset_pixel;
+    weight_inset    <= alpha;
+    weight_upscaled <= 5'd16 - alpha;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: weighting and rounding
+  // Stage 2: weighted channels
   // ---------------------------------------------------------------------------
 
-  // Bits 3:0 of alpha (I - U) + 8 fall away in the shift, and bits above 13
-  // do not reach a sum taken modulo 1024.
+  logic [14:0] product_inset    [3];
+  logic [14:0] product_upscaled [3];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      product_inset[c]    <= 15'(inset_q[10*c +: 10] * weight_inset);
+      product_upscaled[c] <= 15'(upscaled_q[10*c +: 10] * weight_upscaled);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: sum and rounding
+  // ---------------------------------------------------------------------------
+
+  // The weights add to 16, so the rounded sum never exceeds 1023.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [15:0] scaled  [3];
+  logic [14:0] blended [3];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        [13:4] rounded [3];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      scaled[c] = 16'($signed(difference[c]) * $signed({1'b0, weight})) + 16'sd8;
+      blended[c] = product_inset[c] + product_upscaled[c] + 15'd8;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      rounded[c] <= scaled[c][13:4];
-    end
-    upscaled_pipe[2] <= upscaled_pipe[1];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 3: blend
-  // ---------------------------------------------------------------------------
-
-  // the blend lies in 0 to 1023, so the sum is taken modulo 1024
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      pixel[10*c +: 10] <= upscaled_pipe[2][10*c +: 10] + rounded[c];
+      pixel[10*c +: 10] <= blended[c][13:4];
     end
   end
 
