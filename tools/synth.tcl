@@ -26,9 +26,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 
 # Cells kept out of the netlist
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN, which swaps to SDFH.
+# FAx1 chains gave ripple adders that missed the clock by about 110 ps.
 # Sequential cells are LVT only, and scan flops and clock gates come only from the
 # layout's scan step and the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_* DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
               DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL D?Lx*_ASAP7_75t_R D?Lx*_ASAP7_75t_SL}
 
 # Registers as written
