@@ -29,6 +29,20 @@ def cell_sizes(platform):
     return sizes
 
 
+def scan_twin(master, sizes):
+    # flops are counted at the size of the scan flop that replaces them
+    found = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+    if found:
+        twin = f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}"
+        if twin in sizes:
+            return twin
+    return master
+
+
+def area(sizes, master):
+    return sizes[master][0] * sizes[master][1]
+
+
 def snap(value, grid):
     return round(value / grid) * grid
 
@@ -43,7 +57,7 @@ def main():
     macro_width, macro_height = sizes[macro]
     macros = sum(1 for m in masters if m == macro)
     macro_area = macros * macro_width * macro_height
-    cell_area = sum(sizes[m][0] * sizes[m][1] for m in masters if m != macro)
+    cell_area = sum(area(sizes, scan_twin(m, sizes)) for m in masters if m != macro)
     hold_area = float(conf["hold_buffer_area"])
     core_area = (cell_area + hold_area + macro_area) / float(conf["utilization"])
 
