@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# test_reset_sim.py : reset simulation must fail on a cut reset
+# ---------------------------------------------------------------------------
+import os
+import re
+import subprocess
+import sys
+
+netlist = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.v"
+work = "build/reset_sim_test"
+os.makedirs(work, exist_ok=True)
+
+# The core reset synchronizer's first stage loses its input, so the whole core
+# comes out of power-up unknown and stays so.
+text = open(netlist).read()
+cut, count = re.subn(r"\.D\(core_rst_n\)", ".D(reset_cut)", text)
+if count != 1:
+    print(f"expected one flop on core_rst_n, found {count}")
+    sys.exit(1)
+cut = cut.replace(" input core_rst_n;", " input core_rst_n;\n wire reset_cut;", 1)
+broken = os.path.join(work, "cut_reset.v")
+open(broken, "w").write(cut)
+
+run = subprocess.run([sys.executable, "tools/reset_sim.py", "--netlist", broken, "--work", work])
+if run.returncode == 0:
+    print("reset simulation passed a netlist with a cut reset")
+    sys.exit(1)
+print("reset simulation failed on the cut reset, as it must")
