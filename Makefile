@@ -110,3 +110,5 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+include flow/backend.mk

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# backend.mk : scan, clock tree, routing, finish and hand-off targets
+# backend.mk : clock tree, routing, finish and hand-off targets
 # ---------------------------------------------------------------------------
 
 BACKEND_DIR ?= build/backend
@@ -8,17 +8,16 @@ export BACKEND_DIR
 
 BACKEND_COMMON := flow/backend.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: scan trunk cts route finish gds picture-final clock-report handoff eco scan-sim test-backend
+.PHONY: trunk cts route finish gds picture-final clock-report handoff eco scan-sim test-backend
 
 # ---------------------------------------------------------------------------
 # Content stamps
 # ---------------------------------------------------------------------------
 
-# Placement is built first when missing; after that only a change of its bytes counts.
-$(BACKEND_DIR)/scan.sha: FORCE | $(BUILD_DIR)/placed.def
-	$(call stamp,$(BUILD_DIR)/place.odb flow/scan_stitch.tcl $(BACKEND_COMMON))
-$(BACKEND_DIR)/trunk.sha: FORCE $(BACKEND_DIR)/scan.odb
-	$(call stamp,$(BACKEND_DIR)/scan.odb flow/trunk.tcl $(BACKEND_COMMON))
+# Placement, with its scan chains, is built first when missing; after that only a change
+# of its bytes counts.
+$(BACKEND_DIR)/trunk.sha: FORCE | $(BUILD_DIR)/placed.def
+	$(call stamp,$(BUILD_DIR)/place.odb flow/trunk.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/cts.sha: FORCE $(BACKEND_DIR)/trunk.odb
 	$(call stamp,$(BACKEND_DIR)/trunk.odb flow/cts.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/route.sha: FORCE $(BACKEND_DIR)/cts.odb
@@ -42,15 +41,10 @@ define backend_stage
 	@cat $(BACKEND_DIR)/$(1).time
 endef
 
-scan: $(BACKEND_DIR)/scan.odb
 trunk: $(BACKEND_DIR)/trunk.odb
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
 finish: $(BACKEND_DIR)/final.def
-
-$(BACKEND_DIR)/scan.odb: $(BACKEND_DIR)/scan.sha
-	$(call backend_stage,scan_stitch)
-	@grep "^scan chains" $(BACKEND_DIR)/scan_stitch.log
 
 $(BACKEND_DIR)/trunk.odb: $(BACKEND_DIR)/trunk.sha
 	$(call backend_stage,trunk)
@@ -109,7 +103,7 @@ clock-report: $(BACKEND_DIR)/final.def
 # ---------------------------------------------------------------------------
 
 scan-sim: $(BACKEND_DIR)/final.def
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
 	  --top $(TOP) --work $(BACKEND_DIR)/scan_sim | tee $(BACKEND_DIR)/scan_sim.txt
 
 # ---------------------------------------------------------------------------

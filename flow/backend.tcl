@@ -78,6 +78,10 @@ proc plain_name {object} {
     string map {\\ ""} [$object getName]
 }
 
+proc is_buffer {master} {
+    regexp {^(BUF|HB)} [$master getName]
+}
+
 # Register clock pins (flops and macros) below a net, through buffers, inverters and
 # clock gates, as odb ITerms.
 proc clock_sinks {net} {

@@ -16,7 +16,6 @@ set balance_round 6
 set balance_limit 16
 set hold_margin   8.0
 
-proc is_buffer {master} { regexp {^(BUF|HB)} [$master getName] }
 
 # ---------------------------------------------------------------------------
 # Nets for the tree builder
@@ -30,7 +29,7 @@ foreach inst [$block getInsts] {
     lappend clock_nets [plain_name [[$inst findITerm GCLK] getNet]]
 }
 foreach net [$block getNets] {
-    if {[string match clk_tap_free_* [plain_name $net]]} {
+    if {[string match clk_tap_free_*_net [plain_name $net]]} {
         lappend clock_nets [plain_name $net]
     }
 }
@@ -54,7 +53,7 @@ foreach clock {desc_clk reg_clk} {
 }
 
 # scan_clk reaches only the three test clock muxes, so one buffer is its tree
-insert_buffer -net scan_clk -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clk_scan_buf -net_name clk_scan
+insert_buffer -net scan_clk -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clk_scan_buf -net_name clk_scan_net
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins off the tree builder
@@ -85,12 +84,12 @@ set_propagated_clock [all_clocks]
 # A macro behind a buffer of its own keeps it; any other gets one beside its pin.
 foreach {pin net} $macro_pins {
     $pin connect $net
-    if {![string match clk_leaf_* [plain_name $net]]} {
+    if {![string match clk_leaf_*_net [plain_name $net]]} {
         lassign [$pin getAvgXY] ok x y
         set name [string map {. _ [ _ ] _ / _} [plain_name [$pin getInst]]]
         insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list [sta::db_to_sta_pin $pin]] \
             -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
-            -buffer_name clk_leaf_$name -net_name clk_leaf_$name
+            -buffer_name clk_leaf_$name -net_name clk_leaf_${name}_net
     }
 }
 
@@ -145,7 +144,7 @@ for {set round 0} {$round < $balance_round} {incr round} {
             set input [sta::db_to_sta_pin [$tap findITerm A]]
             insert_buffer -buffer_cell $delay_buffer -load_pins [list $input] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name [string map {clk_tap_ clk_delay_} $name] -net_name [string map {clk_tap_ clk_delay_} $name]
+                -buffer_name [string map {clk_tap_ clk_delay_} $name] -net_name [string map {clk_tap_ clk_delay_} $name]_net
             incr added
         }
     }

@@ -12,10 +12,13 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $backend/final.def
 
-# Cells and wires, without the power grid, which would hide them
+# Cells, macros and the clock wires; signal and supply wires would hide them
 gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::fit
-save_image -width 1000 doc/layout.png
+
+# The area is given, because a window that was never shown has no size to take it from
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+save_image -area $area -width 600 [file normalize doc/layout.png]

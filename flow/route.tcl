@@ -9,8 +9,10 @@ unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 
-# Detailed routing starts only from a clean global route and a setup miss under this
-set route_setup_limit -35.0
+# Detailed routing starts only from a global route without overflow and a setup miss
+# at the slow corner under 8% of the core period. Detailed routing and extraction have
+# given back 20 to 45 ps on this kit, so such a miss is within reach of repair.
+set route_setup_limit -57.0
 set hold_margin       8.0
 
 # ---------------------------------------------------------------------------

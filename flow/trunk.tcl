@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/backend.tcl
-read_backend_stage $backend/scan.odb
+read_backend_stage $build/place.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -31,7 +31,6 @@ set gates {
 
 proc um {value} { expr {$value / double($::dbu)} }
 proc dbu {value} { expr {round($value * $::dbu)} }
-proc is_buffer {master} { regexp {^(BUF|HB)} [$master getName] }
 
 proc loads_of {net} {
     lmap it [$net getITerms] {
@@ -68,10 +67,11 @@ proc new_net {name} {
     odb::dbNet_create $::block $name
 }
 
-# Buffer that drives a new net from an existing one
+# Buffer that drives a new net from an existing one. The net takes the buffer's name with
+# _net added, because a Verilog netlist can't give a net and an instance one name.
 proc tap {master name x y input} {
     set inst [new_buffer $master $name $x $y]
-    set net [new_net $name]
+    set net [new_net ${name}_net]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
     return $net
@@ -243,7 +243,7 @@ put $mux $mux_x [expr {$core_y1 + 1.0}]
 
 set stem [new_buffer $stem_buffer clk_trunk_stem $mux_x [expr {$core_y1 + 2.0}]]
 [$stem findITerm A] connect $root
-set stem_net [new_net clk_trunk_stem]
+set stem_net [new_net clk_trunk_stem_net]
 [$stem findITerm Y] connect $stem_net
 
 # ---------------------------------------------------------------------------
@@ -277,7 +277,7 @@ proc trunk_net {x} {
 
 create_ndr -name clk_trunk -width *2 -spacing *2
 assign_ndr -ndr clk_trunk -net [plain_name $root]
-assign_ndr -ndr clk_trunk -net clk_trunk_stem
+assign_ndr -ndr clk_trunk -net clk_trunk_stem_net
 dict for {side list} $segments {
     foreach segment $list {
         assign_ndr -ndr clk_trunk -net [plain_name [lindex $segment 2]]
@@ -302,7 +302,6 @@ proc centroid_x {icg_inst} {
     expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}
 }
 
-set placed_gates {}
 foreach {region prefix side} $gates {
     set icg [[dict get $gate_icg $region] getInst]
     set zone [dict get {ingress ingress lane0 laneA lane2 laneA lane1 laneB lane3 laneB inset inset packer packer} $region]
@@ -328,7 +327,6 @@ foreach {region prefix side} $gates {
         $it connect $enable_net
         put [$it getInst] [expr {$x + 1.0}] [expr {$y + ($side >= 0 ? 1.0 : -1.0)}]
     }
-    dict set placed_gates $region [list $x $y]
 }
 
 # ---------------------------------------------------------------------------
@@ -400,7 +398,7 @@ foreach {region prefix side} $gates {
 set file [open $backend/trunk_taps.txt w]
 puts $file "root [plain_name $root] [plain_name $mux]"
 foreach {region prefix side} $gates {
-    puts $file "gate $region clk_tap_gate_$region clk_tap_enable_$region [plain_name [[[[dict get $gate_icg $region] getInst] findITerm GCLK] getNet]]"
+    puts $file "gate $region clk_tap_gate_${region}_net clk_tap_enable_${region}_net [plain_name [[[[dict get $gate_icg $region] getInst] findITerm GCLK] getNet]]"
 }
 foreach net $free_taps {
     puts $file "free $net"

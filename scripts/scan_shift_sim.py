@@ -19,20 +19,24 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 EXTRA_CYCLES = 40
 PERIOD_NS = 10
 
+SPECIFY = re.compile(r"^\s*specify\b.*?^\s*endspecify\b", re.M | re.S)
 CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 BLOCK = re.compile(r"^(module|primitive)\s+(\w+).*?^end\1\b", re.M | re.S)
+
+
+# One line a chain: index, clock domain and length, then anything (such as its ends)
+CHAIN = re.compile(r"^\s*(\d+)\s+(\w+)\s+(\d+)\b")
 
 
 def read_chains(path):
     chains = []
     for number, line in enumerate(open(path), 1):
-        if line.startswith("chain "):
-            fields = line.split()
-            if len(fields) != 4:
-                raise ValueError(f"{path}:{number}: unparsed chain line: {line.strip()}")
-            chains.append((int(fields[1]), fields[2], int(fields[3])))
-        elif line.strip() and not line.startswith("  "):
+        if not line.strip():
+            continue
+        found = CHAIN.match(line)
+        if not found:
             raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
+        chains.append((int(found.group(1)), found.group(2), int(found.group(3))))
     if not chains:
         raise ValueError(f"{path}: no chains")
     return chains
@@ -40,15 +44,18 @@ def read_chains(path):
 
 def cell_models(netlist_text, work):
     """Writes the kit's RVT models under the names of every threshold flavour the netlist uses."""
+    # Timing blocks are dropped: the simulator refuses some of their forms, and the shift
+    # needs none of them.
     blocks = {}
     for path in MODEL_FILES:
-        for found in BLOCK.finditer(open(f"{MODEL_DIR}/{path}").read()):
+        for found in BLOCK.finditer(SPECIFY.sub("", open(f"{MODEL_DIR}/{path}").read())):
             blocks[found.group(2)] = (found.group(1), found.group(0))
     used = sorted(set(CELL.findall(netlist_text)) - {"module", "input", "output", "wire", "assign"})
     text = ["`timescale 1ns/10ps"]
     text += [body for kind, body in blocks.values() if kind == "primitive"]
     for cell in used:
         if cell == "fakeram_256x128":
+            text.append(SPECIFY.sub("", open(MACRO_MODEL).read()))
             continue
         if PHYSICAL.match(cell):
             text.append(f"module {cell};\nendmodule")
@@ -57,6 +64,11 @@ def cell_models(netlist_text, work):
         if plain not in blocks:
             raise ValueError(f"no cell model for {cell}")
         body = blocks[plain][1].replace(f"module {plain}", f"module {cell}", 1)
+        # The timing checks drove the delayed copies of the inputs; plain wires stand in
+        delayed = sorted(set(re.findall(r"\bdelayed_(\w+)\b", body)))
+        if delayed:
+            body = re.sub(r"endmodule\s*$", "".join(f"  assign delayed_{name} = {name};\n" for name in delayed)
+                          + "endmodule", body)
         # Sequential outputs get 100 ps, so that a clock tree without delays cannot race
         if re.match(r"(DFF|SDF|DLL|DHL)", cell):
             body = re.sub(r"\bbuf\s*\((Q|QN),", r"buf #0.1 (\1,", body)
@@ -154,8 +166,6 @@ def main():
 
     binary = os.path.join(args.work, "scan_tb.vvp")
     sources = [bench, args.netlist, cells]
-    if "fakeram_256x128" in netlist_text:
-        sources.append(MACRO_MODEL)
     build = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_tb"] + sources,
                            capture_output=True, text=True)
     if build.returncode != 0:
