@@ -56,14 +56,17 @@ proc macro_slot {name} {
 
 set macro_width  [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]]
 set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getHeight]]
-set pair_pitch   [expr {2 * $macro_width + $inner_channel}]
+set pin_pitch    [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+set pair_pitch   [expr {2 * $macro_width + $pair_gap + $inner_channel}]
 
-# The north tier sits on the row grid, within one row of the core's top edge
-set north_y      [expr {floor(($core_height - $macro_height) / $row_height + 1e-6) * $row_height}]
+# The north tier sits on the M4 track grid, within one track of the core's top edge.
+# Off the grid, none of its pins has an access point for the router.
+set north_y      [expr {floor(($core_height - $macro_height) / $pin_pitch + 1e-6) * $pin_pitch}]
 
 # Macro placement
 # Each pair stands back to back, R0 with its pins to the west and MY with its pins to the
-# east, so that every inner channel faces the pin edges of two macros.
+# east, so that every inner channel faces the pin edges of two macros. A small gap keeps
+# the two macros' M4 obstructions apart.
 set placed 0
 set pairs {}
 foreach inst [$block getInsts] {
@@ -73,7 +76,7 @@ foreach inst [$block getInsts] {
     set x [on_sites [expr {$west_zone + $pair * $pair_pitch}]]
     set orientation R0
     if {$slot % 2} {
-        set x [on_sites [expr {$x + $macro_width}]]
+        set x [on_sites [expr {$x + $macro_width + $pair_gap}]]
         set orientation MY
     }
     set y [expr {$eye == 0 ? $north_y : 0.0}]

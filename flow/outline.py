@@ -69,7 +69,8 @@ def main():
     width = snap(aspect * height, site)
 
     per_tier = macros // 2
-    spare = width - per_tier * macro_width
+    pairs_per_tier = per_tier // 2
+    spare = width - per_tier * macro_width - pairs_per_tier * float(conf["pair_gap"])
     west, east, channel = (float(conf[k]) for k in ("west_zone", "east_zone", "inner_channel"))
     pairs = per_tier // 2
     scale = spare / (west + east + (pairs - 1) * channel)

@@ -32,6 +32,7 @@ set east_zone        30
 set inner_channel    20
 
 set macro_halo       1.0
+set pair_gap         0.216
 set channel_density  70
 set corridor_height  2.7
 

@@ -164,7 +164,7 @@ def check_macros(report, conf, die, macros):
         for pair in range(7):
             if 2 * pair in boxes and 2 * pair + 1 in boxes:
                 gap = boxes[2 * pair + 1][0] - boxes[2 * pair][2]
-                if not 0 <= gap < float(conf["site_width"]):
+                if not float(conf["pair_gap"]) - 1e-6 <= gap < float(conf["pair_gap"]) + float(conf["site_width"]):
                     wrong.append(f"eye {eye} pair {pair} stands {gap:.3f} um apart")
     report.check("macro tiers", not wrong, "; ".join(wrong[:3]) or "both tiers in order, paired back to back")
 
