@@ -36,6 +36,79 @@ stage  = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after synthesis"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]",
+    "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]",
+    "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "ing_data[120]", "ing_data[121]",
+    "ing_data[122]", "ing_data[123]", "ing_data[124]", "ing_data[125]", "ing_data[126]", "ing_data[127]",
+    "ing_data[248]", "ing_data[249]", "ing_data[250]", "ing_data[251]", "ing_data[252]", "ing_data[253]",
+    "ing_data[254]", "ing_data[255]", "reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]",
+    "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+    "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+    "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "reserved descriptor bits, pad bits of each 128-bit pixel word, the byte offset of a 32-bit register and register bits above the widest field are ignored by the interface"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.u_sync.stage"]
+modes  = ["func"]
+reason = "outside reset pin, taken in by the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["desc_rst_n"]
+to     = ["u_desc_reset_sync.u_sync.stage"]
+modes  = ["func"]
+reason = "outside reset pin, taken in by the desc_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.u_sync.stage"]
+modes  = ["func"]
+reason = "outside reset pin, taken in by the reg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_descriptor.request", "u_descriptor.acknowledge",
+          "u_registers.config_request", "u_registers.config_acknowledge",
+          "u_registers.read_request", "u_registers.read_acknowledge",
+          "u_registers.status_request", "u_registers.status_acknowledge",
+          "u_registers.core_settling"]
+reason = "four-phase handshake levels and the core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_descriptor.hold_data"]
+reason = "descriptor held stable on the desc_clk side from request until acknowledge; the core takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.config_hold"]
+reason = "configuration set held stable during its handshake; the core loads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.read_index", "u_registers.read_hold"]
+reason = "read address and read data held stable during the read handshake; each side loads them only after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.status_hold"]
+reason = "status events held stable during their handshake; the register side loads them only after the synchronized request"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
