@@ -40,6 +40,15 @@ set_design_rules -same_polarity
 read_rtl -top $env(TOP) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Margins for layout
+# The port budgets count from the mean clock arrival at the registers, so ports are timed
+# here without a clock tree latency. With one, the ingress ready output looked late and
+# the whole clock was eased. Late delays count 5% above the layout's derate, as room for
+# the placed wires.
+set_clock_latency 0 [get_clocks {core_clk desc_clk reg_clk}]
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 synthesize -effort medium
 
 report_results
