@@ -143,6 +143,7 @@ module foyer_ftu #(
   logic         decision_hold;
   logic [11:0]  active_rows;
   logic [8:0]   lane_groups;
+  logic [7:0]   ingress_words;
   logic [3:0]   frame_tag;
   logic [12:0]  next_output_row;
   logic         ingress_window;
@@ -153,11 +154,13 @@ module foyer_ftu #(
   logic [19:0]  slot_select;
   logic [4:0]   slot_mask;
   logic         read_next;
-  logic         read_now;
-  logic [7:0]   read_address;
-  logic [LANES-1:0]   word_load;
-  logic [LANES-1:0]   pixel_valid;
-  logic [3*LANES-1:0] pixel_x;
+  logic [LANES-1:0]    read_now;
+  logic [8*LANES-1:0]  read_address;
+  logic [5*LANES-1:0]  read_slots;
+  logic [20*LANES-1:0] read_select;
+  logic [LANES-1:0]    word_load;
+  logic [LANES-1:0]    pixel_valid;
+  logic [3*LANES-1:0]  pixel_x;
   logic         phase_y;
   logic         inset_start;
   logic         inset_busy;
@@ -227,6 +230,7 @@ module foyer_ftu #(
     .decision_hold        (decision_hold),
     .active_rows          (active_rows),
     .lane_groups          (lane_groups),
+    .ingress_words        (ingress_words),
     .frame_tag            (frame_tag),
     .next_output_row      (next_output_row),
     .ingress_window       (ingress_window),
@@ -239,6 +243,8 @@ module foyer_ftu #(
     .read_next            (read_next),
     .read_now             (read_now),
     .read_address         (read_address),
+    .read_slots           (read_slots),
+    .read_select          (read_select),
     .word_load            (word_load),
     .pixel_valid          (pixel_valid),
     .pixel_x              (pixel_x),
@@ -351,7 +357,7 @@ module foyer_ftu #(
     .frame_tag         (frame_tag),
     .next_output_row   (next_output_row),
     .active_rows       (active_rows),
-    .lane_words        (lane_groups[8:1]),
+    .lane_words        (ingress_words),
     .read_next         (read_next),
     .slot_mask         (slot_mask),
     .inset_busy        (inset_busy),
@@ -400,9 +406,10 @@ module foyer_ftu #(
       .ingress_clk     (ingress_clock),
       .lane_clk        (lane_clock[2*e +: 2]),
       .reset           (core_reset),
-      .read_now        (read_now),
-      .read_address    (read_address),
-      .slot_mask       (slot_mask),
+      .read_now        (read_now[2*e +: 2]),
+      .read_address    (read_address[16*e +: 16]),
+      .read_slots      (read_slots[10*e +: 10]),
+      .read_select     (read_select[40*e +: 40]),
       .slot_select     (slot_select),
       .source_rows     (source_rows),
       .ingress_active  (ingress_active),
@@ -569,16 +576,16 @@ module foyer_ftu #(
     egr_sop |-> $past(egr_row_strobe, 24));
 
   assert property (@(posedge core_clock) disable iff (core_reset || scan_mode || settled != 5'd31)
-    ($past(read_now, 16) && $past(read_address, 16) != 8'd0)
+    ($past(read_now[0], 16) && $past(read_address[7:0], 16) != 8'd0)
       |-> (egr_valid && !egr_sop && !egr_eop
-           && egress_beat == (($past(read_address, 16) == 8'd1) ? 11'd0
-                              : {$past(read_address, 16) - 8'd1, 3'd0} - 11'd4)));
+           && egress_beat == (($past(read_address[7:0], 16) == 8'd1) ? 11'd0
+                              : {$past(read_address[7:0], 16) - 8'd1, 3'd0} - 11'd4)));
 
   assert property (@(posedge core_clock) disable iff (core_reset || scan_mode || settled != 5'd31)
-    ($past(read_now, 17) && $past(read_address, 17) == 8'd0)
+    ($past(read_now[0], 17) && $past(read_address[7:0], 17) == 8'd0)
       |-> (egr_valid && !egr_sop && !egr_eop && egress_beat == 11'd0));
 
   assert property (@(posedge core_clock) disable iff (core_reset || scan_mode || settled != 5'd31)
-    ($past(read_now, 16) && $past(read_address, 16) == 8'd0) |-> egr_sop);
+    ($past(read_now[0], 16) && $past(read_address[7:0], 16) == 8'd0) |-> egr_sop);
 
 endmodule

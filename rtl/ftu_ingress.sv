@@ -58,16 +58,12 @@ module ftu_ingress (
   output logic         late_event
 );
 
+  // 16 is 1 mod 5, so the nibbles of a row number add up to a value with
+  // the same remainder, and the remainder takes a small table.
   function automatic logic [2:0] modulo_five(input logic [10:0] value);
-    logic [3:0] remainder;
-    remainder = 4'd0;
-    for (int i = 10; i >= 0; i--) begin
-      remainder = {remainder[2:0], value[i]};
-      if (remainder >= 4'd5) begin
-        remainder = remainder - 4'd5;
-      end
-    end
-    return remainder[2:0];
+    logic [5:0] digits;
+    digits = 6'(value[3:0]) + 6'(value[7:4]) + 6'(value[10:8]);
+    return 3'(digits % 6'd5);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -76,43 +72,56 @@ module ftu_ingress (
   logic [240:0] entry0;
   logic [240:0] entry1;
   logic         head_select;
+  logic         control_select;
   logic         tail_select;
   logic [1:0]   fill_count;
   logic         push;
   logic         pop;
-  logic [240:0] head;
+  logic [239:0] head;
+  logic [19:0]  head_control;
   logic         head_valid;
   logic         head_last;
   logic [240:0] incoming;
 
-  assign push       = ing_valid & ing_ready;
-  assign incoming   = {ing_last, ing_data[247:128], ing_data[119:0]};
-  assign head       = head_select ? entry1 : entry0;
-  assign head_valid = (fill_count != 2'd0);
-  assign head_last  = head[240];
+  // The last flag and the header fields take their own copy of the head
+  // pointer, so that the packet state does not wait for the tree that
+  // drives 240 data multiplexers.
+  assign push         = ing_valid & ing_ready;
+  assign incoming     = {ing_last, ing_data[247:128], ing_data[119:0]};
+  assign head         = head_select ? entry1[239:0] : entry0[239:0];
+  assign head_control = control_select ? {entry1[240], entry1[23:8], entry1[2:0]}
+                                       : {entry0[240], entry0[23:8], entry0[2:0]};
+  assign head_valid   = (fill_count != 2'd0);
+  assign head_last    = head_control[19];
 
   // The free entry loads whenever ready is high, so that ing_valid steers
   // only the pointers. A load without a transfer leaves the entry free.
+  // The entries take a copy of ready, which leaves the port's own flop at
+  // its pin.
+  logic entry_ready;
+
   always_ff @(posedge gated_clk) begin
-    if (ing_ready && !tail_select) begin
+    if (entry_ready && !tail_select) begin
       entry0 <= incoming;
     end
-    if (ing_ready && tail_select) begin
+    if (entry_ready && tail_select) begin
       entry1 <= incoming;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      head_select <= 1'b0;
-      tail_select <= 1'b0;
-      fill_count  <= '0;
+      head_select    <= 1'b0;
+      control_select <= 1'b0;
+      tail_select    <= 1'b0;
+      fill_count     <= '0;
     end else begin
       if (push) begin
         tail_select <= ~tail_select;
       end
       if (pop) begin
-        head_select <= ~head_select;
+        head_select    <= ~head_select;
+        control_select <= ~control_select;
       end
       fill_count <= fill_count + {1'b0, push} - {1'b0, pop};
     end
@@ -152,7 +161,8 @@ module ftu_ingress (
                       & ((fill_count == 2'd0) | ((fill_count == 2'd1) & ~push));
 
   always_ff @(posedge clk) begin
-    ing_ready <= ready_next;
+    ing_ready   <= ready_next;
+    entry_ready <= ready_next;
   end
 
   // header checks
@@ -194,6 +204,7 @@ module ftu_ingress (
   // Write sequencing
   // -------------------------------------------------------------------------
   logic [8:0]  word_index;
+  logic        word_half;
   logic        edge_step;
   logic        overflow;
   logic [7:0]  beat_index;
@@ -215,7 +226,9 @@ module ftu_ingress (
   assign edge_next  = header_periphery && !edge_step && ((word_index == 9'd0) || (word_index == last_word));
   assign conflict   = header_periphery ? (read_next & |(slot_mask & slot_bit))
                                        : (inset_busy & (claimed_bank != write_bank[packet_eye]));
-  assign word_data  = word_index[0] ? head[239:120] : head[119:0];
+
+  // word_half is a copy of word_index[0] for the 120 word multiplexers
+  assign word_data  = word_half ? head[239:120] : head[119:0];
 
   always_comb begin
     issue   = 1'b0;
@@ -267,6 +280,7 @@ module ftu_ingress (
       claimed_bank    <= 1'b0;
       claimed_tag     <= '0;
       word_index      <= '0;
+      word_half       <= 1'b0;
       edge_step       <= 1'b0;
       overflow        <= 1'b0;
       slot_claim      <= 1'b0;
@@ -286,10 +300,10 @@ module ftu_ingress (
       case (state)
         IDLE: begin
           if (head_valid) begin
-            header_kind <= head[1:0];
-            packet_eye  <= head[2];
-            header_tag  <= head[11:8];
-            packet_row  <= head[23:12];
+            header_kind <= head_control[1:0];
+            packet_eye  <= head_control[2];
+            header_tag  <= head_control[6:3];
+            packet_row  <= head_control[18:7];
             header_last <= head_last;
             state       <= CHECK;
           end
@@ -321,6 +335,7 @@ module ftu_ingress (
               claimed_bank <= write_bank[packet_eye];
               claimed_tag  <= frame_tag;
               word_index   <= '0;
+              word_half    <= 1'b0;
               edge_step    <= 1'b0;
               overflow     <= 1'b0;
               state        <= WRITE;
@@ -337,6 +352,7 @@ module ftu_ingress (
             end
             if (advance) begin
               word_index <= word_index + 9'd1;
+              word_half  <= ~word_half;
             end
             if (pop && beat_over) begin
               overflow <= 1'b1;
@@ -385,44 +401,45 @@ module ftu_ingress (
     end
   end
 
+  // The fields load in every cycle and only write_valid waits for the
+  // decision, because an enable on 140 flops was the slowest path here.
+  // Without write_valid the buffers ignore them.
   always_ff @(posedge gated_clk) begin
-    if (issue) begin
-      write_periphery   <= header_periphery;
-      write_eye         <= packet_eye;
-      write_slot        <= packet_slot;
-      write_target_bank <= claimed_bank;
-      write_part        <= word_index[0];
-      if (!header_periphery) begin
-        write_half_a    <= 1'b0;
-        write_half_b    <= 1'b0;
-        write_address_a <= word_index[8:1];
-        write_address_b <= word_index[8:1];
-        write_data      <= word_data;
-      end else if (edge_step && !lane_b_word) begin
-        write_half_a    <= 1'b1;
-        write_half_b    <= 1'b0;
-        write_address_a <= 8'd0;
-        write_address_b <= 8'd0;
-        write_data      <= {4{word_data[29:0]}};
-      end else if (edge_step) begin
-        write_half_a    <= 1'b0;
-        write_half_b    <= 1'b1;
-        write_address_a <= 8'd0;
-        write_address_b <= lane_words + 8'd1;
-        write_data      <= {4{word_data[119:90]}};
-      end else if (!lane_b_word) begin
-        write_half_a    <= 1'b1;
-        write_half_b    <= (word_index == half_words - 9'd1);
-        write_address_a <= word_index[7:0] + 8'd1;
-        write_address_b <= 8'd0;
-        write_data      <= word_data;
-      end else begin
-        write_half_a    <= (word_index == half_words);
-        write_half_b    <= 1'b1;
-        write_address_a <= lane_words + 8'd1;
-        write_address_b <= lane_offset + 8'd1;
-        write_data      <= word_data;
-      end
+    write_periphery   <= header_periphery;
+    write_eye         <= packet_eye;
+    write_slot        <= packet_slot;
+    write_target_bank <= claimed_bank;
+    write_part        <= word_index[0];
+    if (!header_periphery) begin
+      write_half_a    <= 1'b0;
+      write_half_b    <= 1'b0;
+      write_address_a <= word_index[8:1];
+      write_address_b <= word_index[8:1];
+      write_data      <= word_data;
+    end else if (edge_step && !lane_b_word) begin
+      write_half_a    <= 1'b1;
+      write_half_b    <= 1'b0;
+      write_address_a <= 8'd0;
+      write_address_b <= 8'd0;
+      write_data      <= {4{word_data[29:0]}};
+    end else if (edge_step) begin
+      write_half_a    <= 1'b0;
+      write_half_b    <= 1'b1;
+      write_address_a <= 8'd0;
+      write_address_b <= lane_words + 8'd1;
+      write_data      <= {4{word_data[119:90]}};
+    end else if (!lane_b_word) begin
+      write_half_a    <= 1'b1;
+      write_half_b    <= (word_index == half_words - 9'd1);
+      write_address_a <= word_index[7:0] + 8'd1;
+      write_address_b <= 8'd0;
+      write_data      <= word_data;
+    end else begin
+      write_half_a    <= (word_index == half_words);
+      write_half_b    <= 1'b1;
+      write_address_a <= lane_words + 8'd1;
+      write_address_b <= lane_offset + 8'd1;
+      write_data      <= word_data;
     end
   end
 

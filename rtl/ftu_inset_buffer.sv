@@ -67,6 +67,8 @@ module ftu_inset_buffer #(
   // Write side: bank tags and the swap at each accepted strobe
   // -------------------------------------------------------------------------
   logic        read_bank;
+  logic [1:0]  lane_bank;
+  logic        bank_swap;
   logic [1:0]  bank_valid;
   logic [1:0]  bank_present;
   logic [1:0]  bank_ready;
@@ -85,21 +87,27 @@ module ftu_inset_buffer #(
                                && ({1'b0, bank_row[b]} + 13'd1 == next_output_row);
   end
 
+  // The banks swap unless the read bank already holds the row of the strobe
+  // and the write bank does not. Each lane's read side has its own copy of
+  // the read bank, which steers 120 data multiplexers and the lane's macro
+  // selects.
+  assign bank_swap = event_accept && (bank_shows_row[write_bank] || !bank_shows_row[read_bank]);
+
   always_ff @(posedge ingress_clk) begin
     if (reset) begin
       read_bank    <= 1'b0;
+      lane_bank    <= '0;
       bank_valid   <= '0;
       bank_present <= '0;
       bank_ready   <= '0;
       bank_row[0]  <= '0;
       bank_row[1]  <= '0;
     end else begin
+      if (bank_swap) begin
+        read_bank <= ~read_bank;
+        lane_bank <= ~lane_bank;
+      end
       if (event_accept) begin
-        if (bank_shows_row[write_bank]) begin
-          read_bank <= write_bank;
-        end else if (!bank_shows_row[read_bank]) begin
-          read_bank <= write_bank;
-        end
         bank_ready <= bank_valid & bank_present & {2{~event_clear}};
       end
 
@@ -120,12 +128,20 @@ module ftu_inset_buffer #(
     end
   end
 
+  // each bank's test is made before the choice, so the bank pointer only
+  // drives the last multiplexer
+  logic [1:0] bank_free;
+
+  for (genvar b = 0; b < 2; b++) begin : g_free
+    assign bank_free[b] = !(bank_valid[b] && ({1'b0, bank_row[b]} >= next_output_row));
+  end
+
   always_ff @(posedge ingress_clk) begin
     if (reset) begin
       write_bank_free <= 1'b0;
       inset_present   <= 1'b0;
     end else begin
-      write_bank_free <= !(bank_valid[write_bank] && ({1'b0, bank_row[write_bank]} >= next_output_row));
+      write_bank_free <= bank_free[write_bank];
       inset_present   <= (bank_ready[0] && bank_row[0] == row_y) || (bank_ready[1] && bank_row[1] == row_y);
     end
   end
@@ -194,8 +210,34 @@ module ftu_inset_buffer #(
   logic [4:0]   lane_alpha [2];
   logic [119:0] bank_data [2][2];
   logic         write_to_eye;
+  logic         macro_write;
+  logic         macro_bank;
+  logic         macro_part;
+  logic [7:0]   macro_address;
+  logic [119:0] macro_data;
 
   assign write_to_eye = write_valid & ingress_active & ~write_periphery & (write_eye == 1'(EYE));
+
+  // The write bus comes 300 um from the ingress, so a write takes one more
+  // register here and reaches its macro a cycle after a line-buffer write.
+  // A write issued just before the row control's busy window opens still
+  // lands two cycles before the first read of the row. The register runs on
+  // the free-running clock, like the macros, so that a closing ingress gate
+  // can not hold a write back.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      macro_write <= 1'b0;
+    end else begin
+      macro_write <= write_to_eye;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_bank    <= write_target_bank;
+    macro_part    <= write_part;
+    macro_address <= write_address;
+    macro_data    <= write_data;
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar p = 0; p < 2; p++) begin : g_part
@@ -204,20 +246,22 @@ module ftu_inset_buffer #(
       logic         write_hit;
       logic [127:0] rdata;
 
-      assign read_a    = read_request[0] & inset_active & (read_bank == 1'(b)) & (read_part[0] == 1'(p));
-      assign read_b    = read_request[1] & inset_active & (read_bank == 1'(b)) & (read_part[1] == 1'(p));
-      assign write_hit = write_to_eye & (write_target_bank == 1'(b)) & (write_part == 1'(p));
+      assign read_a    = read_request[0] & inset_active & (lane_bank[0] == 1'(b)) & (read_part[0] == 1'(p));
+      assign read_b    = read_request[1] & inset_active & (lane_bank[1] == 1'(b)) & (read_part[1] == 1'(p));
+      assign write_hit = macro_write & (macro_bank == 1'(b)) & (macro_part == 1'(p));
 
       ftu_sram_256x128 u_sram (
         .clk   (clk),
         .ce    (read_a | read_b | write_hit),
         .we    (write_hit & ~read_a & ~read_b),
-        .addr  (read_a ? read_address[0] : (read_b ? read_address[1] : write_address)),
-        .wdata ({8'd0, write_data}),
+        .addr  (read_a ? read_address[0] : (read_b ? read_address[1] : macro_address)),
+        .wdata ({8'd0, macro_data}),
         .rdata (rdata)
       );
 
       assign bank_data[b][p] = rdata[119:0];
+
+      assert property (@(posedge clk) disable iff (reset) !(write_hit && (read_a || read_b)));
     end
   end
 
@@ -280,7 +324,7 @@ module ftu_inset_buffer #(
       end
       part_d <= part;
       if (request_d) begin
-        word <= bank_data[read_bank][part_d];
+        word <= bank_data[lane_bank[l]][part_d];
       end
     end
 

@@ -395,32 +395,38 @@ module ftu_lane (
   // terms arrive early and the decode then costs no more than the pick.
   // Each tap is first + second. Copy repeats P11 + its neighbour on all four
   // taps, because (-1, 9, 9, -1) on four equal taps is (0, 16, 0, 0).
-  logic first_p11;
-  logic first_row1;
-  logic first_col1;
-  logic first_diag;
-  logic first_anti;
-  logic second_p11;
-  logic second_p12;
-  logic second_p21;
-  logic second_row1;
-  logic second_row2;
-  logic second_col1;
-  logic second_col2;
+  // Each channel and each tap row has its own copy of the selects, so that
+  // no flop drives more than 40 multiplexer inputs.
+  logic [2:0] first_p11;
+  logic [2:0] first_row1;
+  logic [2:0] first_col1;
+  logic [2:0] first_diag;
+  logic [2:0] first_anti;
+  logic [2:0] second_p11;
+  logic [2:0] second_p12;
+  logic [2:0] second_p21;
+  logic [2:0] second_row1;
+  logic [2:0] second_row2;
+  logic [2:0] second_col1;
+  logic [2:0] second_col2;
+  logic [2:0] second_diag;
+  logic [2:0] second_anti;
 
   always_ff @(posedge clk) begin
-    first_p11   <= phase_00 | (phase_01 & ~wins_h) | (phase_10 & ~wins_v);
-    first_row1  <= phase_x_pipe[4] & wins_h;
-    first_col1  <= phase_y_pipe[4] & wins_v;
-    first_diag  <= phase_11 & wins_d1;
-    first_anti  <= phase_11 & wins_d2;
-    second_p11  <= phase_00;
-    second_p12  <= phase_01 & ~wins_h;
-    second_p21  <= phase_10 & ~wins_v;
-    second_row1 <= phase_01 & wins_h;
-    second_row2 <= phase_11 & wins_h;
-    second_col1 <= phase_10 & wins_v;
-    second_col2 <= phase_11 & wins_v;
+    first_p11   <= {3{phase_00 | (phase_01 & ~wins_h) | (phase_10 & ~wins_v)}};
+    first_row1  <= {3{phase_x_pipe[4] & wins_h}};
+    first_col1  <= {3{phase_y_pipe[4] & wins_v}};
+    first_diag  <= {3{phase_11 & wins_d1}};
+    first_anti  <= {3{phase_11 & wins_d2}};
+    second_p11  <= {3{phase_00}};
+    second_p12  <= {3{phase_01 & ~wins_h}};
+    second_p21  <= {3{phase_10 & ~wins_v}};
+    second_row1 <= {3{phase_01 & wins_h}};
+    second_row2 <= {3{phase_11 & wins_h}};
+    second_col1 <= {3{phase_10 & wins_v}};
+    second_col2 <= {3{phase_11 & wins_v}};
+    second_diag <= {3{phase_11 & wins_d1}};
+    second_anti <= {3{phase_11 & wins_d2}};
   end
 
   // ---------------------------------------------------------------------------
@@ -435,20 +441,20 @@ module ftu_lane (
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       for (int k = 0; k < 4; k++) begin
-        first_next[c][k] = ({10{first_p11}}  & channel(window[5][1][1], c))
-                         | ({10{first_row1}} & channel(window[5][1][k], c))
-                         | ({10{first_col1}} & channel(window[5][k][1], c))
-                         | ({10{first_diag}} & channel(window[5][k][k], c))
-                         | ({10{first_anti}} & channel(window[5][k][3-k], c));
-        second_next[c][k] = ({10{second_p11}}  & channel(window[5][1][1], c))
-                          | ({10{second_p12}}  & channel(window[5][1][2], c))
-                          | ({10{second_p21}}  & channel(window[5][2][1], c))
-                          | ({10{second_row1}} & channel(window[5][1][k], c))
-                          | ({10{second_row2}} & channel(window[5][2][k], c))
-                          | ({10{second_col1}} & channel(window[5][k][1], c))
-                          | ({10{second_col2}} & channel(window[5][k][2], c))
-                          | ({10{first_diag}}  & channel(window[5][k][k], c))
-                          | ({10{first_anti}}  & channel(window[5][k][3-k], c));
+        first_next[c][k] = ({10{first_p11[c]}}  & channel(window[5][1][1], c))
+                         | ({10{first_row1[c]}} & channel(window[5][1][k], c))
+                         | ({10{first_col1[c]}} & channel(window[5][k][1], c))
+                         | ({10{first_diag[c]}} & channel(window[5][k][k], c))
+                         | ({10{first_anti[c]}} & channel(window[5][k][3-k], c));
+        second_next[c][k] = ({10{second_p11[c]}}  & channel(window[5][1][1], c))
+                          | ({10{second_p12[c]}}  & channel(window[5][1][2], c))
+                          | ({10{second_p21[c]}}  & channel(window[5][2][1], c))
+                          | ({10{second_row1[c]}} & channel(window[5][1][k], c))
+                          | ({10{second_row2[c]}} & channel(window[5][2][k], c))
+                          | ({10{second_col1[c]}} & channel(window[5][k][1], c))
+                          | ({10{second_col2[c]}} & channel(window[5][k][2], c))
+                          | ({10{second_diag[c]}} & channel(window[5][k][k], c))
+                          | ({10{second_anti[c]}} & channel(window[5][k][3-k], c));
       end
     end
   end

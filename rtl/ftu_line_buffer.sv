@@ -9,10 +9,11 @@ module ftu_line_buffer #(
   input  logic [1:0]    lane_clk,
   input  logic          reset,
 
-  // read schedule
-  input  logic          read_now,
-  input  logic [7:0]    read_address,
-  input  logic [4:0]    slot_mask,
+  // read schedule, one copy per half
+  input  logic [1:0]    read_now,
+  input  logic [15:0]   read_address,
+  input  logic [9:0]    read_slots,
+  input  logic [39:0]   read_select,
   input  logic [19:0]   slot_select,
   input  logic [43:0]   source_rows,
 
@@ -135,7 +136,7 @@ module ftu_line_buffer #(
       logic         write_hit;
       logic [127:0] rdata;
 
-      assign read_hit  = read_now & slot_mask[s];
+      assign read_hit  = read_now[h] & read_slots[5*h + s];
       assign write_hit = write_to_eye & (write_slot == 3'(s)) & ((h == 0) ? write_half_a : write_half_b);
 
       // the lane read keeps its slot; the ingress never schedules a write against it
@@ -143,7 +144,7 @@ module ftu_line_buffer #(
         .clk   (clk),
         .ce    (read_hit | write_hit),
         .we    (write_hit & ~read_hit),
-        .addr  (read_hit ? read_address : ((h == 0) ? write_address_a : write_address_b)),
+        .addr  (read_hit ? read_address[8*h +: 8] : ((h == 0) ? write_address_a : write_address_b)),
         .wdata ({8'd0, write_data}),
         .rdata (rdata)
       );
@@ -159,7 +160,7 @@ module ftu_line_buffer #(
         logic [119:0] selected;
         selected = '0;
         for (int s = 0; s < 5; s++) begin
-          selected = selected | (slot_select[5*j + s] ? slot_data[s] : 120'd0);
+          selected = selected | (read_select[20*h + 5*j + s] ? slot_data[s] : 120'd0);
         end
         row_q[j] <= selected;
       end

@@ -76,25 +76,34 @@ module ftu_registers (
                          early_event,
                          underrun_event};
 
-  function automatic logic [15:0] saturating_increment(input logic [15:0] value, input logic enable);
-    return (enable && value != 16'hFFFF) ? value + 16'd1 : value;
-  endfunction
+  // Each saturating counter keeps a registered flag for 0xFFFF, set by the
+  // count that reaches it, so that the increment does not wait for a
+  // sixteen-bit compare.
+  logic [15:0] event_count [4];
+  logic [3:0]  count_full;
+
+  for (genvar i = 0; i < 4; i++) begin : g_count
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        event_count[i] <= '0;
+        count_full[i]  <= 1'b0;
+      end else if (status_event[i] && !count_full[i]) begin
+        event_count[i] <= event_count[i] + 16'd1;
+        count_full[i]  <= (event_count[i] == 16'hFFFE);
+      end
+    end
+  end
+
+  assign underrun_count  = event_count[0];
+  assign early_count     = event_count[1];
+  assign malformed_count = event_count[2];
+  assign late_count      = event_count[3];
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      underrun_count  <= '0;
-      early_count     <= '0;
-      malformed_count <= '0;
-      late_count      <= '0;
-      rows_sent       <= '0;
-    end else begin
-      underrun_count  <= saturating_increment(underrun_count, status_event[0]);
-      early_count     <= saturating_increment(early_count, status_event[1]);
-      malformed_count <= saturating_increment(malformed_count, status_event[2]);
-      late_count      <= saturating_increment(late_count, status_event[3]);
-      if (row_sent_event) begin
-        rows_sent <= rows_sent + 16'd1;
-      end
+      rows_sent <= '0;
+    end else if (row_sent_event) begin
+      rows_sent <= rows_sent + 16'd1;
     end
   end
 

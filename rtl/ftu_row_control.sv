@@ -32,6 +32,7 @@ module ftu_row_control #(
   output logic         decision_hold,
   output logic [11:0]  active_rows,
   output logic [8:0]   lane_groups,
+  output logic [7:0]   ingress_words,
   output logic [3:0]   frame_tag,
   output logic [12:0]  next_output_row,
   output logic         ingress_window,
@@ -44,14 +45,16 @@ module ftu_row_control #(
   output logic [19:0]  slot_select,
   output logic [4:0]   slot_mask,
 
-  // line-buffer reads and lanes
-  output logic         read_next,
-  output logic         read_now,
-  output logic [7:0]   read_address,
-  output logic [LANES-1:0]   word_load,
-  output logic [LANES-1:0]   pixel_valid,
-  output logic [3*LANES-1:0] pixel_x,
-  output logic         phase_y,
+  // line-buffer reads, one copy per lane, and lanes
+  output logic                read_next,
+  output logic [LANES-1:0]    read_now,
+  output logic [8*LANES-1:0]  read_address,
+  output logic [5*LANES-1:0]  read_slots,
+  output logic [20*LANES-1:0] read_select,
+  output logic [LANES-1:0]    word_load,
+  output logic [LANES-1:0]    pixel_valid,
+  output logic [3*LANES-1:0]  pixel_x,
+  output logic                phase_y,
 
   // inset read side
   output logic         inset_start,
@@ -78,35 +81,36 @@ module ftu_row_control #(
   output logic [31:0]  strobe_time
 );
 
+  // 16 is 1 mod 5, so the nibbles of a row number add up to a value with
+  // the same remainder, and the remainder takes a small table.
   function automatic logic [2:0] modulo_five(input logic [10:0] value);
-    logic [3:0] remainder;
-    remainder = 4'd0;
-    for (int i = 10; i >= 0; i--) begin
-      remainder = {remainder[2:0], value[i]};
-      if (remainder >= 4'd5) begin
-        remainder = remainder - 4'd5;
-      end
-    end
-    return remainder[2:0];
+    logic [5:0] digits;
+    digits = 6'(value[3:0]) + 6'(value[7:4]) + 6'(value[10:8]);
+    return 3'(digits % 6'd5);
   endfunction
 
   // -------------------------------------------------------------------------
   // Strobe capture and spacing
   // -------------------------------------------------------------------------
+  logic        strobe_pin;
+  logic        frame_start_pin;
+  logic        capture_reset;
   logic        strobe_q;
   logic        frame_start_q;
   logic [10:0] spacing_count;
   logic        spacing_done;
 
+  // The capture flops take the pins with no logic in front, since the
+  // strobe arrives 390 ps into the cycle. Their reset acts one register
+  // later, on the captured value.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      strobe_q      <= 1'b0;
-      frame_start_q <= 1'b0;
-    end else begin
-      strobe_q      <= row_strobe;
-      frame_start_q <= frame_start;
-    end
+    strobe_pin      <= row_strobe;
+    frame_start_pin <= frame_start;
+    capture_reset   <= reset;
   end
+
+  assign strobe_q      = strobe_pin & ~capture_reset;
+  assign frame_start_q = frame_start_pin & ~capture_reset;
 
   assign strobe_accept = strobe_q & spacing_done;
 
@@ -128,6 +132,7 @@ module ftu_row_control #(
   // Row number, frame and applied configuration
   // -------------------------------------------------------------------------
   logic [12:0] row_number;
+  logic        row_full;
   logic        frame_pending;
   logic        frame_started;
   logic        apply_frame;
@@ -141,6 +146,7 @@ module ftu_row_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       row_number     <= '0;
+      row_full       <= 1'b0;
       frame_pending  <= 1'b0;
       frame_started  <= 1'b0;
       frame_tag      <= '0;
@@ -150,10 +156,14 @@ module ftu_row_control #(
       prefill_rows   <= 4'd4;
       lane_pixels    <= 11'd1920;
     end else begin
+      // a registered flag marks the saturated count, so that the
+      // increment does not wait for a thirteen-bit compare
       if (strobe_q && frame_start_q) begin
         row_number <= '0;
-      end else if (strobe_q && row_number != '1) begin
+        row_full   <= 1'b0;
+      end else if (strobe_q && !row_full) begin
         row_number <= row_number + 13'd1;
+        row_full   <= (row_number == 13'h1FFE);
       end
 
       if (apply_frame) begin
@@ -171,6 +181,16 @@ module ftu_row_control #(
         prefill_rows   <= pending_prefill_rows;
         lane_pixels    <= pending_lane_pixels;
       end
+    end
+  end
+
+  // The ingress at the west end takes its own copy of the words per lane,
+  // which steer its write multiplexers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ingress_words <= 8'd240;
+    end else if (apply_frame) begin
+      ingress_words <= pending_lane_pixels[10:3];
     end
   end
 
@@ -292,12 +312,28 @@ module ftu_row_control #(
     source_row_next[3] = ({1'b0, center_row} + 12'd2 > {1'b0, source_last}) ? source_last : center_row + 11'd2;
   end
 
+  logic [19:0] select_next;
+  logic [4:0]  mask_next;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      select_next[5*j +: 5] = 5'd1 << modulo_five(source_rows[11*j +: 11]);
+    end
+  end
+
+  assign mask_next = select_next[4:0] | select_next[9:5] | select_next[14:10] | select_next[19:15];
+
+  // Each lane's line-buffer half gets its own copy of the slot selects and
+  // of the read enables and address below, since one copy drove 480
+  // multiplexer inputs across both macro tiers.
   always_ff @(posedge clk) begin
     if (reset) begin
       row_send_d  <= 1'b0;
       source_rows <= '0;
       slot_select <= '0;
       slot_mask   <= '0;
+      read_select <= '0;
+      read_slots  <= '0;
     end else begin
       row_send_d <= row_send_q;
       if (row_send_q) begin
@@ -306,13 +342,10 @@ module ftu_row_control #(
         end
       end
       if (row_send_d) begin
-        for (int j = 0; j < 4; j++) begin
-          slot_select[5*j +: 5] <= 5'd1 << modulo_five(source_rows[11*j +: 11]);
-        end
-        slot_mask <= (5'd1 << modulo_five(source_rows[10:0]))
-                   | (5'd1 << modulo_five(source_rows[21:11]))
-                   | (5'd1 << modulo_five(source_rows[32:22]))
-                   | (5'd1 << modulo_five(source_rows[43:33]));
+        slot_select <= select_next;
+        slot_mask   <= mask_next;
+        read_select <= {LANES{select_next}};
+        read_slots  <= {LANES{mask_next}};
       end
     end
   end
@@ -370,7 +403,7 @@ module ftu_row_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       read_next    <= 1'b0;
-      read_now     <= 1'b0;
+      read_now     <= '0;
       read_address <= '0;
       next_address <= '0;
       word_load_d1 <= 1'b0;
@@ -380,16 +413,16 @@ module ftu_row_control #(
                    && ((tick == 12'd5)
                        || (tick == 12'd6)
                        || ((tick[2:0] == 3'd2) && (tick >= 12'd10) && (next_address <= {1'b0, lane_words} + 9'd1)));
-      read_now  <= read_next;
+      read_now  <= {LANES{read_next}};
       if (row_send_q) begin
         next_address <= '0;
       end else if (read_next) begin
         next_address <= next_address + 9'd1;
       end
       if (read_next) begin
-        read_address <= next_address[7:0];
+        read_address <= {LANES{next_address[7:0]}};
       end
-      word_load_d1 <= read_now;
+      word_load_d1 <= read_now[0];
       word_load    <= {LANES{word_load_d1}};
     end
   end
