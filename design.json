@@ -19,28 +19,104 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "desc_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "desc_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "desc_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "desc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ftu_tb",
-    "files": ["tb/ftu_tb.sv"],
+    "files": [
+      "tb/ftu_ref_pkg.sv",
+      "tb/ftu_bench_pkg.sv",
+      "tb/ftu_reg_master.sv",
+      "tb/ftu_link_source.sv",
+      "tb/ftu_desc_source.sv",
+      "tb/ftu_panel_sink.sv",
+      "tb/ftu_frame_model.sv",
+      "tb/ftu_row_builder.sv",
+      "tb/ftu_host.sv",
+      "tb/ftu_video_runs.sv",
+      "tb/ftu_control_runs.sv",
+      "tb/ftu_reset_runs.sv",
+      "tb/ftu_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": []
+    "data": [
+      "tests/cases/case_full.hex",
+      "tests/cases/case_plain.hex",
+      "tests/cases/case_edges.hex",
+      "tests/cases/case_inset.hex"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/100fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=model",
+      "+test=frame",
+      "+test=gating",
+      "+test=inset",
+      "+test=descriptor",
+      "+test=strobe",
+      "+test=late",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_desc",
+      "+test=reset_reg"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ftu_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
