@@ -106,8 +106,59 @@ check-floorplan-test:
 early: $(BUILD_DIR)/placed.def
 	$(SIGNOFF) run signoff/foyer_ftu.toml --early $< --out $(BUILD_DIR)/early -j $(THREADS)
 
+# ---------------------------------------------------------------------------
+# Verification and sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG ?= signoff/foyer_ftu.toml
+SIGNOFF_DIR    ?= build/signoff
+SIGNOFF_JOBS   ?= 4
+CI_FUNCTION    ?= lock,design,bench
+
+.PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+bench-run:
+	$(MAKE) -f tb/bench.mk bench
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_DIR)/function -j $(SIGNOFF_JOBS)
+
+# The project's own checks of what sign-off does not measure
+own-checks: check-floorplan clock-report scan-sim
+	$(PYTHON) tools/reset_sim.py --netlist $(BACKEND_DIR)/final.v --work $(BACKEND_DIR)/reset_sim
+	$(PYTHON) tests/test_check_floorplan.py
+	$(PYTHON) tests/test_clock_report.py
+	$(PYTHON) tests/test_reset_sim.py $(BACKEND_DIR)/final.v
+
+signoff-full: $(BACKEND_DIR)/$(TOP).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS)
+
+# Every stage from a clean build, then the whole sign-off and the own checks
+signoff: clean
+	$(MAKE) gds
+	$(MAKE) handoff
+	$(MAKE) own-checks
+	$(MAKE) eqcheck
+	$(MAKE) signoff-full
+
+# Continuous integration: function checks, the flow at full size through
+# detailed routing and the ECO, the flow's gates, equivalence, early sign-off
+ci:
+	$(MAKE) model-test
+	$(MAKE) signoff-function
+	$(MAKE) finish
+	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-test
+	$(PYTHON) tests/test_flow_gate.py
+	$(MAKE) early
+	$(MAKE) eqcheck
+
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(BACKEND_DIR)
 
 FORCE:
 
