@@ -43,8 +43,9 @@ The Liberty views are written from the routed database with its extracted
 parasitics, one view for each corner (SS, TT and FF), each in a timing session
 with that corner alone. Their arcs start at the core_clk pin and include the
 block's insertion delay, so the chip must not add it again. They are written
-from the func constraints without a driving cell on core_clk, so the chip's own
-clock driver is counted once, at chip level.
+from the func constraints without their driving cell on the inputs, so the
+chip's own drivers, the clock driver among them, are counted once, at chip
+level.
 
 3 Host packet order
 ===================
@@ -170,12 +171,15 @@ following table gives.
 +--------------+--------------------------------+----------------------------------------------------------+
 | Netlist      | foyer_ftu.v                    | final netlist with scan chains and clock tree            |
 +--------------+--------------------------------+----------------------------------------------------------+
-| SPEF         | foyer_ftu.spef                 | extracted parasitics (ASAP7 has one RC set)              |
+| SPEF         | foyer_ftu_ss.spef,             | extracted parasitics, one file from each corner's        |
+|              | foyer_ftu_tt.spef,             | session. ASAP7 has one RC set, so all three come from    |
+|              | foyer_ftu_ff.spef              | the same rules.                                          |
 +--------------+--------------------------------+----------------------------------------------------------+
 | SDC          | foyer_ftu_func.sdc,            | constraints of both modes                                |
 |              | foyer_ftu_shift.sdc            |                                                          |
 +--------------+--------------------------------+----------------------------------------------------------+
-| Database     | foyer_ftu.odb                  | routed OpenROAD database                                 |
+| Database     | foyer_ftu.odb,                 | routed database of the layout tool, and the same layout  |
+|              | foyer_ftu.def                  | as DEF, which OpenROAD reads                             |
 +--------------+--------------------------------+----------------------------------------------------------+
 | Clock report | foyer_ftu_clock.rpt            | insertion delay and skew per region at SS and FF         |
 +--------------+--------------------------------+----------------------------------------------------------+

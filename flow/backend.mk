@@ -4,6 +4,7 @@
 
 BACKEND_DIR ?= build/backend
 KLAYOUT     ?= klayout
+VIEWER      ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 export BACKEND_DIR
 
 BACKEND_COMMON := flow/backend.tcl flow/settings.tcl constraints/func.sdc
@@ -15,19 +16,21 @@ BACKEND_COMMON := flow/backend.tcl flow/settings.tcl constraints/func.sdc
 # ---------------------------------------------------------------------------
 
 # Placement, with its scan chains, is built first when missing; after that only a change
-# of its bytes counts.
-$(BACKEND_DIR)/trunk.sha: FORCE | $(BUILD_DIR)/placed.def
+# of its bytes counts, and a new RTL reaches the back end through make place alone.
+PLACEMENT := $(if $(wildcard $(BUILD_DIR)/place.odb),,$(BUILD_DIR)/placed.def)
+
+$(BACKEND_DIR)/trunk.sha: FORCE $(PLACEMENT)
 	$(call stamp,$(BUILD_DIR)/place.odb flow/trunk.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/cts.sha: FORCE $(BACKEND_DIR)/trunk.odb
 	$(call stamp,$(BACKEND_DIR)/trunk.odb flow/cts.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/route.sha: FORCE $(BACKEND_DIR)/cts.odb
 	$(call stamp,$(BACKEND_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON))
-$(BACKEND_DIR)/finish.sha: FORCE $(BACKEND_DIR)/route.odb
-	$(call stamp,$(BACKEND_DIR)/route.odb flow/finish.tcl $(BACKEND_COMMON))
-$(BACKEND_DIR)/gds.sha: FORCE $(BACKEND_DIR)/final.def
-	$(call stamp,$(BACKEND_DIR)/final.def)
 $(BACKEND_DIR)/eco.sha: FORCE $(BACKEND_DIR)/route.odb
 	$(call stamp,$(BACKEND_DIR)/route.odb flow/eco.tcl $(BACKEND_COMMON))
+$(BACKEND_DIR)/finish.sha: FORCE $(BACKEND_DIR)/eco.odb
+	$(call stamp,$(BACKEND_DIR)/eco.odb flow/finish.tcl $(BACKEND_COMMON))
+$(BACKEND_DIR)/gds.sha: FORCE $(BACKEND_DIR)/final.def
+	$(call stamp,$(BACKEND_DIR)/final.def)
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -82,7 +85,8 @@ $(BACKEND_DIR)/$(TOP).gds: $(BACKEND_DIR)/gds.sha $(BACKEND_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(BACKEND_DIR)/final.def \
 	  -rd in_files="$(GDS_CELLS)" -rd tech_file=$(BACKEND_DIR)/klayout.lyt -rd layer_map= -rd seal_file= \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_DIR)/gds.log 2>&1
-	@grep -E "ERROR|All LEF cells" $(BACKEND_DIR)/gds.log; ls -l $@
+	@if grep ERROR $(BACKEND_DIR)/gds.log; then exit 1; fi
+	@grep "orphan cells" $(BACKEND_DIR)/gds.log; ls -l $@
 
 picture-final: doc/layout.png
 
@@ -94,40 +98,64 @@ doc/layout.png: $(BACKEND_DIR)/final.def flow/layout_picture.tcl
 # Clock report
 # ---------------------------------------------------------------------------
 
-clock-report: $(BACKEND_DIR)/final.def
+clock-report: $(BACKEND_DIR)/clock_figures.txt
+	$(PYTHON) scripts/clock_report.py $< | tee $(BACKEND_DIR)/clock_report.txt
+
+$(BACKEND_DIR)/clock_figures.txt: $(BACKEND_DIR)/final.def scripts/clock_report.tcl
 	$(call layout_command,scripts/clock_report.tcl,$(BACKEND_DIR)/clock_figures.log) > /dev/null
-	$(PYTHON) scripts/clock_report.py $(BACKEND_DIR)/clock_figures.txt | tee $(BACKEND_DIR)/clock_report.txt
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation
 # ---------------------------------------------------------------------------
 
 scan-sim: $(BACKEND_DIR)/final.def
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
+	/usr/bin/time -f "scan-sim %e s" -o $(BACKEND_DIR)/scan_sim.time \
+	  $(PIN) $(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
 	  --top $(TOP) --work $(BACKEND_DIR)/scan_sim | tee $(BACKEND_DIR)/scan_sim.txt
+	@cat $(BACKEND_DIR)/scan_sim.time
 
 # ---------------------------------------------------------------------------
 # ECO on the routed database
 # ---------------------------------------------------------------------------
 
+# The ECO stage always runs after routing, and the finish stage takes its database.
 eco: $(BACKEND_DIR)/eco.odb
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.sha
 	$(call backend_stage,eco)
-	@grep "^timing" $(BACKEND_DIR)/reports/eco.txt
+	@grep -E "^(timing|trimmed|drc)" $(BACKEND_DIR)/reports/eco.txt
 
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-HANDOFF_DIR := $(BACKEND_DIR)/handoff
+# Each corner's timing view and parasitics come from a session of their own.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_INPUTS := $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKEND_DIR)/$(TOP).gds \
+                  $(BACKEND_DIR)/clock_figures.txt flow/handoff.tcl flow/backend.tcl scripts/clock_report.py \
+                  constraints/func.sdc constraints/shift.sdc
+export HANDOFF_DIR
 
-handoff: $(BACKEND_DIR)/$(TOP).gds clock-report
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BACKEND_DIR)/$(TOP).gds $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.odb $(HANDOFF_DIR)/
+handoff: $(HANDOFF_DIR)/$(TOP).lef
+
+$(HANDOFF_DIR)/handoff.sha: FORCE $(HANDOFF_INPUTS)
+	$(call stamp,$(HANDOFF_INPUTS))
+
+# The clock report goes into the hand-off whatever its verdict, which its last line states.
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/handoff.sha
+	grep -v "^set_driving_cell" constraints/func.sdc > $(BACKEND_DIR)/handoff_func.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(call layout_command,flow/handoff.tcl,$(BACKEND_DIR)/handoff_$$corner.log) > /dev/null; \
+	done
+	cp $(BACKEND_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(BACKEND_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(BACKEND_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp constraints/func.sdc constraints/shift.sdc $(BACKEND_DIR)/clock_report.txt $(HANDOFF_DIR)/
+	cp $(BACKEND_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(BACKEND_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
+	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	$(PYTHON) scripts/clock_report.py $(BACKEND_DIR)/clock_figures.txt > $(HANDOFF_DIR)/$(TOP)_clock.rpt || true
+	@tail -n 1 $(HANDOFF_DIR)/$(TOP)_clock.rpt
 	@ls -l $(HANDOFF_DIR)
 
 # ---------------------------------------------------------------------------

@@ -15,9 +15,9 @@ set_thread_count $::env(THREADS)
 # Libraries at both corners
 # ---------------------------------------------------------------------------
 
-# slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C. The SRAM has one view only, and it
-# serves both corners with the derate of the SDC.
-proc read_corners {} {
+# slow is SS 0.63 V 100 C, typical TT 0.7 V 25 C and fast FF 0.77 V 25 C. The SRAM has
+# one view only, and it serves every corner with the derate of the SDC.
+proc read_corners {{corners {slow fast}}} {
     global platform
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
@@ -25,9 +25,10 @@ proc read_corners {} {
     }
     read_lef $platform/lef/fakeram_256x128.lef
 
-    define_corners slow fast
+    define_corners {*}$corners
     set libdir $platform/lib/NLDM
-    foreach {corner tag} {slow SS fast FF} {
+    foreach corner $corners {
+        set tag [dict get {slow SS typical TT fast FF} $corner]
         foreach vt {LVT RVT SLVT} {
             foreach group {SEQ INVBUF SIMPLE AO OA} {
                 # FF has two SIMPLE releases: take the older, as at SS
@@ -44,10 +45,11 @@ proc read_corners {} {
 # ---------------------------------------------------------------------------
 
 # The platform's clock estimate (51 ohm/um) is far above what the trunk and the tree
-# route on, so clock wires are estimated as M5, the tree's main layer.
+# route on. With the extraction rules read after it, estimates follow the rules that
+# extraction and sign-off use, wire widths of the trunk's rule included.
 proc set_wire_values {} {
     source $::platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_extraction_rules_file $::platform/rcx_patterns.rules
 }
 
 # ---------------------------------------------------------------------------
@@ -136,4 +138,129 @@ proc timing_summary {path} {
         puts $line
     }
     close $file
+}
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+# Signals stay on M2 to M7 (M1 holds the cell pins). Clock nets that reach no register
+# pin, the stem, the trunk and the spines among them, are held to M6 and M7.
+proc set_route_layers {} {
+    set_routing_layers -signal $::route_bottom-$::route_top -clock M6-$::route_top
+    set_global_routing_layer_adjustment $::route_bottom-$::route_top 0.25
+}
+
+# ---------------------------------------------------------------------------
+# Tap balance
+# ---------------------------------------------------------------------------
+
+set delay_buffer BUFx2_ASAP7_75t_SL
+set balance_step 15.0
+set balance_limit 24
+
+# Clock structure of the trunk stage: the stem, the trunk, the spines and their cells.
+# Repairs leave it as it is.
+proc clock_structure {} {
+    set nets {}
+    set insts {}
+    foreach net [$::block getNets] {
+        if {[regexp {^clk_(trunk|spine)_} [plain_name $net]]} { lappend nets $net }
+    }
+    foreach inst [$::block getInsts] {
+        if {[regexp {^clk_(trunk|spine|tap)_} [plain_name $inst]]} { lappend insts $inst }
+    }
+    list $nets $insts
+}
+
+proc hold_clock_structure {hold} {
+    lassign [clock_structure] nets insts
+    foreach object [concat $nets $insts] {
+        $object setDoNotTouch $hold
+    }
+}
+
+# Delay buffers in front of a tap, from the trunk or spine toward the tap
+proc delay_chain {tap} {
+    set chain {}
+    set pin [$tap findITerm A]
+    while {1} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match clk_delay_* [plain_name $inst]]} break
+        set chain [linsert $chain 0 $inst]
+        set pin [$inst findITerm A]
+    }
+    return $chain
+}
+
+# For each tap: mean, least and greatest slow-corner latency of its registers, their
+# count, and the delay of its chain, in ps
+proc tap_figures {} {
+    set figures {}
+    foreach inst [$::block getInsts] {
+        set name [plain_name $inst]
+        if {![regexp {^clk_tap_(spine|enable|free|sram)_} $name]} continue
+        set sinks [clock_sinks [[$inst findITerm Y] getNet]]
+        if {![llength $sinks]} continue
+        set times [lmap it $sinks { clock_arrival $it slow core_clk }]
+        set chain [delay_chain $inst]
+        set delay 0.0
+        if {[llength $chain]} {
+            set delay [expr {[clock_arrival [$inst findITerm A] slow core_clk] -
+                             [clock_arrival [[lindex $chain 0] findITerm A] slow core_clk]}]
+        }
+        dict set figures $name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times] $delay]
+    }
+    return $figures
+}
+
+proc print_tap_figures {figures} {
+    dict for {name values} $figures {
+        puts [format "tap %-28s mean %6.1f min %6.1f max %6.1f ps, %5d sinks, chain %6.1f ps" $name {*}$values]
+    }
+}
+
+# The latest spine or ungated tap without its chain, which every tap is brought up to
+proc balance_target {figures} {
+    tcl::mathfunc::max {*}[lmap {name values} $figures {
+        if {![regexp {^clk_tap_(spine|free)_} $name]} continue
+        expr {[lindex $values 0] - [lindex $values 4]}
+    }]
+}
+
+# Taps near the centre reach their registers sooner than the trunk ends, so each tap
+# gets the delay buffers that bring its registers' mean latency within one step under
+# the target; a chain that is too long loses the buffers next to its tap. Enable
+# registers and SRAMs follow the target and never set it. Returns buffers added and
+# removed.
+proc balance_taps {figures target} {
+    set added 0
+    set removed {}
+    dict for {name values} $figures {
+        lassign $values mean low high count delay
+        set tap [$::block findInst $name]
+        set chain [delay_chain $tap]
+        set have [llength $chain]
+        set step [expr {$have ? $delay / $have : $::balance_step}]
+        set want [expr {$have + int(floor(($target - $mean) / $step))}]
+        set want [expr {min($::balance_limit, max(0, $want))}]
+        if {$want < $have} {
+            lappend removed {*}[lrange $chain $want end]
+            continue
+        }
+        lassign [$tap getLocation] x y
+        for {set k $have} {$k < $want} {incr k} {
+            insert_buffer -buffer_cell $::delay_buffer -load_pins [list [sta::db_to_sta_pin [$tap findITerm A]]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name [string map {clk_tap_ clk_delay_} $name] -net_name [string map {clk_tap_ clk_delay_} $name]_net
+            incr added
+        }
+    }
+    if {[llength $removed]} {
+        remove_buffers {*}[lmap inst $removed { plain_name $inst }]
+    }
+    list $added [llength $removed]
 }

@@ -9,27 +9,20 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set tree_buffers  {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set delay_buffer  BUFx2_ASAP7_75t_L
-set balance_step  22.0
+set tree_buffers  {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set root_buffer   BUFx16f_ASAP7_75t_SL
 set balance_round 6
-set balance_limit 16
 set hold_margin   8.0
-
 
 # ---------------------------------------------------------------------------
 # Nets for the tree builder
 # ---------------------------------------------------------------------------
 
-# Below the trunk: every gated net and every ungated register tap. The gate taps and
+# Below the trunk and the spines: every spine tap and every ungated register tap. The
 # enable taps drive one pin each and keep their own buffer.
 set clock_nets {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    lappend clock_nets [plain_name [[$inst findITerm GCLK] getNet]]
-}
 foreach net [$block getNets] {
-    if {[string match clk_tap_free_*_net [plain_name $net]]} {
+    if {[regexp {^clk_tap_(spine|free)_.*_net$} [plain_name $net]]} {
         lappend clock_nets [plain_name $net]
     }
 }
@@ -77,8 +70,8 @@ foreach inst [$block getInsts] {
 # Trees
 # ---------------------------------------------------------------------------
 
-clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf $root_buffer \
+    -sink_clustering_size 32 -sink_clustering_max_diameter 50
 set_propagated_clock [all_clocks]
 
 # A macro behind a buffer of its own keeps it; any other gets one beside its pin.
@@ -87,7 +80,7 @@ foreach {pin net} $macro_pins {
     if {![string match clk_leaf_*_net [plain_name $net]]} {
         lassign [$pin getAvgXY] ok x y
         set name [string map {. _ [ _ ] _ / _} [plain_name [$pin getInst]]]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list [sta::db_to_sta_pin $pin]] \
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [list [sta::db_to_sta_pin $pin]] \
             -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
             -buffer_name clk_leaf_$name -net_name clk_leaf_${name}_net
     }
@@ -101,64 +94,33 @@ write_db $backend/cts_tree.odb
 # Balance at the taps
 # ---------------------------------------------------------------------------
 
-# Taps near the centre reach their registers sooner than the trunk ends. Delay buffers
-# go in front of such a tap until its registers' mean latency at the slow corner is
-# within one step of the latest register tap's. Enable registers and SRAMs follow that
-# target and never set it.
-proc tap_means {} {
-    set means {}
-    foreach inst [$::block getInsts] {
-        set name [plain_name $inst]
-        if {![regexp {^clk_tap_(gate|enable|free|sram)_} $name]} continue
-        set sinks [clock_sinks [[$inst findITerm Y] getNet]]
-        if {![llength $sinks]} continue
-        set times [lmap it $sinks { clock_arrival $it slow core_clk }]
-        dict set means $name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
-    }
-    return $means
-}
+# Latencies come from global routes: on the placement the estimate takes the trunk and
+# the spines at the default width and puts their far taps up to 80 ps late. The target
+# is taken once, from the first measurement, and later rounds mend what the buffers'
+# own wires changed.
+set_route_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
-# The target is taken once, from the first measurement, and each round adds at most
-# what the step allows, so that no tap passes it and the latest tap never moves.
 set inserted 0
 set target ""
 for {set round 0} {$round < $balance_round} {incr round} {
-    set means [tap_means]
+    set figures [tap_figures]
     if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[lmap {name figures} $means {
-            if {![regexp {^clk_tap_(gate|free)_} $name]} continue
-            lindex $figures 0
-        }]]
+        print_tap_figures $figures
+        set target [balance_target $figures]
     }
-    set added 0
-    dict for {name figures} $means {
-        set short [expr {$target - [lindex $figures 0]}]
-        set count [expr {min($balance_limit, int(floor($short / $balance_step)))}]
-        if {$round == 0} {
-            puts [format "tap %-28s mean %6.1f min %6.1f max %6.1f ps, %5d sinks" $name {*}[lrange $figures 0 3]]
-        }
-        set tap [$block findInst $name]
-        lassign [$tap getLocation] x y
-        for {set k 0} {$k < $count} {incr k} {
-            set input [sta::db_to_sta_pin [$tap findITerm A]]
-            insert_buffer -buffer_cell $delay_buffer -load_pins [list $input] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name [string map {clk_tap_ clk_delay_} $name] -net_name [string map {clk_tap_ clk_delay_} $name]_net
-            incr added
-        }
-    }
-    puts [format "balance round %d: target %.1f ps, %d delay buffers" $round $target $added]
-    incr inserted $added
-    if {!$added} break
+    lassign [balance_taps $figures $target] added removed
+    puts [format "balance round %d: target %.1f ps, %d delay buffers added, %d removed" $round $target $added $removed]
+    incr inserted [expr {$added - $removed}]
+    if {!$added && !$removed} break
     detailed_placement
-    estimate_parasitics -placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
 }
-
-set means [tap_means]
-dict for {name figures} $means {
-    puts [format "tap %-28s mean %6.1f min %6.1f max %6.1f ps, %5d sinks" $name {*}$figures]
-}
+print_tap_figures [tap_figures]
+hold_clock_structure 1
 
 # ---------------------------------------------------------------------------
 # Repair behind the tree
@@ -173,18 +135,22 @@ set_propagated_clock [all_clocks]
 # sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
 
-estimate_parasitics -placement
+# Repair works on the global routes, which foretell the trunk and the spines better
+# than the placement does.
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+global_route -start_incremental
+global_route -end_incremental
 
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set report [stage_report cts.txt]
 file delete $report
 timing_summary $report

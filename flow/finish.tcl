@@ -3,8 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/backend.tcl
-set stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}]
-read_backend_stage $backend/$stage.odb func 1
+read_backend_stage $backend/eco.odb func 1
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

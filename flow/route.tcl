@@ -19,10 +19,7 @@ set hold_margin       8.0
 # Layers
 # ---------------------------------------------------------------------------
 
-# Signals stay on M2 to M7 (M1 holds the cell pins). Clock nets that reach no register
-# pin, the stem and the trunk among them, are held to M6 and M7.
-set_routing_layers -signal $route_bottom-$route_top -clock M6-$route_top
-set_global_routing_layer_adjustment $route_bottom-$route_top 0.25
+set_route_layers
 
 # ---------------------------------------------------------------------------
 # Global route

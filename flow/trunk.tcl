@@ -9,14 +9,18 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set stem_buffer     BUFx24_ASAP7_75t_L
-set trunk_buffer    BUFx24_ASAP7_75t_L
-set tap_buffer      BUFx8_ASAP7_75t_L
-set gate_tap_buffer BUFx4f_ASAP7_75t_L
-set enable_buffer   BUFx2_ASAP7_75t_L
-set macro_buffer    BUFx4f_ASAP7_75t_L
-set repeater_span   200.0
+# Clock cells are SLVT: at SS they are a third faster than LVT, and they are few.
+set stem_buffer     BUFx24_ASAP7_75t_SL
+set trunk_buffer    BUFx24_ASAP7_75t_SL
+set spine_buffer    BUFx24_ASAP7_75t_SL
+set spine_tap       BUFx12f_ASAP7_75t_SL
+set tap_buffer      BUFx12f_ASAP7_75t_SL
+set enable_buffer   BUFx2_ASAP7_75t_SL
+set macro_buffer    BUFx4f_ASAP7_75t_SL
+set repeater_span   250.0
 set enable_reach    15.0
+set spine_pitch     50.0
+set spine_offset    3.0
 
 # Regional gates, west to east, with the side of the trunk that each takes
 set gates {
@@ -37,6 +41,36 @@ proc loads_of {net} {
         if {[$it isOutputSignal]} continue
         set it
     }
+}
+
+# Loads of a net through the buffers that placement put on it. The buffers are taken
+# out and the loads disconnected, so that the net starts bare.
+proc strip_buffers {net} {
+    set sinks {}
+    set stale {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach it [loads_of $net] {
+            set inst [$it getInst]
+            if {[is_buffer [$inst getMaster]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+                lappend stale $inst
+                continue
+            }
+            lappend sinks $it
+        }
+    }
+    foreach it $sinks {
+        $it disconnect
+    }
+    foreach inst $stale {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} { odb::dbNet_destroy $out }
+    }
+    list $sinks [llength $stale]
 }
 
 # Cells go on the site grid in the row under y; the legalizer settles them after.
@@ -163,31 +197,7 @@ if {$mux eq "NULL"} {
 }
 set mux [$mux getInst]
 
-set sinks {}
-set stale {}
-set pending [list $root]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach it [loads_of $net] {
-        set inst [$it getInst]
-        if {[is_buffer [$inst getMaster]]} {
-            lappend pending [[$inst findITerm Y] getNet]
-            lappend stale $inst
-            continue
-        }
-        lappend sinks $it
-    }
-}
-foreach it $sinks {
-    $it disconnect
-}
-foreach inst $stale {
-    set out [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$out ne "NULL"} { odb::dbNet_destroy $out }
-}
-set removed [llength $stale]
+lassign [strip_buffers $root] sinks removed
 
 # Sorting of the sinks
 set gate_icg {}
@@ -211,13 +221,26 @@ foreach it $sinks {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $it
     } else {
-        lassign [$it getAvgXY] ok x y
-        dict lappend free [zone_of [um $x]] $it
+        lappend free $it
     }
 }
 foreach {region prefix side} $gates {
     if {![dict exists $gate_icg $region]} { error "gate $region ($prefix) is not on the core clock root" }
     if {![dict exists $gate_enable $region]} { error "gate $region has no enable register on the core clock root" }
+}
+
+# ---------------------------------------------------------------------------
+# Wire rule
+# ---------------------------------------------------------------------------
+
+# M6 and M7 take only the widths of the kit's table (0.032, 0.16, 0.288 um and up), so a
+# rule of twice the width is routed at the default width. The stem, the trunk and the
+# spines take 0.16 um, a fifth of the resistance, with the 0.072 um spacing that the
+# table asks of such wires.
+create_ndr -name clk_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+
+proc wide {net} {
+    assign_ndr -ndr clk_trunk -net [plain_name $net]
 }
 
 # ---------------------------------------------------------------------------
@@ -245,6 +268,8 @@ set stem [new_buffer $stem_buffer clk_trunk_stem $mux_x [expr {$core_y1 + 2.0}]]
 [$stem findITerm A] connect $root
 set stem_net [new_net clk_trunk_stem_net]
 [$stem findITerm Y] connect $stem_net
+wide $root
+wide $stem_net
 
 # ---------------------------------------------------------------------------
 # Trunk
@@ -261,6 +286,7 @@ foreach {side end} [list west $west_end east $east_end] {
     for {set k 0} {$k < $count} {incr k} {
         set x [expr {$trunk_x + $k * $step + ($k == 0 ? ($side eq "west" ? -3.0 : 3.0) : 0.0)}]
         set net [tap $trunk_buffer clk_trunk_${side}_$k $x $trunk_y $input]
+        wide $net
         dict lappend segments $side [list [expr {$trunk_x + $k * $step}] [expr {$trunk_x + ($k + 1) * $step}] $net]
         set input $net
     }
@@ -275,22 +301,13 @@ proc trunk_net {x} {
     return [lindex [dict get $::segments $side] end 2]
 }
 
-create_ndr -name clk_trunk -width *2 -spacing *2
-assign_ndr -ndr clk_trunk -net [plain_name $root]
-assign_ndr -ndr clk_trunk -net clk_trunk_stem_net
-dict for {side list} $segments {
-    foreach segment $list {
-        assign_ndr -ndr clk_trunk -net [plain_name [lindex $segment 2]]
-    }
-}
-
 # ---------------------------------------------------------------------------
 # Regional gates
 # ---------------------------------------------------------------------------
 
-# A gate stands on the trunk at the centroid of its region's registers, within its zone.
-# Its enable register stands beside it on a tap of its own, so that the tree can give
-# the register the latency of the other registers.
+# A gate stands on the trunk at the centroid of its region's registers, within its zone,
+# with its clock pin on the trunk net. Its enable register stands beside it on a tap of
+# its own, so that the tree can give the register the latency of the other registers.
 proc centroid_x {icg_inst} {
     set net [[$icg_inst findITerm GCLK] getNet]
     set xs {}
@@ -302,6 +319,30 @@ proc centroid_x {icg_inst} {
     expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}
 }
 
+# Pins grouped by x into bins of spine_pitch over their span, as {mean_x pins} pairs
+proc x_groups {pins} {
+    set xs [lmap it $pins { um [lindex [$it getAvgXY] 1] }]
+    set low [tcl::mathfunc::min {*}$xs]
+    set bins {}
+    foreach it $pins x $xs {
+        dict lappend bins [expr {int(($x - $low) / $::spine_pitch)}] [list $it $x]
+    }
+    set groups {}
+    foreach bin [lsort -integer [dict keys $bins]] {
+        set members [dict get $bins $bin]
+        set sum 0.0
+        foreach member $members { set sum [expr {$sum + [lindex $member 1]}] }
+        lappend groups [expr {$sum / [llength $members]}] [lmap member $members { lindex $member 0 }]
+    }
+    return $groups
+}
+
+# The flops behind one gate reach up to 330 um along the band (the ingress gate also
+# clocks the line-buffer and inset-buffer write side), which the tree builder crossed
+# with up to seven levels of default-width wire. Each gate therefore drives a spine of
+# the trunk's rule over the span of its flops, with a tap at the centre of each
+# spine_pitch of them, and the tree builder works below those taps.
+set spine_taps {}
 foreach {region prefix side} $gates {
     set icg [[dict get $gate_icg $region] getInst]
     set zone [dict get {ingress ingress lane0 laneA lane2 laneA lane1 laneB lane3 laneB inset inset packer packer} $region]
@@ -318,8 +359,7 @@ foreach {region prefix side} $gates {
     }
     set y [expr {$trunk_y + $side * 2.0}]
 
-    set net [tap $gate_tap_buffer clk_tap_gate_$region [expr {$x - 2.0}] $y [trunk_net $x]]
-    [dict get $gate_icg $region] connect $net
+    [dict get $gate_icg $region] connect [trunk_net $x]
     put $icg $x $y
 
     set enable_net [tap $enable_buffer clk_tap_enable_$region [expr {$x - 4.0}] [expr {$y + ($side >= 0 ? 1.0 : -1.0)}] [trunk_net $x]]
@@ -327,20 +367,40 @@ foreach {region prefix side} $gates {
         $it connect $enable_net
         put [$it getInst] [expr {$x + 1.0}] [expr {$y + ($side >= 0 ? 1.0 : -1.0)}]
     }
+
+    # Spine
+    set gated [[$icg findITerm GCLK] getNet]
+    lassign [strip_buffers $gated] pins count
+    incr removed $count
+    set spine [tap $spine_buffer clk_spine_$region [expr {$x + 2.0}] $y $gated]
+    wide $spine
+    set spine_y [expr {$trunk_y + $side * $spine_offset}]
+    set k 0
+    foreach {center group} [x_groups $pins] {
+        set net [tap $spine_tap clk_tap_spine_${region}_$k $center $spine_y $spine]
+        foreach it $group {
+            $it connect $net
+        }
+        lappend spine_taps [plain_name $net]
+        incr k
+    }
 }
 
 # ---------------------------------------------------------------------------
 # Ungated taps
 # ---------------------------------------------------------------------------
 
+# The ungated registers get taps on the trunk itself, one at the centre of each
+# spine_pitch of them.
 set free_taps {}
-dict for {zone pins} $free {
-    set x [zone_center $zone]
-    set net [tap $tap_buffer clk_tap_free_$zone $x [expr {$trunk_y - 1.0}] [trunk_net $x]]
-    foreach it $pins {
+set k 0
+foreach {center group} [x_groups $free] {
+    set net [tap $tap_buffer clk_tap_free_$k $center [expr {$trunk_y - 1.0}] [trunk_net $center]]
+    foreach it $group {
         $it connect $net
     }
     lappend free_taps [plain_name $net]
+    incr k
 }
 
 # Macro clock pins
@@ -375,6 +435,7 @@ set held 0
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
     if {[string match clk_trunk_* $name] || [string match clk_tap_* $name] || [string match clk_leaf_* $name] ||
+        [string match clk_spine_* $name] ||
         $inst eq $mux || [string match *u_icg $name] || [string match *enable_q* $name]} {
         $inst setPlacementStatus FIRM
         incr held
@@ -398,7 +459,10 @@ foreach {region prefix side} $gates {
 set file [open $backend/trunk_taps.txt w]
 puts $file "root [plain_name $root] [plain_name $mux]"
 foreach {region prefix side} $gates {
-    puts $file "gate $region clk_tap_gate_${region}_net clk_tap_enable_${region}_net [plain_name [[[[dict get $gate_icg $region] getInst] findITerm GCLK] getNet]]"
+    puts $file "gate $region clk_tap_enable_${region}_net [plain_name [[[[dict get $gate_icg $region] getInst] findITerm GCLK] getNet]] clk_spine_${region}_net"
+}
+foreach net $spine_taps {
+    puts $file "spine $net"
 }
 foreach net $free_taps {
     puts $file "free $net"
@@ -408,6 +472,6 @@ dict for {key net} $macro_taps {
 }
 close $file
 
-puts [format "trunk built: %d buffers taken out, %d gates, %d free taps, %d SRAM taps, %d cells held" \
-    $removed [expr {[llength $gates] / 3}] [llength $free_taps] [dict size $macro_taps] $held]
+puts [format "trunk built: %d buffers taken out, %d gates, %d spine taps, %d free taps, %d SRAM taps, %d cells held" \
+    $removed [expr {[llength $gates] / 3}] [llength $spine_taps] [llength $free_taps] [dict size $macro_taps] $held]
 write_db $backend/trunk.odb

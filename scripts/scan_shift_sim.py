@@ -6,6 +6,7 @@ import argparse
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 
@@ -16,6 +17,7 @@ MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
                "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 MACRO_MODEL = f"{PLATFORM}/verilog/fakeram_256x128.v"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SIMULATE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools", "simulate.py")
 EXTRA_CYCLES = 40
 PERIOD_NS = 10
 
@@ -148,6 +150,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default=f"{sys.executable} {SIMULATE}",
+                        help="command that takes --top TOP and the source files")
     args = parser.parse_args()
 
     try:
@@ -164,15 +168,12 @@ def main():
         print(f"FAIL scan shift: {error}")
         return 1
 
-    binary = os.path.join(args.work, "scan_tb.vvp")
-    sources = [bench, args.netlist, cells]
-    build = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_tb"] + sources,
-                           capture_output=True, text=True)
-    if build.returncode != 0:
-        print(build.stdout + build.stderr)
-        print("FAIL scan shift: the simulator did not compile the netlist")
+    command = shlex.split(args.simulator) + ["--top", "scan_tb", bench, args.netlist, cells]
+    try:
+        run = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        print(f"FAIL scan shift: the simulator did not start: {error}")
         return 1
-    run = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True)
     output = run.stdout
     open(os.path.join(args.work, "scan_sim.log"), "w").write(output + run.stderr)
 
@@ -186,7 +187,8 @@ def main():
         print(f"{index:>5} {domain:<10} {count:>6}")
     missing = [index for index, _, _ in chains if index not in checked]
     if run.returncode != 0 or errors is None or missing:
-        print(f"FAIL scan shift: the simulation ended early (chains not checked: {missing})")
+        print("\n".join((output + run.stderr).strip().splitlines()[-5:]))
+        print(f"FAIL scan shift: the simulation ended with exit {run.returncode} (chains not checked: {missing})")
         return 1
     if int(errors.group(1)):
         print(f"FAIL scan shift: {errors.group(1)} bits came out wrong")

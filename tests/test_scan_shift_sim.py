@@ -11,9 +11,9 @@ NETLIST = "tests/cases/scan_two_chains.v"
 CHAINS = "tests/cases/scan_two_chains.txt"
 
 
-def run(netlist, chains, work):
+def run(netlist, chains, work, options=()):
     result = subprocess.run([sys.executable, "scripts/scan_shift_sim.py", "--netlist", netlist, "--chains", chains,
-                             "--top", "scan_pair", "--work", work], capture_output=True, text=True)
+                             "--top", "scan_pair", "--work", work, *options], capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -28,16 +28,17 @@ def main():
         text = open(NETLIST).read()
         broken = {
             # Stage 2 of chain 1 takes stage 0's output, so the chain is one flop short
-            "chain one flop short": (text.replace(".SI(b1_buffered)", ".SI(b0)"), CHAINS),
+            "chain one flop short": (text.replace(".SI(b1_buffered)", ".SI(b0)"), CHAINS, ()),
             # Stage 1 of chain 0 shifts a constant
-            "chain cut by a tie": (text.replace(".SE(scan_en), .SI(a0)", ".SE(scan_en), .SI(1'b0)"), CHAINS),
-            "chain file missing": (text, os.path.join(folder, "none.txt")),
+            "chain cut by a tie": (text.replace(".SE(scan_en), .SI(a0)", ".SE(scan_en), .SI(1'b0)"), CHAINS, ()),
+            "chain file missing": (text, os.path.join(folder, "none.txt"), ()),
+            "simulator missing": (text, CHAINS, ("--simulator", os.path.join(folder, "no_simulator"))),
         }
         failures = 0
-        for case, (netlist_text, chains) in broken.items():
+        for case, (netlist_text, chains, options) in broken.items():
             netlist = os.path.join(folder, case.replace(" ", "_") + ".v")
             open(netlist, "w").write(netlist_text)
-            code, output = run(netlist, chains, os.path.join(folder, case.replace(" ", "_")))
+            code, output = run(netlist, chains, os.path.join(folder, case.replace(" ", "_")), options)
             verdict = "fails as it must" if code != 0 else "PASSES WRONGLY"
             print(f"{case:<22} {verdict}: {output.strip().splitlines()[-1]}")
             failures += code == 0
