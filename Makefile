@@ -141,7 +141,7 @@ signoff: clean
 	$(MAKE) gds
 	$(MAKE) handoff
 	$(MAKE) own-checks
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) signoff-full
 
 # Continuous integration: function checks, the flow at full size through
@@ -155,7 +155,7 @@ ci:
 	$(MAKE) check-floorplan-test
 	$(PYTHON) tests/test_flow_gate.py
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 clean:
 	rm -rf $(BUILD_DIR) $(BACKEND_DIR)

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/backend/final.def"
+gds   = "build/backend/foyer_ftu.gds"
 
 [[macro]]
 name = "fakeram_256x128"
