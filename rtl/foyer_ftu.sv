@@ -103,6 +103,12 @@ module foyer_ftu #(
   // scan chains are stitched after placement
   assign scan_out = 16'd0;
 
+  // Checks wait until reset is known to be low, because a four-state run
+  // starts with every register unknown.
+  logic row_check;
+
+  assign row_check = (core_reset === 1'b0) && (scan_mode === 1'b0);
+
   // -------------------------------------------------------------------------
   // Regional clock gates
   // -------------------------------------------------------------------------
@@ -276,6 +282,7 @@ module foyer_ftu #(
     .desc_data        (desc_data),
     .core_clk         (core_clock),
     .core_reset       (core_reset),
+    .core_reset_early (core_reset_early),
     .core_settling    (core_settling),
     .strobe_accept    (strobe_accept),
     .timestamp_next   (timestamp_next),
@@ -527,7 +534,7 @@ module foyer_ftu #(
 
     assign stitched[30*n +: 30] = stitch_pixel;
 
-    assert property (@(posedge core_clock) disable iff (core_reset)
+    assert property (@(posedge core_clock) disable iff (!row_check)
       (beat_valid && beat_kind == 2'd1) |-> stitch_valid);
   end
 
@@ -558,6 +565,7 @@ module foyer_ftu #(
   // apron word 17 cycles later.
   logic [10:0] egress_beat;
   logic [4:0]  settled;
+  logic        depth_check;
 
   always_ff @(posedge core_clock) begin
     if (egr_sop) begin
@@ -572,20 +580,22 @@ module foyer_ftu #(
     end
   end
 
-  assert property (@(posedge core_clock) disable iff (core_reset || scan_mode)
+  assign depth_check = row_check && (settled === 5'd31);
+
+  assert property (@(posedge core_clock) disable iff (!row_check)
     egr_sop |-> $past(egr_row_strobe, 24));
 
-  assert property (@(posedge core_clock) disable iff (core_reset || scan_mode || settled != 5'd31)
+  assert property (@(posedge core_clock) disable iff (!depth_check)
     ($past(read_now[0], 16) && $past(read_address[7:0], 16) != 8'd0)
       |-> (egr_valid && !egr_sop && !egr_eop
            && egress_beat == (($past(read_address[7:0], 16) == 8'd1) ? 11'd0
                               : {$past(read_address[7:0], 16) - 8'd1, 3'd0} - 11'd4)));
 
-  assert property (@(posedge core_clock) disable iff (core_reset || scan_mode || settled != 5'd31)
+  assert property (@(posedge core_clock) disable iff (!depth_check)
     ($past(read_now[0], 17) && $past(read_address[7:0], 17) == 8'd0)
       |-> (egr_valid && !egr_sop && !egr_eop && egress_beat == 11'd0));
 
-  assert property (@(posedge core_clock) disable iff (core_reset || scan_mode || settled != 5'd31)
+  assert property (@(posedge core_clock) disable iff (!depth_check)
     ($past(read_now[0], 16) && $past(read_address[7:0], 16) == 8'd0) |-> egr_sop);
 
 endmodule

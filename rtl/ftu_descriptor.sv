@@ -13,6 +13,7 @@ module ftu_descriptor (
   // core_clk domain
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         core_reset_early,
   input  logic         core_settling,
   input  logic         strobe_accept,
   input  logic [31:0]  timestamp_next,
@@ -28,10 +29,9 @@ module ftu_descriptor (
   // -------------------------------------------------------------------------
   logic        core_settling_sync;
   logic        acknowledge_sync;
-  logic        hold_valid;
-  logic        hold_valid_next;
-  logic [47:0] hold_data;
   logic        request;
+  logic        request_next;
+  logic [47:0] hold_data;
   logic        take;
 
   ftu_sync u_sync_settling (
@@ -40,21 +40,17 @@ module ftu_descriptor (
     .q   (core_settling_sync)
   );
 
-  assign take            = desc_valid & desc_ready;
-  assign hold_valid_next = (hold_valid | take) & ~(request & acknowledge_sync);
+  // The request rises on the edge that takes the descriptor, so that the
+  // core side can tell it from one taken before its own reset ended. Only a
+  // desc_clk reset drops it here.
+  assign take         = desc_valid & desc_ready;
+  assign request_next = (request | take) & ~(request & acknowledge_sync);
 
-  // A descriptor not yet committed is dropped when either side resets.
   always_ff @(posedge desc_clk) begin
-    if (desc_reset || core_settling_sync) begin
-      hold_valid <= 1'b0;
-      request    <= 1'b0;
+    if (desc_reset) begin
+      request <= 1'b0;
     end else begin
-      hold_valid <= hold_valid_next;
-      if (request && acknowledge_sync) begin
-        request <= 1'b0;
-      end else if (hold_valid && !acknowledge_sync) begin
-        request <= 1'b1;
-      end
+      request <= request_next;
     end
   end
 
@@ -68,7 +64,7 @@ module ftu_descriptor (
     desc_ready <= ~desc_reset_early
                   & ~desc_reset
                   & ~core_settling_sync
-                  & ~hold_valid_next
+                  & ~request_next
                   & ~acknowledge_sync;
   end
 
@@ -77,6 +73,7 @@ module ftu_descriptor (
   // -------------------------------------------------------------------------
   logic       request_sync;
   logic       acknowledge;
+  logic       stale;
   logic       hold_eye;
   logic [1:0] staging_free;
   logic       commit;
@@ -95,15 +92,27 @@ module ftu_descriptor (
 
   assign hold_eye = hold_data[0];
 
-  // While the core settles after its reset, a request is acknowledged and dropped.
-  assign commit = request_sync & ~acknowledge & ~core_settling & staging_free[hold_eye];
+  // A request seen while the core is in reset belongs to a descriptor taken
+  // before the reset ended. It is acknowledged without a commit, and the
+  // mark clears once the request has fallen. reset_early is used because it
+  // ends one cycle before the logic reset, ahead of a request raised after
+  // core_rst_n rose.
+  always_ff @(posedge core_clk) begin
+    if (core_reset_early) begin
+      stale <= request_sync;
+    end else if (!request_sync) begin
+      stale <= 1'b0;
+    end
+  end
+
+  assign commit = request_sync & ~acknowledge & ~stale & staging_free[hold_eye];
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       acknowledge <= 1'b0;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
-    end else if (core_settling || staging_free[hold_eye]) begin
+    end else if (stale || staging_free[hold_eye]) begin
       acknowledge <= 1'b1;
     end
   end

@@ -150,6 +150,32 @@ module ftu_ingress (
 
   assign header_periphery = (header_kind == 2'd1);
 
+  // Port side of the packet boundary. A header may enter whenever an entry
+  // is free, but payload beats wait until their packet is decided, so that
+  // ready stays low while a packet waits.
+  logic port_header;
+  logic port_open;
+  logic header_push;
+  logic decided;
+
+  assign header_push = push & port_header;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      port_header <= 1'b1;
+      port_open   <= 1'b0;
+    end else begin
+      if (push) begin
+        port_header <= ing_last;
+      end
+      if (header_push) begin
+        port_open <= 1'b0;
+      end else if (decided) begin
+        port_open <= 1'b1;
+      end
+    end
+  end
+
   // ready is registered on the free-running clock and implies an open gate
   logic ready_next;
 
@@ -157,7 +183,7 @@ module ftu_ingress (
                       & ingress_active
                       & ~reset_early
                       & ~reset
-                      & (state != DECIDE)
+                      & (port_open ? ~header_push : (port_header & ~push))
                       & ((fill_count == 2'd0) | ((fill_count == 2'd1) & ~push));
 
   always_ff @(posedge clk) begin
@@ -263,6 +289,11 @@ module ftu_ingress (
 
   assign packet_ok = !overflow && !beat_over
                      && (!header_periphery || ({1'b0, beat_index} == half_words - 9'd1));
+
+  // a packet with payload leaves CHECK or DECIDE to be written or discarded
+  assign decided = ((state == CHECK) && header_malformed && !header_last)
+                   || ((state == DECIDE) && !decision_hold
+                       && (frame_late || (!frame_wait && (row_late || space_free))));
 
   // -------------------------------------------------------------------------
   // Packet state machine

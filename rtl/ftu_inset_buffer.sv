@@ -261,7 +261,7 @@ module ftu_inset_buffer #(
 
       assign bank_data[b][p] = rdata[119:0];
 
-      assert property (@(posedge clk) disable iff (reset) !(write_hit && (read_a || read_b)));
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_hit && (read_a || read_b)));
     end
   end
 

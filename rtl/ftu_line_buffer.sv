@@ -151,7 +151,7 @@ module ftu_line_buffer #(
 
       assign slot_data[s] = rdata[119:0];
 
-      assert property (@(posedge clk) disable iff (reset) !(read_hit && write_hit));
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_hit && write_hit));
     end
 
     // read registers at the macro pins, on the lane's gated clock
