@@ -153,6 +153,7 @@ module foyer_ftu #(
   logic [3:0]   frame_tag;
   logic [12:0]  next_output_row;
   logic         ingress_window;
+  logic         ingress_payload;
   logic         event_accept;
   logic         event_clear;
   logic [11:0]  row_y;
@@ -222,6 +223,7 @@ module foyer_ftu #(
     .reset                (core_reset),
     .row_strobe           (egr_row_strobe),
     .frame_start          (egr_frame_start),
+    .ingress_payload      (ingress_payload),
     .pending_enable       (pending_enable),
     .pending_first_active (pending_first_active),
     .pending_active_rows  (pending_active_rows),
@@ -356,6 +358,7 @@ module foyer_ftu #(
     .reset_early       (core_reset_early),
     .ing_valid         (ing_valid),
     .ing_ready         (ing_ready),
+    .payload_open      (ingress_payload),
     .ing_data          (ing_data),
     .ing_last          (ing_last),
     .ingress_window    (ingress_window),

@@ -10,6 +10,7 @@ module ftu_ingress (
   // link controller port
   input  logic         ing_valid,
   output logic         ing_ready,
+  output logic         payload_open,
   input  logic [255:0] ing_data,
   input  logic         ing_last,
 
@@ -176,10 +177,14 @@ module ftu_ingress (
     end
   end
 
+  // A decided packet is taken to its last beat even when the window closes
+  // under it, so the window ends only between packets.
+  assign payload_open = port_open & ~port_header;
+
   // ready is registered on the free-running clock and implies an open gate
   logic ready_next;
 
-  assign ready_next = ingress_window
+  assign ready_next = (ingress_window | payload_open)
                       & ingress_active
                       & ~reset_early
                       & ~reset

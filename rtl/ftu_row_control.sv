@@ -10,6 +10,7 @@ module ftu_row_control #(
   // panel timing
   input  logic         row_strobe,
   input  logic         frame_start,
+  input  logic         ingress_payload,
 
   // configuration copy from the register file
   input  logic         pending_enable,
@@ -510,7 +511,7 @@ module ftu_row_control #(
       active_d2   <= '0;
     end else begin
       gate_enable <= {packer_enable_next, inset_enable_next, {4{lane_enable_next}},
-                      window_next | (hold_next != 3'd0)};
+                      window_next | (hold_next != 3'd0) | (ingress_payload & ingress_active)};
       active_d1   <= gate_enable[5:0];
       active_d2   <= active_d1;
     end
