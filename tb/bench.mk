@@ -34,7 +34,8 @@ $(BENCH_EXE): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(MACRO_MODEL)
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
 
 # One line per run; a run passes when its last line is BENCH PASS and it
-# printed no failure.
+# printed no failure. Lines starting with "- " are the simulator's own
+# closing report and are not counted as the last line.
 bench: $(BENCH_EXE)
 	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' \
 	  > $(BENCH_DIR)/runs.txt
@@ -45,7 +46,7 @@ bench: $(BENCH_EXE)
 	  start=$$(date +%s.%N); \
 	  $(BENCH_EXE) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $$log; then \
 	    printf "PASS %-22s %6.1f s %s\n" "$$name" "$$seconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \
 	    printf "FAIL %-22s %6.1f s %s\n" "$$name" "$$seconds" "$$(grep -m 1 -E 'BENCH FAIL|%Error|Assertion' $$log)"; \

@@ -4,6 +4,14 @@
 
 package ftu_bench_pkg;
 
+  // Every input changes at a drive point, a quarter period after the rising
+  // edge of the clock that samples it, and is first sampled on the next rising
+  // edge. Outputs are read at falling edges.
+  localparam real DESC_PERIOD_NS  = 4.0;
+  localparam real REG_PERIOD_NS   = 10.0;
+  localparam real DESC_QUARTER_NS = DESC_PERIOD_NS / 4.0;
+  localparam real REG_QUARTER_NS  = REG_PERIOD_NS / 4.0;
+
   // port timing
   localparam int D_ROW        = 24;
   localparam int MIN_SPACING  = 2000;
@@ -104,6 +112,7 @@ package ftu_bench_pkg;
     // presented only once this many strobes were sent, plus a margin
     int             after_strobes;
     int             after_margin;
+    real            queued_ns;
 
     // filled in as the packet crosses the port
     longint         header_edge;
@@ -120,6 +129,7 @@ package ftu_bench_pkg;
       this.word_count    = 0;
       this.after_strobes = 0;
       this.after_margin  = 0;
+      this.queued_ns     = 0.0;
       this.header_edge   = -1;
       this.payload_edge  = -1;
       this.last_edge     = -1;

@@ -35,70 +35,87 @@ module ftu_desc_source (
   // Send
   // ---------------------------------------------------------------------------
 
-  logic [63:0] requests[$];
+  typedef struct {
+    logic [63:0] data;
+    real         queued_ns;
+  } request_t;
+
+  request_t    requests[$];
   desc_record  records [int];
   int          requested = 0;
   int          completed = 0;
-  event        request_made;
   event        request_done;
 
-  // Drives the descriptor at once; the caller is just after a desc_clk edge.
+  // Queues the descriptor and returns once it is transferred, half a
+  // nanosecond after the desc_clk edge that took it. A request made before a
+  // drive point is driven there.
   task automatic send_now(logic [63:0] data, output desc_record record);
     int number;
-    requests.push_back(data);
+    requests.push_back('{data: data, queued_ns: $realtime});
     number = ++requested;
-    -> request_made;
     while (completed < number)
       @(request_done);
     record = records[number];
     records.delete(number);
   endtask
 
-  // one process drives every descriptor
+  bit          busy = 1'b0;
+  bit          accept_seen = 1'b0;
+  int          waited = 0;
+  logic [63:0] data_on_port;
+
+  // desc_valid and desc_ready as the next rising edge samples them
+  always @(negedge desc_clk) begin
+    accept_seen = busy && desc_valid && desc_ready;
+    if (busy && !accept_seen)
+      waited++;
+    if (waited > SEND_TIMEOUT)
+      ftu_tb.fail($sformatf("descriptor 0x%016x not taken in %0d desc_clk cycles", data_on_port, SEND_TIMEOUT));
+  end
+
+  // One process drives every descriptor, changing the port only at the drive
+  // point a quarter period after each rising edge.
   initial begin
     drive_idle();
     forever begin
-      logic [63:0] data;
-      desc_record  record;
-      int          waited;
-      while (requests.size() == 0)
-        @(request_made);
-      data       = requests.pop_front();
-      desc_valid = 1'b1;
-      desc_data  = data;
-      waited     = 0;
-      forever begin
-        @(negedge desc_clk);
-        if (desc_ready)
-          break;
-        waited++;
-        if (waited > SEND_TIMEOUT)
-          ftu_tb.fail($sformatf("descriptor 0x%016x not taken in %0d desc_clk cycles", data, SEND_TIMEOUT));
-      end
+      desc_record record;
+      bit         transferred;
       @(posedge desc_clk);
-      record               = new();
-      record.id            = next_id++;
-      record.data          = data;
-      record.eye           = int'(data[0]);
-      record.transfer_edge = ftu_tb.edge_count;
-      sent.push_back(record);
-      ftu_tb.u_model.desc_transfer(record);
+      transferred = accept_seen;
+      if (transferred) begin
+        accept_seen          = 1'b0;
+        busy                 = 1'b0;
+        record               = new();
+        record.id            = next_id++;
+        record.data          = data_on_port;
+        record.eye           = int'(data_on_port[0]);
+        record.transfer_edge = ftu_tb.edge_count;
+        sent.push_back(record);
+        ftu_tb.u_model.desc_transfer(record);
+      end
+
       #0.5;
-      drive_idle();
-      records[completed + 1] = record;
-      completed++;
-      -> request_done;
+      if (transferred) begin
+        records[completed + 1] = record;
+        completed++;
+        -> request_done;
+      end
+
+      #(DESC_QUARTER_NS - 0.5);
+      if (!busy && requests.size() > 0 && requests[0].queued_ns < $realtime) begin
+        data_on_port = requests.pop_front().data;
+        busy         = 1'b1;
+        waited       = 0;
+        desc_valid   = 1'b1;
+        desc_data    = data_on_port;
+      end else if (!busy && desc_valid) begin
+        drive_idle();
+      end
     end
   end
 
-  task automatic send(logic [63:0] data, output desc_record record);
-    @(posedge desc_clk);
-    #0.5;
-    send_now(data, record);
-  endtask
-
   task automatic send_region(int eye, ftu_ref_pkg::region_t region, output desc_record record);
-    send(ftu_ref_pkg::descriptor(eye, region, 16'($urandom)), record);
+    send_now(ftu_ref_pkg::descriptor(eye, region, 16'($urandom)), record);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -94,6 +94,13 @@ module ftu_frame_model;
 
   open_commit_t open_commits[$];
 
+  // The simulator folds a null test of a class handle wrongly when the test
+  // shares a logical operator or a condition with other terms, so every such
+  // test goes through this function.
+  function automatic bit exists(desc_record d);
+    return d != null;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Reset
   // ---------------------------------------------------------------------------
@@ -164,6 +171,11 @@ module ftu_frame_model;
   // Descriptors
   // ---------------------------------------------------------------------------
 
+  // core edges in three desc_clk cycles, rounded up, plus one for the crossing
+  function automatic int desc_reset_edges();
+    return int'($ceil(3.0 * DESC_PERIOD_NS / (2.0 * ftu_tb.core_half_ns))) + 1;
+  endfunction
+
   function automatic void desc_transfer(desc_record d);
     d.commit_low  = d.transfer_edge + 1;
     d.commit_high = d.transfer_edge + DESC_LATENCY;
@@ -171,6 +183,11 @@ module ftu_frame_model;
       d.lost = 1'b1;
       return;
     end
+    // The core reset reaches the desc_clk side two to three desc_clk cycles
+    // after it acts in the core, so a descriptor taken before then may be
+    // discarded even when the reset port has already risen again.
+    if (d.transfer_edge <= ftu_tb.core_reset_edge + RESET_GUARD + desc_reset_edges())
+      d.maybe_lost = 1'b1;
     // one crossing for both eyes, and one staging register per eye
     for (int i = descriptors.size() - 1; i >= 0; i--) begin
       desc_record p;
@@ -249,7 +266,7 @@ module ftu_frame_model;
       if (!d.maybe_lost && d.commit_high <= k - COMMIT_DELAY) begin
         newest   = d;
         open_one = null;
-      end else if (d.commit_low <= k - COMMIT_DELAY && open_one == null) begin
+      end else if (d.commit_low <= k - COMMIT_DELAY && !exists(open_one)) begin
         open_one = d;
       end
     end
@@ -316,7 +333,7 @@ module ftu_frame_model;
       open_one[eye] = activate(eye, k);
       regions[eye]  = active[eye];
     end
-    if (open_one[0] != null && open_one[1] != null)
+    if (exists(open_one[0]) && exists(open_one[1]))
       ftu_tb.fail("bench placed commits of both eyes too close to one strobe");
 
     if (y >= 0 && y < int'(now_state.applied.ar))
@@ -333,8 +350,8 @@ module ftu_frame_model;
       row_expect  candidate;
       desc_record open_set;
       int         candidates;
-      open_set   = open_one[0] != null ? open_one[0] : open_one[1];
-      candidates = open_set != null ? 2 : 1;
+      open_set   = exists(open_one[0]) ? open_one[0] : open_one[1];
+      candidates = exists(open_set) ? 2 : 1;
       x = null;
       for (int n = 0; n < candidates; n++) begin
         region_t choice [2];

@@ -20,15 +20,23 @@ module ftu_link_source (
   int            packets_sent = 0;
   int            next_id = 0;
   int            gap_percent = 0;
-  bit            taken;
+  bit            beat_taken;
   event          pushed;
+
+  // The simulator folds a null test of a class handle wrongly when the test
+  // shares a logical operator with other terms, so every such test goes
+  // through this function.
+  function automatic bit has_packet();
+    return current != null;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Queue
   // ---------------------------------------------------------------------------
 
   function automatic void push(ingress_packet packet);
-    packet.id = next_id++;
+    packet.id        = next_id++;
+    packet.queued_ns = $realtime;
     queue.push_back(packet);
     -> pushed;
   endfunction
@@ -39,12 +47,12 @@ module ftu_link_source (
 
   // gives up a packet whose header is presented but not yet taken
   function automatic void drop_unstarted();
-    if (current != null && beat == 0)
+    if (has_packet() && beat == 0)
       current = null;
   endfunction
 
   function automatic bit idle();
-    return queue.size() == 0 && current == null;
+    return queue.size() == 0 && !has_packet();
   endfunction
 
   task automatic wait_idle(int limit_cycles, string what);
@@ -55,12 +63,16 @@ module ftu_link_source (
       if (ftu_tb.edge_count - start > limit_cycles)
         ftu_tb.fail($sformatf("%s: ingress queue not drained after %0d cycles (%0d packets left, %s waiting)",
                               what, limit_cycles, queue.size(),
-                              current == null ? "none" : current.name()));
+                              has_packet() ? current.name() : "none"));
     end
   endtask
 
+  // A packet queued in the current time step waits for the next drive point,
+  // so the order of processes within a time step never matters.
   function automatic bit eligible(ingress_packet packet);
     longint strobe_edge;
+    if (packet.queued_ns >= $realtime)
+      return 0;
     if (packet.after_strobes == 0)
       return 1;
     if (ftu_tb.u_sink.strobes_sent < packet.after_strobes)
@@ -86,17 +98,12 @@ module ftu_link_source (
     ing_last  = (beat == current.beats.size() - 1);
   endfunction
 
-  // a beat is taken on an edge when valid and ready were both high before it
-  always @(negedge core_clk)
-    taken = ing_valid && ing_ready;
-
-  task automatic after_transfer(longint e);
+  function automatic void after_transfer(longint e);
     // A beat taken in the first cycles of a core reset enters logic that is
     // about to reset, so its packet is given up.
     if (ftu_tb.core_in_reset) begin
       current.aborted = 1'b1;
       current = null;
-      drive_idle();
       return;
     end
 
@@ -115,31 +122,38 @@ module ftu_link_source (
     end else begin
       beat++;
     end
-  endtask
+  endfunction
+
+  // A beat is booked at the falling edge before the edge that takes it, where
+  // valid and ready have settled. The model then holds every strobe sampled
+  // before that edge and none sampled on it.
+  always @(negedge core_clk) begin
+    beat_taken = 1'b0;
+    if (ing_valid && ing_ready && has_packet()) begin
+      beat_taken = 1'b1;
+      after_transfer(ftu_tb.edge_count + 1);
+    end
+  end
 
   initial begin
-    current = null;
-    taken   = 1'b0;
+    current    = null;
+    beat_taken = 1'b0;
     drive_idle();
     forever begin
       // an idle link sleeps until a packet is queued
-      if (current == null && queue.size() == 0 && !ing_valid)
+      if (!has_packet() && queue.size() == 0 && !ing_valid)
         @(pushed);
-      @(posedge core_clk);
-      #0.15;
-      if (taken && current != null && ing_valid)
-        after_transfer(ftu_tb.edge_count);
-      taken = 1'b0;
+      ftu_tb.next_drive();
 
-      if (current == null && queue.size() > 0 && eligible(queue[0])) begin
+      if (!has_packet() && queue.size() > 0 && eligible(queue[0])) begin
         current = queue.pop_front();
         beat    = 0;
       end
 
-      // valid stays high once raised, so gaps fall only between beats
-      if (current == null)
+      // a beat stays on the port until it is taken, so gaps fall between beats
+      if (!has_packet())
         drive_idle();
-      else if (ing_valid || gap_percent == 0 || ($urandom % 100) >= gap_percent)
+      else if ((ing_valid && !beat_taken) || gap_percent == 0 || ($urandom % 100) >= gap_percent)
         drive_beat();
       else
         drive_idle();
@@ -150,12 +164,12 @@ module ftu_link_source (
   // Core reset
   // ---------------------------------------------------------------------------
 
-  // The link restarts at a packet boundary, so a packet with beats already taken is given up.
+  // The link restarts at a packet boundary, so a packet with beats already
+  // taken is given up. The drive process idles the port at its next drive point.
   function automatic void core_reset();
-    if (current != null && beat > 0) begin
+    if (has_packet() && beat > 0) begin
       current.aborted = 1'b1;
       current = null;
-      drive_idle();
     end
   endfunction
 

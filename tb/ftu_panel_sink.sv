@@ -30,21 +30,21 @@ module ftu_panel_sink (
   event   strobe_made;
   event   strobe_done;
 
-  // strobe sampled on edge k; returns just after edge k
+  // strobe sampled on edge k; returns at the drive point after edge k
   task automatic strobe_at(longint k, bit frame_start);
     int number;
-    if (k <= ftu_tb.edge_count)
-      ftu_tb.fail($sformatf("bench asked for a strobe at past edge %0d", k));
+    if (k <= ftu_tb.drive_edge + 1)
+      ftu_tb.fail($sformatf("bench asked for a strobe at edge %0d, too late to drive it", k));
     request_edge.push_back(k);
     request_frame_start.push_back(frame_start);
     number = ++strobes_requested;
     -> strobe_made;
     while (strobes_sent < number)
       @(strobe_done);
-    #0.05;
   endtask
 
-  // one process drives every strobe and steps the model
+  // One process drives every strobe for exactly one cycle and steps the model
+  // once the edge that sampled it has passed.
   initial begin
     egr_row_strobe  = 1'b0;
     egr_frame_start = 1'b0;
@@ -58,20 +58,18 @@ module ftu_panel_sink (
       ftu_tb.wait_edge(k - 1);
       egr_row_strobe  = 1'b1;
       egr_frame_start = frame_start;
-      @(posedge core_clk);
-      #0.05;
+      ftu_tb.wait_edge(k);
+      egr_row_strobe  = 1'b0;
+      egr_frame_start = 1'($urandom % 7 == 0);
       strobe_edges.push_back(k);
       last_strobe_edge = k;
       ftu_tb.u_model.strobe(k, frame_start);
       strobes_sent++;
       -> strobe_done;
-      #0.05;
-      egr_row_strobe  = 1'b0;
-      egr_frame_start = 1'($urandom % 7 == 0);
     end
   end
 
-  // egr_frame_start alone is ignored
+  // egr_frame_start alone on edge k, which is ignored
   task automatic frame_start_alone(longint k);
     ftu_tb.wait_edge(k - 1);
     egr_frame_start = 1'b1;
@@ -135,6 +133,13 @@ module ftu_panel_sink (
     return 1;
   endfunction
 
+  // The simulator folds a null test of a class handle wrongly when the test
+  // shares a logical operator with other terms, so every such test goes
+  // through this function.
+  function automatic bit has_other(row_expect x);
+    return x.other != null;
+  endfunction
+
   function automatic void check_resolution(row_expect x);
     if (!x.matched[x.use_other ? 1 : 0])
       ftu_tb.fail($sformatf("row %0d (strobe edge %0d) does not show the region set that the commit time calls for: %s",
@@ -181,7 +186,7 @@ module ftu_panel_sink (
         ftu_tb.fail($sformatf("row %0d matches neither region set: %s / %s", x.row, x.mismatch, x.other.mismatch));
     end
     x.received = 1'b1;
-    if (x.other != null && x.resolved)
+    if (x.resolved && has_other(x))
       check_resolution(x);
     ftu_tb.u_model.row_received(x, rx[0][17:16]);
     rows_checked++;

@@ -94,77 +94,89 @@ module ftu_reg_master (
     bit          write;
     logic [11:0] addr;
     logic [31:0] wdata;
+    real         queued_ns;
   } request_t;
 
   request_t    requests[$];
   logic [31:0] results [int];
   int          requested = 0;
   int          completed = 0;
-  event        request_made;
   event        request_done;
 
-  // Drives the request at once; the caller is just after a reg_clk edge.
+  // Queues the access and returns one nanosecond after the reg_clk edge that
+  // completed it. A request made before a drive point is driven there, so an
+  // access queued on return starts in the cycle after the acknowledge.
   task automatic access_now(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
     int number;
-    requests.push_back('{write: write, addr: addr, wdata: wdata});
+    requests.push_back('{write: write, addr: addr, wdata: wdata, queued_ns: $realtime});
     number = ++requested;
-    -> request_made;
     while (completed < number)
       @(request_done);
     rdata = results[number];
     results.delete(number);
   endtask
 
-  // one process runs every access, back to back when requests queue up
+  bit          busy = 1'b0;
+  bit          ack_seen = 1'b0;
+  int          waited = 0;
+  request_t    current;
+  logic [31:0] rdata_seen;
+
+  // reg_ack and reg_rdata as the next rising edge samples them
+  always @(negedge reg_clk) begin
+    ack_seen = busy && reg_ack;
+    if (ack_seen)
+      rdata_seen = reg_rdata;
+    else if (busy)
+      waited++;
+    if (busy && waited > ACCESS_TIMEOUT && !in_reset)
+      ftu_tb.fail($sformatf("register %s of 0x%03x not acknowledged in %0d cycles",
+                            current.write ? "write" : "read", current.addr, ACCESS_TIMEOUT));
+  end
+
+  // One process runs every access, changing the port only at the drive point a
+  // quarter period after each rising edge, back to back when requests queue up.
   initial begin
     drive_idle();
     forever begin
-      request_t    r;
-      logic [31:0] rdata;
-      int          waited;
-      while (requests.size() == 0)
-        @(request_made);
-      r         = requests.pop_front();
-      reg_req   = 1'b1;
-      reg_write = r.write;
-      reg_addr  = r.addr;
-      reg_wdata = r.wdata;
-      waited    = 0;
-      forever begin
-        @(negedge reg_clk);
-        if (reg_ack)
-          break;
-        waited++;
-        if (waited > ACCESS_TIMEOUT && !in_reset)
-          ftu_tb.fail($sformatf("register %s of 0x%03x not acknowledged in %0d cycles",
-                                r.write ? "write" : "read", r.addr, ACCESS_TIMEOUT));
-      end
-      rdata = reg_rdata;
+      bit done;
       @(posedge reg_clk);
+      done     = ack_seen;
+      ack_seen = 1'b0;
+
       #1.0;
-      accesses++;
-      if (r.write && shadow_write(r.addr, r.wdata))
-        ftu_tb.u_model.config_copy(shadow_geometry());
-      drive_idle();
-      results[completed + 1] = rdata;
-      completed++;
-      -> request_done;
+      if (done) begin
+        busy = 1'b0;
+        accesses++;
+        if (current.write && shadow_write(current.addr, current.wdata))
+          ftu_tb.u_model.config_copy(shadow_geometry());
+        results[completed + 1] = rdata_seen;
+        completed++;
+        -> request_done;
+      end
+
+      #(REG_QUARTER_NS - 1.0);
+      if (!busy && requests.size() > 0 && requests[0].queued_ns < $realtime) begin
+        current   = requests.pop_front();
+        busy      = 1'b1;
+        waited    = 0;
+        reg_req   = 1'b1;
+        reg_write = current.write;
+        reg_addr  = current.addr;
+        reg_wdata = current.wdata;
+      end else if (!busy && reg_req) begin
+        drive_idle();
+      end
     end
   end
 
-  task automatic access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
-    @(posedge reg_clk);
-    #1.0;
-    access_now(write, addr, wdata, rdata);
-  endtask
-
   task automatic write(logic [11:0] addr, logic [31:0] data);
     logic [31:0] unused;
-    access(1'b1, addr, data, unused);
+    access_now(1'b1, addr, data, unused);
   endtask
 
   task automatic read(logic [11:0] addr, output logic [31:0] data);
-    access(1'b0, addr, 32'd0, data);
+    access_now(1'b0, addr, 32'd0, data);
   endtask
 
   task automatic read_expect(logic [11:0] addr, logic [31:0] expected, string what);

@@ -167,11 +167,22 @@ module ftu_reset_runs;
         ftu_tb.u_desc.send_now(descriptor(0, eye0, 16'h0), first_after);
       end
     join
+    // A set taken before the short reset reached the desc_clk side may be
+    // discarded; one taken later must be committed.
     ftu_tb.core_cycles(DESC_LATENCY);
     ftu_tb.u_regs.read(REG_COMMIT_TIME_0, value);
-    if (value == 32'd0)
-      ftu_tb.fail($sformatf("descriptor taken at edge %0d, after the core reset ended at edge %0d, not committed",
-                            first_after.transfer_edge, ftu_tb.core_release_edge));
+    if (value == 32'd0 && !first_after.maybe_lost)
+      ftu_tb.fail($sformatf("descriptor taken at edge %0d, after the core reset reached the desc_clk side, not committed",
+                            first_after.transfer_edge));
+    if (value == 32'd0) begin
+      ftu_tb.note($sformatf("descriptor taken at edge %0d, %0d edges after the core reset, was discarded",
+                            first_after.transfer_edge, first_after.transfer_edge - ftu_tb.core_reset_edge));
+      ftu_tb.u_model.resolve_lost(first_after);
+    end else begin
+      ftu_tb.note($sformatf("descriptor taken at edge %0d, %0d edges after the core reset, was committed",
+                            first_after.transfer_edge, first_after.transfer_edge - ftu_tb.core_reset_edge));
+      first_after.maybe_lost = 1'b0;
+    end
     ftu_tb.core_cycles(CONFIG_LATENCY);
     frame_start_and_calibrate();
     ftu_tb.u_host.rows(4 + 12);

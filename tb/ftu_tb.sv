@@ -152,13 +152,32 @@ module ftu_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  // core_clk edge number, counted from the start of simulation, and the edge
+  // whose drive point has passed
+  longint edge_count = 0;
+  longint drive_edge = 0;
+  real    drive_ns = 0.0;
+  real    core_half_ns;
+  real    core_quarter_ns;
+
+  // The count is raised in the clock process before the edge, so a process
+  // that wakes on the edge already reads its number. Half and quarter period
+  // are whole time steps, so the period never drifts.
   // Start phases keep the three clocks from sharing an edge, so ordering at a
   // crossing never depends on the simulator's event order.
   initial begin
     #0.001;
+    core_half_ns    = real'(longint'(core_period_ns * 5000.0)) / 10000.0;
+    core_quarter_ns = real'(longint'(core_period_ns * 2500.0)) / 10000.0;
     forever begin
-      #(core_period_ns / 2.0) core_clk = 1'b1;
-      #(core_period_ns / 2.0) core_clk = 1'b0;
+      #(core_half_ns);
+      edge_count = edge_count + 1;
+      core_clk   = 1'b1;
+      #(core_quarter_ns);
+      drive_ns   = $realtime;
+      drive_edge = edge_count;
+      #(core_half_ns - core_quarter_ns);
+      core_clk   = 1'b0;
     end
   end
 
@@ -166,8 +185,8 @@ module ftu_tb;
     #1.2343;
     forever begin
       desc_clk = 1'b1;
-      #2.0 desc_clk = 1'b0;
-      #2.0;
+      #(DESC_PERIOD_NS / 2.0) desc_clk = 1'b0;
+      #(DESC_PERIOD_NS / 2.0);
     end
   end
 
@@ -175,16 +194,10 @@ module ftu_tb;
     #3.7771;
     forever begin
       reg_clk = 1'b1;
-      #5.0 reg_clk = 1'b0;
-      #5.0;
+      #(REG_PERIOD_NS / 2.0) reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
     end
   end
-
-  // core_clk edge number, counted from the start of simulation
-  longint edge_count = 0;
-
-  always @(posedge core_clk)
-    edge_count <= edge_count + 1;
 
   // ---------------------------------------------------------------------------
   // Failure reports and edge waits
@@ -209,16 +222,20 @@ module ftu_tb;
       $display("trace edge %0d: %s", edge_count, message);
   endfunction
 
-  // Returns just after core edge k. Long waits sleep through most of the
-  // interval, so the simulator does not wake this process on every edge.
+  // Returns at the drive point after core edge k, where a value set is first
+  // sampled on edge k + 1. Long waits sleep through most of the interval, so
+  // the simulator does not wake this process on every edge.
   task automatic wait_edge(longint k);
-    if (edge_count > k)
+    if (drive_edge > k || (drive_edge == k && $realtime > drive_ns))
       fail($sformatf("bench asked to wait for past edge %0d", k));
     if (k - edge_count > 2)
-      #(real'(k - edge_count - 2) * core_period_ns);
-    while (edge_count < k)
-      @(posedge core_clk);
-    #0.1;
+      #(real'(k - edge_count - 2) * 2.0 * core_half_ns);
+    wait (drive_edge >= k);
+  endtask
+
+  // the next drive point not yet reached by the caller
+  task automatic next_drive();
+    wait_edge(drive_edge == edge_count ? edge_count + 1 : edge_count);
   endtask
 
   task automatic core_cycles(int n);
@@ -240,8 +257,7 @@ module ftu_tb;
   bit     core_in_reset = 1'b1;
 
   task automatic core_reset_assert();
-    @(posedge core_clk);
-    #0.1;
+    next_drive();
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_edge = edge_count;
@@ -252,8 +268,7 @@ module ftu_tb;
   endtask
 
   task automatic core_reset_release();
-    @(posedge core_clk);
-    #0.1;
+    next_drive();
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_release_edge = edge_count;
@@ -269,7 +284,7 @@ module ftu_tb;
 
   task automatic desc_reset_assert();
     @(posedge desc_clk);
-    #0.5;
+    #(DESC_QUARTER_NS);
     desc_rst_n = 1'b0;
     u_desc.desc_reset(1'b1);
     u_model.desc_reset();
@@ -277,21 +292,21 @@ module ftu_tb;
 
   task automatic desc_reset_release();
     @(posedge desc_clk);
-    #0.5;
+    #(DESC_QUARTER_NS);
     desc_rst_n = 1'b1;
     u_desc.desc_reset(1'b0);
   endtask
 
   task automatic reg_reset_assert();
     @(posedge reg_clk);
-    #1.0;
+    #(REG_QUARTER_NS);
     reg_rst_n = 1'b0;
     u_regs.reg_reset(1'b1);
   endtask
 
   task automatic reg_reset_release();
     @(posedge reg_clk);
-    #1.0;
+    #(REG_QUARTER_NS);
     reg_rst_n = 1'b1;
     u_regs.reg_reset(1'b0);
   endtask
@@ -317,8 +332,6 @@ module ftu_tb;
   real watchdog_ns;
 
   initial begin
-    egr_row_strobe  = 1'b0;
-    egr_frame_start = 1'b0;
     #0.01;
     case (test)
       "workload":   watchdog_ns = 140_000.0;
