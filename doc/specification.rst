@@ -111,6 +111,10 @@ first synthesis, and placement adds about 5%.
 |                          |                        |            | repair                                       |
 +--------------------------+------------------------+------------+----------------------------------------------+
 
+Synthesis of the implemented RTL gives 91,217 cells, 24,285 of them flops, so
+the design lies about 14% above the planned 80,000 cells as placed. LANES stays
+at 4, since the other values lose rate or add idle lanes.
+
 Every library cell that the RTL names sits behind a wrapper:
 ``ftu_sram_256x128``, ``ftu_clock_gate``, ``ftu_clock_mux``, ``ftu_sync`` and
 ``ftu_reset_sync``.
@@ -273,15 +277,26 @@ data-flow order from west to east, as the following table gives.
 +------------------+------------------------------------------+------------------------------------------------------------+
 
 Ungated taps serve the row control, the descriptor unit, the register
-crossings, the enable registers and the macro clock pins. About 800 of an
-estimated 15,500 core_clk flops are on ungated taps, which puts about 95% behind
-a gate against the target of at least 85%.
+crossings, the enable registers, the write register at the inset macros and the
+macro clock pins. About 1,700 of the 24,285 core_clk flops are on ungated taps,
+which puts about 93% behind a gate against the target of at least 85%.
+
+Each gate drives a buffered spine of wide wire through its region, with a tap
+for every 50 um of flops, and the ungated flops get taps on the trunk in the
+same way. The trunk uses 0.16 um wide M6 at 0.072 um spacing, about a fifth of
+the default wire's resistance. The tree builder clusters up to 32 sinks within
+50 um below each tap. All clock buffers are SLVT cells. Taps are balanced on
+global routes, and the ECO stage trims the balancing delay chains again from
+extracted parasitics.
 
 A gate closes in vertical blanking and outside the scan-out window. The ingress
 gate opens PF rows before the first active row, so that five periphery rows and
 the first inset row can be loaded. The inset-buffer write side is behind the
-ingress gate, because the bank written during row n belongs to row n+1. The
-inset gate is open on row n when row n or row n+1 has an inset in either eye.
+ingress gate, because the bank written during row n belongs to row n+1. Since
+the write side needs nothing from the read side of the row before, the inset
+gate is open only on rows that lie in either eye's active inset. Writes reach
+the inset macros through one register on the free-running clock, which covers
+the 300 um from the ingress and keeps a closing gate from holding a write back.
 Each enable is one register on an ungated tap, placed within 15 um of its gate
 and loaded from the row counters one stage earlier, with no logic between the
 register and the gate. Every gate is held open while core_clk is in reset and in
@@ -380,21 +395,25 @@ at the ports is given in *FOYER-FTU interface*, section 9.
 ------------
 
 The outline is 2:1 (west to east against south to north) at 62% utilization,
-with the macros counted. It is derived from the areas in the following table.
-The cell and hold-cell areas are the estimate before synthesis, and the hold
-cells rest on the typical-only SRAM model. The outline is recomputed from the
-first placed cell count and fixed at RTL freeze.
+with the macros counted. It is derived from the synthesized netlist by
+``flow/outline.py``, with every flop counted at the size of its scan twin, as
+the following table gives. The hold-cell reserve rests on the typical-only SRAM
+model and is an estimate. The outline is fixed at RTL freeze.
 
 ==============================================  ==============
 Item                                            Area
 ==============================================  ==============
-Standard cells, about 80,000 as placed          11,500 um2
-Hold cells at the 3,864 macro inputs            800 um2
-Macros, 28 x 16.72 x 84.0 um                    39,300 um2
-Total                                           51,600 um2
-Core at 62%                                     83,200 um2
-Core at 2:1                                     408 x 204 um
+Standard cells, 91,217 synthesized, scan flops  16,479 um2
+Hold-cell reserve at the macro inputs           800 um2
+Macros, 28 x 16.72 x 84.0 um                    39,325 um2
+Total                                           56,604 um2
+Core at 62%                                     91,297 um2
+Core at 2:1, on the row and site grid           427.14 x 213.57 um
 ==============================================  ==============
+
+The plan's estimate before synthesis was 11,500 um2 of cells and an outline of
+408 x 204 um. The lanes carry more pipeline flops than it assumed (4,342 each),
+and each line buffer needs a five-to-one slot multiplexer on 960 bits.
 
 10.2 Macros, channels and band
 ------------------------------
@@ -409,24 +428,29 @@ to their nominal widths (20 um ingress zone, 20 um channels, 30 um stitch and
 packer zone). The core width and height are divided as the following tables
 give.
 
-==============================================  ========
+==============================================  =========
 West to east                                    Width
-==============================================  ========
-Ingress zone                                    20.5 um
+==============================================  =========
+Ingress zone                                    22.5 um
 14 macros x 16.72 um                            234.1 um
-6 inner channels x 20.5 um                      122.8 um
-Stitch and packer zone                          30.7 um
-Core width                                      408 um
-==============================================  ========
+7 gaps of 0.216 um inside the pairs             1.5 um
+6 inner channels x 22.5 um                      135.2 um
+Stitch and packer zone                          33.8 um
+Core width                                      427.1 um
+==============================================  =========
 
-==============================================  ========
+==============================================  =========
 South to north                                  Height
-==============================================  ========
+==============================================  =========
 South tier (eye 1)                              84 um
-Band                                            36 um
+Band                                            45.6 um
 North tier (eye 0)                              84 um
-Core height                                     204 um
-==============================================  ========
+Core height                                     213.6 um
+==============================================  =========
+
+The two macros of a pair stand 0.216 um apart, so that their M4 obstructions
+keep the spacing rule, and the north tier sits on the M4 track grid, so that the
+router finds an access point on every macro pin.
 
 Each lane's logic sits in its own tier's channels and its half of the band,
 next to its macros, with the read registers at the macro pins. Data therefore
