@@ -22,3 +22,5 @@ TOOL_NAMES := gatesyn laypnr poppy eqcheck signoff verilator yosys openroad klay
 .PHONY: tools-check
 tools-check:
 	@for tool in $(TOOL_NAMES); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+include tools/eqcheck.mk
