@@ -7,7 +7,7 @@ KLAYOUT     ?= klayout
 VIEWER      ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 export BACKEND_DIR
 
-BACKEND_COMMON := flow/backend.tcl flow/settings.tcl constraints/func.sdc
+BACKEND_COMMON := flow/backend.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: trunk cts route finish gds picture-final clock-report handoff eco scan-sim test-backend
 

@@ -12,13 +12,18 @@ set top      $::env(TOP)
 set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------------------
-# Libraries at both corners
+# Libraries at three corners
 # ---------------------------------------------------------------------------
 
 # slow is SS 0.63 V 100 C, typical TT 0.7 V 25 C and fast FF 0.77 V 25 C. The SRAM has
 # one view only, and it serves every corner with the derate of the SDC.
-proc read_corners {{corners {slow fast}}} {
-    global platform
+set corners {slow typical fast}
+
+proc read_corners {{names ""}} {
+    global platform corners corner_libraries
+    if {[llength $names]} {
+        set corners $names
+    }
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -27,16 +32,21 @@ proc read_corners {{corners {slow fast}}} {
 
     define_corners {*}$corners
     set libdir $platform/lib/NLDM
+    set corner_libraries {}
     foreach corner $corners {
         set tag [dict get {slow SS typical TT fast FF} $corner]
+        set files {}
         foreach vt {LVT RVT SLVT} {
             foreach group {SEQ INVBUF SIMPLE AO OA} {
                 # FF has two SIMPLE releases: take the older, as at SS
-                set file [lindex [lsort [glob $libdir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
-                read_liberty -corner $corner $file
+                lappend files [lindex [lsort [glob $libdir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
             }
         }
-        read_liberty -corner $corner $libdir/fakeram_256x128.lib
+        lappend files $libdir/fakeram_256x128.lib
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+        dict set corner_libraries $corner $files
     }
 }
 
@@ -56,13 +66,35 @@ proc set_wire_values {} {
 # Stage database
 # ---------------------------------------------------------------------------
 
-# mode is func or shift. Behind the tree the SDC counts port budgets from the
-# registers' mean clock arrival, so the flag is set before it is read.
+# Both modes are timed in every session, each at every corner: func in the scenes named
+# after the corners, shift in scenes shift_CORNER, so that repairs see what sign-off
+# sees in each mode. Behind the tree the SDC counts port budgets from the registers'
+# mean clock arrival, so the flag is set before it is read, and the SDC is read again
+# once the tree stands. Commands afterwards time the mode given.
+proc read_modes {{mode func}} {
+    set_mode func
+    read_sdc constraints/func.sdc
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_mode shift
+    if {![llength [get_scenes -modes shift]]} {
+        foreach corner $::corners {
+            define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
+        }
+    }
+    read_sdc constraints/shift.sdc
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_mode $mode
+}
+
 proc read_backend_stage {path {mode func} {tree 0}} {
     read_corners
     read_db $path
     set ::clock_tree_built $tree
-    read_sdc constraints/$mode.sdc
+    read_modes $mode
     set_wire_values
 }
 
@@ -126,11 +158,12 @@ proc clock_arrival {iterm corner clock} {
 # Stage figures
 # ---------------------------------------------------------------------------
 
-# One line a corner: worst setup slack, total negative setup slack and worst hold slack, in ps
+# One line a scene: worst setup slack, total negative setup slack and worst hold slack,
+# in ps
 proc timing_summary {path} {
     set file [open $path a]
-    foreach scene [sta::scenes] {
-        set line [format "timing %-5s setup_wns %8.1f tns %10.1f hold_wns %8.1f" [$scene name] \
+    foreach scene [get_scenes] {
+        set line [format "timing %-13s setup_wns %8.1f tns %10.1f hold_wns %8.1f" [get_full_name $scene] \
             [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
             [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
             [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
@@ -138,6 +171,19 @@ proc timing_summary {path} {
         puts $line
     }
     close $file
+}
+
+# The five worst setup and hold ends of each scene, in both modes
+proc report_ends {path} {
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach scene [get_scenes -modes $mode] {
+            set name [get_full_name $scene]
+            report_checks -path_delay max -scenes $name -group_path_count 5 -format end >> $path
+            report_checks -path_delay min -scenes $name -group_path_count 5 -format end >> $path
+        }
+    }
+    set_mode func
 }
 
 # ---------------------------------------------------------------------------
@@ -259,6 +305,106 @@ proc balance_taps {figures target} {
             incr added
         }
     }
+    if {[llength $removed]} {
+        remove_buffers {*}[lmap inst $removed { plain_name $inst }]
+    }
+    list $added [llength $removed]
+}
+
+# ---------------------------------------------------------------------------
+# Shift balance
+# ---------------------------------------------------------------------------
+
+# In shift every domain runs on scan_clk through its own test clock mux, and the trees
+# of desc_clk and reg_clk are far shorter than the trunk, the gates and the trees of
+# core_clk. Paths between the domains, false for hold in func, then hold on one clock
+# with up to 230 ps between launch and capture. Each short tree therefore gets delay
+# buffers between its mux and its root, so that its registers' mean shift latency at
+# the slow corner comes within one step under that of the core_clk registers.
+set shift_domains {desc_clk reg_clk}
+
+# Register clock pins of a func clock, as odb ITerms; called in the func mode
+proc domain_pins {clock} {
+    lmap pin [all_registers -clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set iterm
+    }
+}
+
+# Root net of a domain's tree, behind its mux, found back from a register through buffers
+proc domain_root {clock} {
+    set net [[lindex [domain_pins $clock] 0] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Delay buffers from the mux toward the tree, and the pins that the last one drives
+proc root_chain {clock} {
+    set chain {}
+    set net [domain_root $clock]
+    while {1} {
+        set loads [lmap it [$net getITerms] { expr {[$it isOutputSignal] ? [continue] : $it} }]
+        set inst [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || ![string match clk_delay_shift_* [plain_name $inst]]} break
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    list $chain $loads
+}
+
+proc mean_shift_latency {pins corner} {
+    set sum 0.0
+    foreach it $pins {
+        set sum [expr {$sum + [clock_arrival $it shift_$corner scan_clk]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Sets each chain anew from the latencies of the moment, and leaves the func mode the mode
+# of commands. Returns buffers added and removed.
+proc balance_shift {} {
+    set_mode func
+    set core_pins [domain_pins core_clk]
+    set pins {}
+    set chains {}
+    foreach clock $::shift_domains {
+        dict set pins $clock [domain_pins $clock]
+        dict set chains $clock [root_chain $clock]
+    }
+    set_mode shift
+    set target [mean_shift_latency $core_pins slow]
+    set added 0
+    set removed {}
+    foreach clock $::shift_domains {
+        set mean [mean_shift_latency [dict get $pins $clock] slow]
+        lassign [dict get $chains $clock] chain loads
+        set have [llength $chain]
+        set step $::balance_step
+        if {$have} {
+            set step [expr {([clock_arrival [[lindex $chain end] findITerm Y] shift_slow scan_clk] -
+                             [clock_arrival [[lindex $chain 0] findITerm A] shift_slow scan_clk]) / $have}]
+        }
+        set want [expr {max(0, $have + int(floor(($target - $mean) / $step)))}]
+        puts [format "shift balance %-8s mean %6.1f ps against %6.1f ps, %d delay buffers, %d wanted" \
+            $clock $mean $target $have $want]
+        if {$want < $have} {
+            lappend removed {*}[lrange $chain $want end]
+            continue
+        }
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        for {set k $have} {$k < $want} {incr k} {
+            insert_buffer -buffer_cell $::delay_buffer -load_pins [lmap it $loads { sta::db_to_sta_pin $it }] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clk_delay_shift_$clock -net_name clk_delay_shift_${clock}_net
+            incr added
+        }
+    }
+    set_mode func
     if {[llength $removed]} {
         remove_buffers {*}[lmap inst $removed { plain_name $inst }]
     }

@@ -72,7 +72,8 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffers -root_buf $root_buffer \
     -sink_clustering_size 32 -sink_clustering_max_diameter 50
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_modes
 
 # A macro behind a buffer of its own keeps it; any other gets one beside its pin.
 foreach {pin net} $macro_pins {
@@ -94,10 +95,9 @@ write_db $backend/cts_tree.odb
 # Balance at the taps
 # ---------------------------------------------------------------------------
 
-# Latencies come from global routes: on the placement the estimate takes the trunk and
-# the spines at the default width and puts their far taps up to 80 ps late. The target
-# is taken once, from the first measurement, and later rounds mend what the buffers'
-# own wires changed.
+# Latencies come from global routes, which the extracted clock follows closer than the
+# placement estimate. The target is taken once, from the first measurement, and later
+# rounds mend what the buffers' own wires changed.
 set_route_layers
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -120,6 +120,17 @@ for {set round 0} {$round < $balance_round} {incr round} {
     estimate_parasitics -global_routing
 }
 print_tap_figures [tap_figures]
+
+# Shift balance of the desc_clk and reg_clk trees
+for {set round 0} {$round < 3} {incr round} {
+    lassign [balance_shift] added removed
+    puts [format "shift balance round %d: %d delay buffers added, %d removed" $round $added $removed]
+    if {!$added && !$removed} break
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 hold_clock_structure 1
 
 # ---------------------------------------------------------------------------
@@ -127,16 +138,10 @@ hold_clock_structure 1
 # ---------------------------------------------------------------------------
 
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-
-# scan_en is left free here, so that hold repair also covers the shift paths into SI;
-# sign-off holds it by case analysis in each mode.
-unset_case_analysis [get_ports scan_en]
+read_modes
 
 # Repair works on the global routes, which foretell the trunk and the spines better
-# than the placement does.
+# than the placement does. Hold is repaired in both modes at every corner.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
@@ -155,12 +160,7 @@ set report [stage_report cts.txt]
 file delete $report
 timing_summary $report
 report_clock_skew -clock core_clk -digits 1 >> $report
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -format slack_only >> $report
-    report_checks -path_delay min -scenes $corner -format slack_only >> $report
-}
-report_checks -path_delay max -group_path_count 5 -format end >> $report
-report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_ends $report
 puts "clock tree: $inserted delay buffers"
 
 write_db $backend/cts.odb

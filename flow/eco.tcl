@@ -4,8 +4,6 @@
 
 source flow/backend.tcl
 read_backend_stage $backend/route.odb func 1
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 set_route_layers
 
 set block [ord::get_db_block]
@@ -55,16 +53,19 @@ set target [balance_target $figures]
 hold_clock_structure 0
 global_route -start_incremental
 lassign [balance_taps $figures $target] added removed
+lassign [balance_shift] shift_added shift_removed
 legalize
 global_route -end_incremental
 hold_clock_structure 1
 puts [format "clock trim: target %.1f ps, %d delay buffers added, %d removed" $target $added $removed]
+puts [format "shift trim: %d delay buffers added, %d removed" $shift_added $shift_removed]
 
 detailed_route -output_drc [stage_report eco_trim_drc.rpt] -droute_end_iter 64 -verbose 1
 extract
 print_tap_figures [tap_figures]
 set file [open $report a]
 puts $file [format "trimmed to %.1f ps, %d delay buffers added, %d removed" $target $added $removed]
+puts $file [format "shift trim: %d delay buffers added, %d removed" $shift_added $shift_removed]
 close $file
 timing_summary $report
 

@@ -4,7 +4,6 @@
 
 source flow/backend.tcl
 read_backend_stage $backend/eco.odb func 1
-set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -39,10 +38,5 @@ file delete $report
 timing_summary $report
 report_clock_skew -clock core_clk -digits 1 >> $report
 report_clock_latency -clock core_clk -digits 1 >> $report
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -format slack_only >> $report
-    report_checks -path_delay min -scenes $corner -format slack_only >> $report
-    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end >> $report
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end >> $report
-}
+report_ends $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -91,6 +91,27 @@ proc report_timing_to {report} {
 }
 report_timing_to $build/global_place_timing.txt
 
+# Port buffers
+# Every port that switches meets one buffer and nothing else. buffer_ports passes over
+# the inputs under case analysis (scan_mode and scan_en in this mode), so each of those
+# gets its buffer by insert_buffer. Clock ports are left to the trunk and the trees.
+buffer_ports
+set clock_ports {core_clk desc_clk reg_clk scan_clk}
+set port_buffer BUFx4f_ASAP7_75t_L
+set added 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || [$term getName] in $clock_ports || $net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [string map {[ _ ] _} [$term getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer_$name \
+        -net_name port_${name}_net
+    incr added
+}
+puts "port buffers: $added inputs under case analysis"
+
 # Electrical repair
 # Clock inverters are left to the clock tree. In a data path they also hide a scan chain
 # from the chain check, which follows scan data through BUF, INV and HB cells only.

@@ -4,8 +4,6 @@
 
 source flow/backend.tcl
 read_backend_stage $backend/cts.odb func 1
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 
@@ -51,7 +49,7 @@ file delete $report
 timing_summary $report
 write_db $backend/groute_repaired.odb
 
-set slow_setup [expr {[sta::worst_slack_scene [lindex [sta::scenes] 0] max] * 1e12}]
+set slow_setup [expr {[sta::worst_slack_scene [lindex [get_scenes slow] 0] max] * 1e12}]
 if {$slow_setup < $route_setup_limit} {
     error [format "setup slack %.1f ps after global route is below %.1f ps: no detailed route" $slow_setup $route_setup_limit]
 }

@@ -233,13 +233,14 @@ foreach {region prefix side} $gates {
 # Wire rule
 # ---------------------------------------------------------------------------
 
-# M6 and M7 take only the widths of the kit's table (0.032, 0.16, 0.288 um and up), so a
-# rule of twice the width is routed at the default width. The stem, the trunk and the
-# spines take 0.16 um, a fifth of the resistance, with the 0.072 um spacing that the
-# table asks of such wires.
-create_ndr -name clk_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+# The stem, the trunk and the spines keep the default width at twice the default spacing.
+# The extraction rules hold one width a layer (0.032 um on M6 and M7), and sign-off's
+# extraction times a wider wire as one of that width, while the flow's took a 0.16 um
+# wire at a fifth of the resistance: the far ingress taps then came up to 70 ps later at
+# sign-off than in the flow, and the balance and the hold repair missed that.
+create_ndr -name clk_trunk -spacing {M6:M7 0.064}
 
-proc wide {net} {
+proc spaced {net} {
     assign_ndr -ndr clk_trunk -net [plain_name $net]
 }
 
@@ -268,8 +269,8 @@ set stem [new_buffer $stem_buffer clk_trunk_stem $mux_x [expr {$core_y1 + 2.0}]]
 [$stem findITerm A] connect $root
 set stem_net [new_net clk_trunk_stem_net]
 [$stem findITerm Y] connect $stem_net
-wide $root
-wide $stem_net
+spaced $root
+spaced $stem_net
 
 # ---------------------------------------------------------------------------
 # Trunk
@@ -286,7 +287,7 @@ foreach {side end} [list west $west_end east $east_end] {
     for {set k 0} {$k < $count} {incr k} {
         set x [expr {$trunk_x + $k * $step + ($k == 0 ? ($side eq "west" ? -3.0 : 3.0) : 0.0)}]
         set net [tap $trunk_buffer clk_trunk_${side}_$k $x $trunk_y $input]
-        wide $net
+        spaced $net
         dict lappend segments $side [list [expr {$trunk_x + $k * $step}] [expr {$trunk_x + ($k + 1) * $step}] $net]
         set input $net
     }
@@ -373,7 +374,7 @@ foreach {region prefix side} $gates {
     lassign [strip_buffers $gated] pins count
     incr removed $count
     set spine [tap $spine_buffer clk_spine_$region [expr {$x + 2.0}] $y $gated]
-    wide $spine
+    spaced $spine
     set spine_y [expr {$trunk_y + $side * $spine_offset}]
     set k 0
     foreach {center group} [x_groups $pins] {
