@@ -128,6 +128,8 @@ signoff-function:
 
 # The project's own checks of what sign-off does not measure
 own-checks: check-floorplan clock-report scan-sim
+	$(PYTHON) flow/cell_counts.py $(BACKEND_DIR)/final.v 25 | tee $(BACKEND_DIR)/cell_counts.txt
+	$(PYTHON) tests/test_cell_counts.py
 	$(PYTHON) tools/reset_sim.py --netlist $(BACKEND_DIR)/final.v --work $(BACKEND_DIR)/reset_sim
 	$(PYTHON) tests/test_check_floorplan.py
 	$(PYTHON) tests/test_clock_report.py

@@ -27,6 +27,8 @@ def kind(master):
 
 
 def main():
+    # the specification allows SLVT on at most 25% of the cells
+    limit = float(sys.argv[2]) if len(sys.argv) > 2 else None
     text = open(sys.argv[1]).read()
     masters = Counter(m for m, _ in INSTANCE.findall(text) if m not in KEYWORDS)
     kinds = Counter()
@@ -37,6 +39,9 @@ def main():
         if found:
             vt[found.group(1)] += count
     cells = sum(vt.values())
+    if not cells:
+        print(f"{sys.argv[1]}: no standard cells found")
+        return 1
     print(f"{'kind':<16}{'cells':>9}")
     for name in ("logic", "flop", "buffer", "latch", "clock gate", "tie or physical", "macro"):
         print(f"{name:<16}{kinds[name]:>9}")
@@ -44,7 +49,12 @@ def main():
     for name, label in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
         share = 100.0 * vt[name] / cells if cells else 0.0
         print(f"{label + ' share':<16}{share:>8.1f}%")
+    slvt = 100.0 * vt["SL"] / cells
+    if limit is not None and slvt > limit:
+        print(f"MISS SLVT share {slvt:.1f}% over {limit:.0f}%")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
