@@ -109,7 +109,9 @@ package ftu_bench_pkg;
     logic [255:0]   beats[$];
     int             word_count;
 
-    // presented only once this many strobes were sent, plus a margin
+    // Presented from the drive point after edge k + after_margin, where k is
+    // the edge of strobe number after_strobes, so its header is sampled
+    // after_margin + 1 edges after that strobe.
     int             after_strobes;
     int             after_margin;
     real            queued_ns;

@@ -184,8 +184,23 @@ module ftu_control_runs;
   // test=strobe: early strobes inside a frame and an early frame start
   // ---------------------------------------------------------------------------
 
+  // The first packet of G(Y) is held back until its header is sampled Y edges
+  // after strobe number row_zero + Y, for Y up to last.
+  function automatic void offset_groups(ref ingress_packet list[$], input int row_zero, input int last);
+    for (int y = 0; y <= last; y++) begin
+      int index;
+      index = find_packet(list, KIND_INSET, 0, y + 1);
+      if (index < 0)
+        index = find_packet(list, KIND_INSET, 1, y + 1);
+      list[index].after_strobes = row_zero + y;
+      list[index].after_margin  = y - 1;
+    end
+  endfunction
+
   task automatic run_strobe();
-    longint accepted;
+    ingress_packet list[$];
+    longint        accepted;
+    int            first;
     ftu_tb.u_host.jitter = 0;
     ftu_tb.u_host.configure(1'b1, 4, 14, 3, 16);
     ftu_tb.core_cycles(CONFIG_LATENCY);
@@ -195,7 +210,13 @@ module ftu_control_runs;
     ftu_tb.u_host.send_region(0, region(1, 1, 2, 5, 7, 2));
     ftu_tb.u_host.send_region(1, region(1, 0, 0, 8, 14, 0));
     ftu_tb.u_host.fill_pattern(41, 16, 14);
-    ftu_tb.u_host.queue_frame(0, 16, 14);
+    ftu_tb.u_host.build_frame(0, 16, 14, list);
+
+    // The header of group G(Y)'s first packet is sampled Y edges after the
+    // strobe of row Y, among them the early strobes of rows 4 and 7.
+    first = ftu_tb.u_sink.strobes_sent + 1;
+    offset_groups(list, strobe_number(first, 4), 12);
+    ftu_tb.u_host.queue_list(list);
     ftu_tb.u_host.strobe(1'b1);
     ftu_tb.u_host.calibrate_timestamp();
 
@@ -239,12 +260,42 @@ module ftu_control_runs;
       ftu_tb.fail("bench model did not apply the early frame start");
     ftu_tb.u_host.rows(4 + 8 - 1);
     ftu_tb.u_host.expect_clean_frame(1, "strobe frame 2");
+
+    // Frame 3 prefills over a burst of 13 early strobes, one packet's header
+    // 0 to 12 edges after each. A late packet of another frame leads the
+    // twelve prefill packets.
+    ftu_tb.u_host.configure(1'b1, 15, 10, 15, 16);
+    ftu_tb.core_cycles(CONFIG_LATENCY);
+    ftu_tb.u_host.plan_clear();
+    ftu_tb.u_host.plan(0, 0, region(1, 0, 0, 4, 10, 1));
+    ftu_tb.u_host.plan(1, 0, region(1, 5, 0, 3, 10, 2));
+    ftu_tb.u_host.send_region(0, region(1, 0, 0, 4, 10, 1));
+    ftu_tb.u_host.send_region(1, region(1, 5, 0, 3, 10, 2));
+    ftu_tb.u_host.fill_pattern(43, 16, 10);
+    ftu_tb.u_host.build_frame(2, 16, 10, list);
+    list.push_front(ftu_tb.u_host.raw_packet(KIND_INSET, 1, 10, 0, 1));
+    first = ftu_tb.u_sink.strobes_sent + 1;
+    for (int n = 0; n < 13; n++) begin
+      list[n].after_strobes = strobe_number(first, 1 + n);
+      list[n].after_margin  = n - 1;
+    end
+    offset_groups(list, strobe_number(first, 15), 8);
+    ftu_tb.u_host.queue_list(list);
+    ftu_tb.u_host.strobe(1'b1);
+    accepted = ftu_tb.u_model.last_accept_edge;
+    for (int n = 1; n <= 13; n++)
+      ftu_tb.u_sink.strobe_at(accepted + 140 * n, 1'b0);
+    ftu_tb.u_sink.strobe_at(accepted + MIN_SPACING, 1'b0);
+    ftu_tb.u_host.rows(10 + 1);
+    ftu_tb.u_host.expect_clean_frame(2, "strobe frame 3");
     ftu_tb.u_host.finish("strobe");
   endtask
 
   // ---------------------------------------------------------------------------
   // test=late: late inset and periphery rows, packets of other frames
   // ---------------------------------------------------------------------------
+
+  localparam int LATE_RUN = 260;
 
   task automatic run_late();
     ingress_packet list[$];
@@ -297,8 +348,15 @@ module ftu_control_runs;
     ftu_tb.u_link.push(ftu_tb.u_host.periphery_packet(0, 0, 0, 16));
     ftu_tb.u_link.push(ftu_tb.u_host.inset_packet(0, 1, 9, 8));
     ftu_tb.u_host.queue_frame(1, 16, 6);
+    // Frame 2 opens with a run of packets eight frames ahead, enough to carry
+    // LATE_COUNT past 256. They sit behind its first packet, so they are
+    // decided only once frame 2 has started, and fit in its prefill rows.
     ftu_tb.u_host.fill_pattern(53, 16, 6);
-    ftu_tb.u_host.queue_frame(2, 16, 6);
+    ftu_tb.u_host.build_frame(2, 16, 6, list);
+    for (int n = 0; n < LATE_RUN; n++)
+      list.insert(1 + n, (n % 2 == 0) ? ftu_tb.u_host.raw_packet(KIND_INSET, (n / 2) % 2, 10, n % 6, 1 + n % 3)
+                                      : ftu_tb.u_host.raw_packet(KIND_PERIPHERY, (n / 2) % 2, 10, n % 3, 1 + n % 2));
+    ftu_tb.u_host.queue_list(list);
     ftu_tb.core_cycles(CONFIG_LATENCY);
     ftu_tb.u_host.frame(3 + 6 + 1);
     ftu_tb.u_sink.wait_rows_done("late frame 1");
@@ -308,6 +366,9 @@ module ftu_control_runs;
 
     ftu_tb.u_host.frame(3 + 6 + 1);
     ftu_tb.u_host.expect_clean_frame(2, "late frame 2");
+    if (ftu_tb.u_model.late_count != 4 + LATE_RUN)
+      ftu_tb.fail($sformatf("late frame 2: bench counted %0d late packets, expected %0d", ftu_tb.u_model.late_count,
+                            4 + LATE_RUN));
     ftu_tb.u_host.finish("late");
   endtask
 
@@ -385,11 +446,15 @@ module ftu_control_runs;
     ftu_tb.core_cycles(CONFIG_LATENCY);
     ftu_tb.u_host.plan_clear();
     ftu_tb.u_host.plan(0, 0, region(1, 1, 2, 4, 2, 1));
+    ftu_tb.u_host.plan(1, 0, region(1, 1, 4, 6, 2, 2));
     ftu_tb.u_host.send_region(0, region(1, 1, 2, 4, 2, 1));
+    ftu_tb.u_host.send_region(1, region(1, 1, 4, 6, 2, 2));
     ftu_tb.u_host.fill_pattern(61, 16, 12);
     ftu_tb.u_host.build_frame(0, 16, 12, list);
     // junk and a stale frame ahead of the prefill, more malformed headers
-    // between its periphery rows, and bad lengths on rows the frame needs
+    // between its periphery rows, and bad lengths on rows the frame needs.
+    // Eye 1's inset row 4, the packet after the over-long inset row 3 of
+    // eye 0, waits for its row and must then be written as a good row.
     list.push_front(ftu_tb.u_host.raw_packet(0, 0, 0, 1, 3));
     list.push_front(ftu_tb.u_host.raw_packet(3, 1, 0, 2, 1));
     list.push_front(ftu_tb.u_host.periphery_packet(1, 0, 15, 16));

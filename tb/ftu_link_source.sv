@@ -75,9 +75,9 @@ module ftu_link_source (
       return 0;
     if (packet.after_strobes == 0)
       return 1;
-    if (ftu_tb.u_sink.strobes_sent < packet.after_strobes)
+    if (ftu_tb.u_sink.strobes_requested < packet.after_strobes)
       return 0;
-    strobe_edge = ftu_tb.u_sink.strobe_edges[packet.after_strobes - 1];
+    strobe_edge = ftu_tb.u_sink.strobe_edge_of(packet.after_strobes);
     return ftu_tb.edge_count >= strobe_edge + packet.after_margin;
   endfunction
 

@@ -53,14 +53,16 @@ module ftu_panel_sink (
       bit     frame_start;
       while (request_edge.size() == 0)
         @(strobe_made);
-      k           = request_edge.pop_front();
-      frame_start = request_frame_start.pop_front();
+      k           = request_edge[0];
+      frame_start = request_frame_start[0];
       ftu_tb.wait_edge(k - 1);
       egr_row_strobe  = 1'b1;
       egr_frame_start = frame_start;
       ftu_tb.wait_edge(k);
       egr_row_strobe  = 1'b0;
       egr_frame_start = 1'($urandom % 7 == 0);
+      void'(request_edge.pop_front());
+      void'(request_frame_start.pop_front());
       strobe_edges.push_back(k);
       last_strobe_edge = k;
       ftu_tb.u_model.strobe(k, frame_start);
@@ -68,6 +70,13 @@ module ftu_panel_sink (
       -> strobe_done;
     end
   end
+
+  // edge of strobe number n, counted from 1, once it is sent or requested
+  function automatic longint strobe_edge_of(int n);
+    if (n <= strobes_sent)
+      return strobe_edges[n - 1];
+    return request_edge[n - strobes_sent - 1];
+  endfunction
 
   // egr_frame_start alone on edge k, which is ignored
   task automatic frame_start_alone(longint k);

@@ -142,8 +142,11 @@ module ftu_reset_runs;
 
     // a short core reset in row 3 with the crossing idle, and a descriptor and
     // a register read in the first cycle after it
+    // The CRC beat is sampled on edge k + D_ROW + 33 and the reset acts two or
+    // three edges after the port falls, so it lands on that beat or the one
+    // before.
     eye0 = region(1, 4, 0, 3, 12, 0);
-    ftu_tb.wait_edge(k + D_ROW + 10);
+    ftu_tb.wait_edge(k + D_ROW + 33 - 4);
     if (ftu_tb.u_host.underruns_in_frame(0) != 0)
       ftu_tb.fail("rows before the second core reset underran although the host kept the packet order");
     ftu_tb.core_reset_assert();

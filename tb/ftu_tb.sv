@@ -199,6 +199,28 @@ module ftu_tb;
     end
   end
 
+  // scan clock, free-running in every run but the workload
+  // scan_mode and scan_en stay 0, so no domain may take this clock. The chain
+  // inputs come from a fixed sequence, which leaves the bench's random draws
+  // as they were.
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  logic [15:0] scan_pattern = 16'hACE1;
+
+  initial begin
+    #0.01;
+    if (test != "workload") begin
+      #2.3119;
+      forever begin
+        scan_clk = 1'b1;
+        #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b0;
+        scan_pattern = {scan_pattern[14:0], scan_pattern[15] ^ scan_pattern[13] ^ scan_pattern[12] ^ scan_pattern[10]};
+        scan_in = scan_pattern;
+        #(SCAN_PERIOD_NS / 2.0);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Failure reports and edge waits
   // ---------------------------------------------------------------------------
@@ -336,6 +358,8 @@ module ftu_tb;
     case (test)
       "workload":   watchdog_ns = 140_000.0;
       "model":      watchdog_ns = 200_000.0;
+      "frame":      watchdog_ns = 200_000.0;
+      "inset":      watchdog_ns = 200_000.0;
       default:      watchdog_ns = 160_000.0;
     endcase
     fork

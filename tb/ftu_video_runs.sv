@@ -109,8 +109,9 @@ module ftu_video_runs;
     if (ftu_tb.u_rows.file_rows_compared != case_rows)
       ftu_tb.fail($sformatf("only %0d rows of case_full were compared", ftu_tb.u_rows.file_rows_compared));
 
-    // frame B: own images, an inset on both eyes
-    region_b[0] = region(1, 40, 0, 320, 16, 4);
+    // frame B: own images, an inset on both eyes, eye 0's at full width
+    // reaching across into lane B
+    region_b[0] = region(1, 300, 0, 320, 16, 4);
     region_b[1] = region(1, 100, 2, 200, 9, 3);
     ftu_tb.u_host.plan_clear();
     for (int eye = 0; eye < 2; eye++) begin
@@ -204,6 +205,14 @@ module ftu_video_runs;
     ftu_tb.core_cycles(CONFIG_LATENCY);
     frame_with(3, 1, 4, 1, 16, 3, region(1, 2, 0, 4, 4, 0), region(1, 0, 1, 8, 3, 3), "frame 3");
     ftu_tb.u_host.finish("frame 3");
+
+    // a 40-row frame whose insets reach the first and the last row, with the
+    // feather codes of the inset run's tall frame swapped between the eyes
+    // Eye 0's inset fills lane A exactly.
+    ftu_tb.u_host.configure(1'b1, 2, 40, 2, 16);
+    ftu_tb.core_cycles(CONFIG_LATENCY);
+    frame_with(4, 2, 40, 2, 16, 1, region(1, 0, 0, 4, 40, 3), region(1, 0, 2, 8, 38, 4), "frame 4");
+    ftu_tb.u_host.finish("frame 4");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -304,6 +313,13 @@ module ftu_video_runs;
     ftu_tb.u_host.queue_frame(ftu_tb.u_host.next_tag(), 32, 16);
     ftu_tb.u_host.frame(4 + 16 + 1);
     ftu_tb.u_host.expect_clean_frame(ftu_tb.u_model.now_state.frame_number, "inset frame 2");
+
+    // frame 3: insets taller than two feather ramps, so rows 16 to 31 from the
+    // top and from the bottom edge are blended; eye 0 spans the eye, eye 1 an
+    // odd width inside lane B
+    ftu_tb.u_host.configure(1'b1, 3, 40, 3, 16);
+    ftu_tb.core_cycles(CONFIG_LATENCY);
+    frame_with(23, 3, 40, 3, 16, 1, region(1, 0, 1, 8, 38, 4), region(1, 4, 0, 3, 40, 3), "inset frame 3");
     ftu_tb.u_host.finish("inset");
   endtask
 
