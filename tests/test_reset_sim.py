@@ -14,9 +14,10 @@ os.makedirs(work, exist_ok=True)
 # The core reset synchronizer's first stage loses its input, so the whole core
 # comes out of power-up unknown and stays so.
 text = open(netlist).read()
-cut, count = re.subn(r"\.D\(core_rst_n\)", ".D(reset_cut)", text)
+stage = re.compile(r"(\\u_core_reset_sync\.u_sync\.stage\S*\s*\(.*?\.D\()([^)]*)(\))", re.S)
+cut, count = stage.subn(r"\1reset_cut\3", text, count=1)
 if count != 1:
-    print(f"expected one flop on core_rst_n, found {count}")
+    print("no first stage of the core reset synchronizer found")
     sys.exit(1)
 cut = cut.replace(" input core_rst_n;", " input core_rst_n;\n wire reset_cut;", 1)
 broken = os.path.join(work, "cut_reset.v")
