@@ -7,7 +7,7 @@ KLAYOUT     ?= klayout
 VIEWER      ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 export BACKEND_DIR
 
-BACKEND_COMMON := flow/backend.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+BACKEND_COMMON := flow/backend.tcl tools/layout.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: trunk cts route finish gds picture-final clock-report handoff eco scan-sim test-backend
 
@@ -123,7 +123,7 @@ eco: $(BACKEND_DIR)/eco.odb
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.sha
 	$(call backend_stage,eco)
-	@grep -E "^(timing|trimmed|drc)" $(BACKEND_DIR)/reports/eco.txt
+	@grep -E "^(timing|clock trim|drc)" $(BACKEND_DIR)/reports/eco.txt
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/settings.tcl
+source tools/layout.tcl
 
 set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD_DIR)
@@ -59,7 +60,7 @@ proc read_corners {{names ""}} {
 # extraction and sign-off use, wire widths of the trunk's rule included.
 proc set_wire_values {} {
     source $::platform/setRC.tcl
-    set_extraction_rules_file $::platform/rcx_patterns.rules
+    use_extraction_rules $::platform/rcx_patterns.rules
 }
 
 # ---------------------------------------------------------------------------

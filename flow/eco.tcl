@@ -7,7 +7,8 @@ read_backend_stage $backend/route.odb func 1
 set_route_layers
 
 set block [ord::get_db_block]
-set hold_margin 8.0
+set setup_margin 5.0
+set hold_margin  12.0
 set rules       $platform/rcx_patterns.rules
 
 # The timer takes extracted values through a SPEF file only
@@ -17,11 +18,20 @@ proc extract {} {
     read_spef $::backend/eco.spef
 }
 
-# Standing cells are locked around legalization, so that only new cells move
-proc legalize {} {
+# Cells that stood before an edit are locked around legalization, so that only the new
+# ones move
+proc standing {} {
+    set ids {}
+    foreach inst [$::block getInsts] {
+        dict set ids [$inst getId] 1
+    }
+    return $ids
+}
+
+proc legalize {before} {
     set held {}
     foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getId]]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -32,7 +42,9 @@ proc legalize {} {
     }
 }
 
+# The port budgets' reference registers are chosen again on extracted latencies
 extract
+read_modes
 set report [stage_report eco.txt]
 file delete $report
 set file [open $report w]
@@ -44,39 +56,59 @@ timing_summary $report
 # Clock trim
 # ---------------------------------------------------------------------------
 
-# The taps were balanced on global routes, whose estimate put the latest tap 70 ps
-# later than extraction does. Extracted latencies now set each chain anew.
+# The taps were balanced on global routes, whose estimate put the latest tap some 60 ps
+# later than extraction does. Extracted latencies now set each chain anew, and the shift
+# chains follow the core_clk latencies that result.
 set figures [tap_figures]
 print_tap_figures $figures
 set target [balance_target $figures]
 
-hold_clock_structure 0
-global_route -start_incremental
-lassign [balance_taps $figures $target] added removed
-lassign [balance_shift] shift_added shift_removed
-legalize
-global_route -end_incremental
-hold_clock_structure 1
-puts [format "clock trim: target %.1f ps, %d delay buffers added, %d removed" $target $added $removed]
-puts [format "shift trim: %d delay buffers added, %d removed" $shift_added $shift_removed]
+# A tap whose chain is taken out loads its spine with its own larger input and comes
+# later than its latency less its chain foretold. A second round therefore raises the
+# target to the latest tap that has no chain left, so that the others meet it.
+for {set round 0} {$round < 2} {incr round} {
+    hold_clock_structure 0
+    global_route -start_incremental
+    set before [standing]
+    lassign [balance_taps $figures $target] added removed
+    lassign [balance_shift] shift_added shift_removed
+    legalize $before
+    global_route -end_incremental
+    hold_clock_structure 1
+    set line [format "clock trim round %d: target %.1f ps, %d delay buffers added, %d removed; shift %d added, %d removed" \
+        $round $target $added $removed $shift_added $shift_removed]
+    puts $line
 
-detailed_route -output_drc [stage_report eco_trim_drc.rpt] -droute_end_iter 64 -verbose 1
-extract
-print_tap_figures [tap_figures]
-set file [open $report a]
-puts $file [format "trimmed to %.1f ps, %d delay buffers added, %d removed" $target $added $removed]
-puts $file [format "shift trim: %d delay buffers added, %d removed" $shift_added $shift_removed]
-close $file
-timing_summary $report
+    detailed_route -output_drc [stage_report eco_trim_drc.rpt] -droute_end_iter 64 -verbose 1
+    extract
+    set figures [tap_figures]
+    print_tap_figures $figures
+    set file [open $report a]
+    puts $file $line
+    close $file
+    timing_summary $report
+
+    set bare {}
+    dict for {name values} $figures {
+        if {[regexp {^clk_tap_(spine|free)_} $name] && [lindex $values 4] == 0.0} {
+            lappend bare [lindex $values 0]
+        }
+    }
+    if {![llength $bare] || [tcl::mathfunc::max {*}$bare] < $target + $balance_step / 2} break
+    set target [tcl::mathfunc::max {*}$bare]
+}
+read_modes
 
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 
 # Each round repairs on extracted values, routes and extracts again, and is taken back
-# if it lost.
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-    -route_args [list -droute_end_iter 64 -verbose 1]
+# if it lost. The margins cover what sign-off's extraction reads on top: up to 10 ps
+# more on the long scan_clk wires to the test clock muxes, and a few ps on setup. Hold
+# repair pads only the ends under its margin: with the other ends padded too, one round
+# took 5,809 buffers where 452 serve.
+repair_on_extraction $setup_margin $hold_margin $rules
 check_antennas -report_file [stage_report antenna_eco.rpt]
 
 # Extraction drops the router's patches, so a last pass puts them back before the

@@ -29,6 +29,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $backend/final.spef
 read_spef $backend/final.spef
 
+# Port budgets count from reference registers that are chosen again on extracted latencies
+read_modes
+
 # ---------------------------------------------------------------------------
 # Extracted timing
 # ---------------------------------------------------------------------------

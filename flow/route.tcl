@@ -34,7 +34,9 @@ write_db $backend/groute.odb
 # Repair on global routes
 # ---------------------------------------------------------------------------
 
+# Port budgets count from reference registers chosen again on the global routes
 estimate_parasitics -global_routing
+read_modes
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

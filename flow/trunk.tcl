@@ -229,6 +229,27 @@ foreach {region prefix side} $gates {
     if {![dict exists $gate_enable $region]} { error "gate $region has no enable register on the core clock root" }
 }
 
+# The RTL names RVT cells for the test clock mux and the gates, as every wrapper does. On
+# the core_clk path they become their SLVT twins, like the rest of the trunk: at SS the
+# two stages took some 24 ps more in RVT, against an insertion limit that the ingress
+# spine's far taps came within that of.
+proc slvt_twin {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} return
+    set master [$::db findMaster $twin]
+    if {$master eq "NULL"} { error "no SLVT twin $twin for [plain_name $inst]" }
+    $inst swapMaster $master
+    incr ::slvt_swapped
+}
+set slvt_swapped 0
+slvt_twin $mux
+foreach {region prefix side} $gates {
+    slvt_twin [[dict get $gate_icg $region] getInst]
+}
+if {$slvt_swapped != [llength $gates] / 3 + 1} {
+    error "clock cells to SLVT: $slvt_swapped of [expr {[llength $gates] / 3 + 1}] swapped"
+}
+
 # ---------------------------------------------------------------------------
 # Wire rule
 # ---------------------------------------------------------------------------
@@ -473,6 +494,7 @@ dict for {key net} $macro_taps {
 }
 close $file
 
+puts [format "clock cells to SLVT: %d" $slvt_swapped]
 puts [format "trunk built: %d buffers taken out, %d gates, %d spine taps, %d free taps, %d SRAM taps, %d cells held" \
     $removed [expr {[llength $gates] / 3}] [llength $spine_taps] [llength $free_taps] [dict size $macro_taps] $held]
 write_db $backend/trunk.odb
