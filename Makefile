@@ -113,7 +113,7 @@ early: $(BUILD_DIR)/placed.def
 SIGNOFF_CONFIG ?= signoff/foyer_ftu.toml
 SIGNOFF_DIR    ?= build/signoff
 SIGNOFF_JOBS   ?= 4
-CI_FUNCTION    ?= lock,design,bench
+CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
 .PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci
 

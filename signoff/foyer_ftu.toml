@@ -55,6 +55,18 @@ names  = [
 reason = "reserved descriptor bits, pad bits of each 128-bit pixel word, the byte offset of a 32-bit register and register bits above the widest field are ignored by the interface"
 
 # ---------------------------------------------------------------------------
+# Registers that synthesis re-encodes
+# ---------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["g_lane[*].u_lane.weighted_sum*", "g_lane[*].u_lane.weighted_carry*", "g_lane[*].u_lane.pixel_out*",
+             "g_lane[*].u_stitch.blend_sum*", "g_lane[*].u_stitch.blend_carry*", "g_lane[*].u_stitch.pixel*",
+             "u_packer.crc*", "u_packer.term*",
+             "u_row_control.read_slots*", "u_row_control.slot_mask*", "u_row_control.read_select*",
+             "g_eye[*].u_line_buffer.slot_valid*"]
+reason = "synthesis re-encodes the carry-save pairs of the lane, stitch and CRC stages and merges the one-hot slot selects, so their registers have no one-to-one partner; the equivalence proof of the final netlist against the RTL, with registers free, covers them"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
