@@ -126,3 +126,23 @@ test argument (test=NAME).
 |      |                                                |          |                                                | after it, and the crossing     |
 |      |                                                |          |                                                | check in sign-off              |
 +------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+2 Changes during layout
+=======================
+
+Two choices in the clock structure changed during layout. They change no unit,
+gate position, port or budget of the plan, so the plan was not reviewed again.
+Each was checked by the runs given in the following table.
+
++--------------------------------------------------+------------------------------------------------+----------------------+
+| Change                                           | Reason                                         | Run                  |
++==================================================+================================================+======================+
+| The stem, trunk and spines use default-width M6  | The extraction rules hold one width a layer,   | runs 010 and 012,    |
+| and M7 at twice the default spacing, in place of | so sign-off timed a wide wire as a default one | sign-off clocks and  |
+| a wide rule.                                     | and saw the far taps up to 70 ps later than    | slack items          |
+|                                                  | the flow did.                                  |                      |
++--------------------------------------------------+------------------------------------------------+----------------------+
+| The core_clk test clock mux and the seven gates  | In RVT the latest flop came to 413.6 ps at SS, | run 012, clock       |
+| are swapped for SLVT cells of the same function  | over the 380 ps limit.                         | report               |
+| after placement.                                 |                                                |                      |
++--------------------------------------------------+------------------------------------------------+----------------------+

@@ -309,10 +309,10 @@ clamped to the eye (rows 0 to AR/2-1, columns 0 to LP-1). The phase is
 The luma of each window pixel is L = (R + 2G + B + 2) >> 2. Four gradient sums
 are formed from it:
 
-- gH = sum over j = 0..3, i = 0..2 of |L[j][i+1] - L[j][i]|
-- gV = sum over j = 0..2, i = 0..3 of |L[j+1][i] - L[j][i]|
-- gD1 = sum over j = 0..2, i = 0..2 of |L[j+1][i+1] - L[j][i]|
-- gD2 = sum over j = 0..2, i = 0..2 of |L[j+1][i] - L[j][i+1]|
+- gH = sum over j = 0..3, i = 0..2 of ``|L[j][i+1] - L[j][i]|``
+- gV = sum over j = 0..2, i = 0..3 of ``|L[j+1][i] - L[j][i]|``
+- gD1 = sum over j = 0..2, i = 0..2 of ``|L[j+1][i+1] - L[j][i]|``
+- gD2 = sum over j = 0..2, i = 0..2 of ``|L[j+1][i] - L[j][i+1]|``
 
 The costs are cH = 3gH, cV = 3gV, cD1 = 4gD1 and cD2 = 4gD2. The direction is
 the one with the smallest cost. A tie goes to the first of H, V, D1, D2.

@@ -256,9 +256,9 @@ scan_clk    10.0 ns      tester, shift mode only        300 ps / 8 ps
 
 core_clk enters at the middle of the south edge, passes the test clock mux and
 rises on M7 to the centre of the core. From there the trunk runs west and east
-on M6, with non-default width and spacing, along the band between the macro
-tiers. The trunk is a placed, buffered structure, and the tree builder works
-only below its taps. Seven regional gates sit on the trunk at their regions, in
+on M6, with a non-default rule of twice the default spacing, along the band
+between the macro tiers. The trunk is a placed, buffered structure, and the
+tree builder works only below its taps. Seven regional gates sit on the trunk at their regions, in
 data-flow order from west to east, as the following table gives.
 
 +------------------+------------------------------------------+------------------------------------------------------------+
@@ -281,13 +281,19 @@ crossings, the enable registers, the write register at the inset macros and the
 macro clock pins. About 1,700 of the 24,285 core_clk flops are on ungated taps,
 which puts about 93% behind a gate against the target of at least 85%.
 
-Each gate drives a buffered spine of wide wire through its region, with a tap
-for every 50 um of flops, and the ungated flops get taps on the trunk in the
-same way. The trunk uses 0.16 um wide M6 at 0.072 um spacing, about a fifth of
-the default wire's resistance. The tree builder clusters up to 32 sinks within
-50 um below each tap. All clock buffers are SLVT cells. Taps are balanced on
-global routes, and the ECO stage trims the balancing delay chains again from
-extracted parasitics.
+Each gate drives a buffered spine through its region, with a tap for every
+50 um of flops, and the ungated flops get taps on the trunk in the same way.
+The stem, the trunk and the spines keep the default wire width on M6 and M7 at
+twice the default spacing (0.064 um). A wider rule was tried first: the
+extraction rules hold one width a layer, so sign-off extracts a wider wire as
+one of the default width, and the flow then timed the far taps up to 70 ps
+earlier than sign-off did. The tree builder clusters up to 32 sinks within
+50 um below each tap. All clock buffers, the core_clk test clock mux and the
+seven gates are SLVT cells. The RTL wrappers name RVT cells, as every wrapper
+does, and the trunk stage swaps the mux and the gates for their SLVT twins,
+which have the same function. Taps are balanced on global routes, and the ECO
+stage trims the balancing delay chains again from extracted parasitics, in two
+rounds.
 
 A gate closes in vertical blanking and outside the scan-out window. The ingress
 gate opens PF rows before the first active row, so that five periphery rows and
