@@ -1,15 +1,31 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
-001,eb98a57,finish,-8.4,-8.4,7.2,0,14,55264,first routed run (older RTL); core_clk insertion 430.6 ps at SS; 768 tracks over the adjusted capacity
-001,eb98a57,eco,2.2,0.0,9.9,0,14,55264,first routed run after the ECO repair round
-002,eb98a57,cts,0.0,0.0,8.1,,,,committed trunk and tree scripts on a fresh floorplan (91203 cells); ingress tap estimated at 552 ps
-003,eb98a57,route,-62.4,-98.6,-6.7,0,,,spines and SLVT clock cells; stopped at the global-route setup gate after 2514 hold buffers; uncommitted back-end scripts
-003,eb98a57,finish,-28.1,-81.5,-3.7,0,0,,003 routed by hand past the gate; core_clk 358.3 to 459.5 ps at SS (skew 101.2)
-004,eb98a57,cts,-16.1,-179.5,0.9,,,,spines; balance on global routes to 430.6 ps; uncommitted back-end scripts
-004,eb98a57,route,-19.2,-97.1,7.8,0,0,,global-route figures after repair; 310 tracks over the adjusted capacity
-004,eb98a57,eco,16.1,0.0,10.3,0,0,57636,extracted trim to 357.4 ps (134 delay buffers out) and routed repair
-004,eb98a57,finish,16.1,0.0,10.3,0,0,57636,core_clk 344.8 to 372.3 ps at SS (skew 27.5) and 206.6 to 241.5 ps at FF (skew 34.9)
-004b,eb98a57,route,-58.4,-947.0,-72.7,0,,,hold repair left to the ECO alone; stopped at the global-route setup gate
-006,2cbbdf4,cts,12.9,0.0,4.9,,,,flow of run 004 on committed RTL (91201 cells); balance on global routes to 441.3 ps
-006,2cbbdf4,route,5.7,0.0,8.1,0,0,,global-route figures after repair; 217 tracks over the adjusted capacity
-006,2cbbdf4,eco,21.4,0.0,9.3,0,0,57601,extracted trim to 353.6 ps (124 delay buffers out) and routed repair
-006,2cbbdf4,finish,21.4,0.0,9.3,0,0,57601,core_clk 331.9 to 363.5 ps at SS (skew 31.6) and 204.6 to 238.7 ps at FF (skew 34.1); hand-off views written
+001,9380f92,synth,,,,,,12841,trial synthesis: 75713 cells (51803 logic 23731 flops) at LANES = 4
+002,9380f92,place,-216.5,-15599,,,,,first placement; lane output to east stitch over 350 um with no register
+002b,22f6224,place,-181.7,-7561,,,,,stitch input register and per-lane controls; 221 endpoints failing
+003,2cbbdf4,place,0.0,0.0,,,,16472,RTL pipelining and fan-out splits plus setup repair; worst endpoint +22.0 ps
+004,eb98a57,finish,-8.4,-8.4,7.2,0,14,55264,first routed run (older RTL); core_clk insertion 430.6 ps at SS; 768 tracks over the adjusted capacity
+004,eb98a57,eco,2.2,0.0,9.9,0,14,55264,first routed run after the ECO repair round
+005,eb98a57,cts,0.0,0.0,8.1,,,,committed trunk and tree scripts on a fresh floorplan (91203 cells); ingress tap estimated at 552 ps
+006,eb98a57,route,-62.4,-98.6,-6.7,0,,,spines and SLVT clock cells; stopped at the global-route setup gate after 2514 hold buffers; uncommitted back-end scripts
+006,eb98a57,finish,-28.1,-81.5,-3.7,0,0,,006 routed by hand past the gate; core_clk 358.3 to 459.5 ps at SS (skew 101.2)
+007,eb98a57,cts,-16.1,-179.5,0.9,,,,spines; balance on global routes to 430.6 ps; uncommitted back-end scripts
+007,eb98a57,route,-19.2,-97.1,7.8,0,0,,global-route figures after repair; 310 tracks over the adjusted capacity
+007,eb98a57,eco,16.1,0.0,10.3,0,0,57636,extracted trim to 357.4 ps (134 delay buffers out) and routed repair
+007,eb98a57,finish,16.1,0.0,10.3,0,0,57636,core_clk 344.8 to 372.3 ps at SS (skew 27.5) and 206.6 to 241.5 ps at FF (skew 34.9)
+007b,eb98a57,route,-58.4,-947.0,-72.7,0,,,hold repair left to the ECO alone; stopped at the global-route setup gate
+009,2cbbdf4,cts,12.9,0.0,4.9,,,,flow of run 007 on committed RTL (91201 cells); balance on global routes to 441.3 ps
+009,2cbbdf4,route,5.7,0.0,8.1,0,0,,global-route figures after repair; 217 tracks over the adjusted capacity
+009,2cbbdf4,eco,21.4,0.0,9.3,0,0,57601,extracted trim to 353.6 ps (124 delay buffers out) and routed repair
+009,2cbbdf4,finish,21.4,0.0,9.3,0,0,57601,core_clk 331.9 to 363.5 ps at SS (skew 31.6) and 204.6 to 238.7 ps at FF (skew 34.1); hand-off views written
+010,b4990fe,cts,11.2,0.0,-4.3,,,,port buffers; every back-end session in both modes at SS TT FF; default-width trunk
+010,b4990fe,route,2.7,0.0,-6.2,0,1,,global-route figures after repair; 209 tracks over the adjusted capacity
+010,b4990fe,eco,0.5,0.0,10.3,0,0,,extracted trim to 392.8 ps
+010,b4990fe,finish,-0.1,-0.1,10.3,0,0,,sign-off slack electrical clocks passed; clock report failed (420.3 ps at SS; skew 66.7 ps at FF)
+011,72c02e3,cts,14.8,0.0,2.5,,,,second trim round and ECO margins (uncommitted scripts) on the RTL of 72c02e3
+011,72c02e3,route,-20.2,-32.5,8.3,0,0,,global-route figures after repair; 132 tracks over the adjusted capacity
+011,72c02e3,eco,7.7,0.0,12.0,0,0,57881,trims to 396.0 and 411.4 ps; 31 delay buffers in the second round
+011,72c02e3,finish,7.7,0.0,12.0,0,0,57881,core_clk 389.6 to 413.6 ps at SS (skew 24.0) and 250.0 to 289.1 ps at FF (skew 39.1)
+012,7042761,cts,1.3,0.0,8.1,,,,SLVT test clock mux and gates; balance on global routes to 400.6 ps
+012,7042761,route,-12.5,-12.5,8.1,0,0,,global-route figures after repair; 127 tracks over the adjusted capacity
+012,7042761,eco,4.9,0.0,12.0,0,0,57835,trims to 345.7 and 360.7 ps and routed repair
+012,7042761,finish,4.9,0.0,12.0,0,0,57835,core_clk 334.1 to 364.3 ps at SS (skew 30.2) and 225.0 to 269.0 ps at FF (skew 44.0); RTL freeze

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 005-scan-shift-simulator.rst : scan shift simulation in the team's simulator
+.. 008-scan-shift-simulator.rst : scan shift simulation in the team's simulator
 .. ---------------------------------------------------------------------------
 
 ============================================
-005 Scan shift simulation in the simulator
+008 Scan shift simulation in the simulator
 ============================================
 
 The scan shift simulation had run in Icarus Verilog, which took 14 minutes on
@@ -20,8 +20,8 @@ Netlist                     Simulator    Flops     Time        Result
 ==========================  ===========  ========  ==========  ==============
 first route (75,700 cells)  Icarus       23,731    14 min      PASS
 first route (75,700 cells)  team's       23,731    115 s       PASS
-run 004 (109,855 cells)     team's       24,284    132 s       PASS
-run 006 (110,796 cells)     team's       24,285    130 s       PASS
+run 007 (109,855 cells)     team's       24,284    132 s       PASS
+run 009 (110,796 cells)     team's       24,285    130 s       PASS
 ==========================  ===========  ========  ==========  ==============
 
 The Icarus time is that of the earlier run and was not measured again.

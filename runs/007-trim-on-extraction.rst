@@ -1,19 +1,19 @@
 .. ---------------------------------------------------------------------------
-.. 004-trim-on-extraction.rst : spines, balance on global routes, extracted trim
+.. 007-trim-on-extraction.rst : spines, balance on global routes, extracted trim
 .. ---------------------------------------------------------------------------
 
 ================================================
-004 Spines with a clock trim on extracted values
+007 Spines with a clock trim on extracted values
 ================================================
 
-This run took the fixes of run 003 through every stage with make, from the
-placement of run 002 (``BUILD_DIR=build/flow_be BACKEND_DIR=build/backend2``).
+This run took the fixes of run 006 through every stage with make, from the
+placement of run 005 (``BUILD_DIR=build/flow_be BACKEND_DIR=build/backend2``).
 The tree stage balanced the taps on global routes to 430.6 ps (329 delay
 buffers). Detailed routing then left no violation, and global routing no edge
 over its tracks (310 tracks over the adjusted capacity, all on free tracks,
 against 768 in the first run).
 
-Extraction after routing showed the clock as run 003 had: without its chain the
+Extraction after routing showed the clock as run 006 had: without its chain the
 latest tap measured 357.4 ps, against 430.6 ps on the global routes, so the
 chains were too long, and hold missed by 25.9 ps at FF. The ECO
 stage therefore first measures every tap on extracted values, takes the latest
@@ -26,10 +26,10 @@ route left no violation::
     repaired                slow setup  16.1  hold  23.5   fast setup 169.1  hold  10.3
 
 The clock report of the finished database passes. The following table compares
-it with the first routed run (run 001).
+it with the first routed run (run 004).
 
 =====================  ==========  ==========  ==========  ==========
-Figure (ps)            first run   run 004     limit       corner
+Figure (ps)            first run   run 007     limit       corner
 =====================  ==========  ==========  ==========  ==========
 latest flop            430.6       372.3       380         SS
 earliest flop          396.6       344.8                   SS

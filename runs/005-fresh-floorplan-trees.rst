@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 002-fresh-floorplan-trees.rst : trees below the gates on the new floorplan
+.. 005-fresh-floorplan-trees.rst : trees below the gates on the new floorplan
 .. ---------------------------------------------------------------------------
 
 =====================================
-002 Trees below the gates, new layout
+005 Trees below the gates, new layout
 =====================================
 
 The front half was run afresh (``make place BUILD_DIR=build/flow_be``): 91,203

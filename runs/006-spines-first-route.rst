@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 003-spines-first-route.rst : first route with spines and SLVT clock cells
+.. 006-spines-first-route.rst : first route with spines and SLVT clock cells
 .. ---------------------------------------------------------------------------
 
 =====================================
-003 First route with spines (failed)
+006 First route with spines (failed)
 =====================================
 
 The trunk stage got SLVT clock cells, the 0.16 um rule and a spine behind each

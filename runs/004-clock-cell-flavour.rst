@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 001-clock-cell-flavour.rst : clock cell threshold flavour on the first route
+.. 004-clock-cell-flavour.rst : clock cell threshold flavour on the first route
 .. ---------------------------------------------------------------------------
 
 =========================================
-001 Clock cell flavour on the first route
+004 Clock cell flavour on the first route
 =========================================
 
 The first routed database (placement of an older RTL, 75,700 cells, 23,531
@@ -35,7 +35,7 @@ and the mux, its inverter and 7 ICGs SLVT   320.0       353.1       33.1       2
 SLVT buffers alone take 53 ps off, which is just under the limit with no margin,
 so the flavour is taken for every clock cell that the back end places (stem,
 trunk, spines, taps, tree and delay buffers), about 1,500 cells of 110,000 in
-run 006. The test clock mux (AO22x2, INVx2) and the ICGs are RVT cells in the RTL
+run 009. The test clock mux (AO22x2, INVx2) and the ICGs are RVT cells in the RTL
 wrappers ``ftu_clock_mux`` and ``ftu_clock_gate``. Their SLVT flavour would take
 another 24 ps off at SS. They were left as they are, since the back end does not
 change the RTL's cells.

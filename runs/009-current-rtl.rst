@@ -1,13 +1,13 @@
 .. ---------------------------------------------------------------------------
-.. 006-current-rtl.rst : whole flow on the committed RTL
+.. 009-current-rtl.rst : whole flow on the committed RTL
 .. ---------------------------------------------------------------------------
 
 ===============================
-006 Whole flow on committed RTL
+009 Whole flow on committed RTL
 ===============================
 
-Runs 002 to 004 used the RTL as it stood in the work tree between commits
-eb98a57 and 0317fb6. This run repeats the flow of run 004 unchanged on commit
+Runs 005 to 007 used the RTL as it stood in the work tree between commits
+eb98a57 and 0317fb6. This run repeats the flow of run 007 unchanged on commit
 2cbbdf4, from synthesis (``make place BUILD_DIR=build/flow_be2``, then ``make
 finish``, ``make clock-report``, ``make handoff`` and ``make scan-sim`` with
 ``BACKEND_DIR=build/backend4``). Synthesis gave 91,201 cells in the same
