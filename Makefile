@@ -17,7 +17,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 
 export TOP RTL_FILES BUILD_DIR PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan pdn place early picture check-floorplan check-floorplan-test clean FORCE
+.PHONY: all synth floorplan pdn place early picture check-floorplan check-floorplan-test check-bumps clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -103,6 +103,13 @@ check-floorplan: $(BUILD_DIR)/placed.def
 check-floorplan-test:
 	$(PYTHON) tests/test_check_floorplan.py
 
+# The bump sites in the sign-off configuration must be those that the power grid
+# step wrote for this outline
+check-bumps: $(BUILD_DIR)/pdn.odb
+	@test -s $(BUILD_DIR)/power_sources.toml || { echo "missing $(BUILD_DIR)/power_sources.toml"; exit 1; }
+	sed -n '/^\[power\]/,$$p' signoff/foyer_ftu.toml | diff - $(BUILD_DIR)/power_sources.toml
+	@echo "bump sites match the power grid"
+
 early: $(BUILD_DIR)/placed.def
 	$(SIGNOFF) run signoff/foyer_ftu.toml --early $< --out $(BUILD_DIR)/early -j $(THREADS)
 
@@ -127,7 +134,7 @@ signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_DIR)/function -j $(SIGNOFF_JOBS)
 
 # The project's own checks of what sign-off does not measure
-own-checks: check-floorplan clock-report scan-sim
+own-checks: check-floorplan check-bumps clock-report scan-sim
 	$(PYTHON) flow/cell_counts.py $(BACKEND_DIR)/final.v 25 | tee $(BACKEND_DIR)/cell_counts.txt
 	$(PYTHON) tests/test_cell_counts.py
 	$(PYTHON) tools/reset_sim.py --netlist $(BACKEND_DIR)/final.v --work $(BACKEND_DIR)/reset_sim
@@ -155,6 +162,7 @@ ci:
 	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
+	$(MAKE) check-bumps
 	$(PYTHON) tests/test_flow_gate.py
 	$(MAKE) early
 	$(MAKE) equivalence

@@ -48,6 +48,9 @@ pdngen
 
 # Bumps
 # Each rail is fed at bump sites 40 um apart on its M9 straps, VSS offset by half a pitch.
+# A bump lands on a pad that covers its strap for bump_pad um, so the sources are points
+# along that length. One point per bump would pass the whole bump current through one
+# spot of a thin M9 strap, which no bump does.
 set block [ord::get_db_block]
 set sources [open $build/power_sources.toml w]
 puts $sources "\[power\]"
@@ -56,18 +59,26 @@ foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            lappend straps [list $x [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
         }
     }
-    set straps [lsort -real -unique $straps]
+    set straps [lsort -real -index 0 -unique $straps]
     set points {}
+    set bumps 0
     set phase [expr {$net eq "VDD" ? 0 : 1}]
     set next_x -1e9
-    foreach x $straps {
+    foreach strap $straps {
+        lassign $strap x bottom top
         if {$x < $next_x} continue
         set next_x [expr {$x + $bump_pitch - 1}]
         for {set y [expr {$bump_pitch / 2 * (1 - $phase) + $bump_pitch / 4}]} {$y < $core_height} {set y [expr {$y + $bump_pitch}]} {
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+            incr bumps
+            for {set point 0} {$point < $bump_pad_points} {incr point} {
+                set along [expr {$y - $bump_pad / 2 + $point * $bump_pad / ($bump_pad_points - 1)}]
+                if {$along < $bottom || $along > $top} continue
+                lappend points [format {["M9", %.3f, %.3f]} $x $along]
+            }
         }
     }
     puts $sources "sources.$net = \["
@@ -75,7 +86,7 @@ foreach net {VDD VSS} {
         puts $sources "    [join [lrange $points $at [expr {$at + 3}]] {, }],"
     }
     puts $sources "\]"
-    puts "bumps $net [llength $points] on [llength $straps] M9 straps"
+    puts "bumps $net $bumps, [llength $points] feed points on [llength $straps] M9 straps"
 }
 close $sources
 

@@ -71,6 +71,8 @@ set m8_pitch       20.0
 set m9_width       1.6
 set m9_pitch       20.0
 set bump_pitch     40.0
+set bump_pad       16.0
+set bump_pad_points 5
 
 # ---------------------------------------------------------------------------
 # Scan
