@@ -12,7 +12,7 @@ FOYER-FTU integration
 FOYER-FTU sits between the link controller on its west side and the panel PHY
 adapter on its east side, with the adapter at the die edge. Descriptor and
 register pins are on the north edge, and core_clk, core_rst_n and the scan pins
-on the south edge. The outline is 408 x 204 um, an estimate until RTL freeze.
+on the south edge. The outline is 427.14 x 213.57 um, fixed at RTL freeze.
 Pins, layers and the outline are derived in the *FOYER-FTU specification*,
 section 10.
 
@@ -28,9 +28,10 @@ pin the insertion delay to every flop in the block is at most 380 ps at SS, to
 match the two neighbours, with at most 60 ps skew, gated or not. The port
 budgets (*FOYER-FTU specification*, section 12) count from the mean clock
 arrival at the block's registers, so they hold at chip level only when the
-neighbours' registers see the same edge at the same time. The chip tree must balance the three blocks at their registers. The
-block's insertion delay for this is given per region in the clock report of the
-hand-off, and the Liberty views include it in their arcs.
+neighbours' registers see the same edge at the same time. The chip tree must
+balance the three blocks at their registers. The block's insertion delay for
+this is given per region in the clock report of the hand-off, and the Liberty
+views include it in their arcs.
 
 desc_clk and reg_clk are asynchronous to core_clk and to each other, and every
 crossing between them is inside the block. scan_clk is used in shift mode only.

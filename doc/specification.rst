@@ -409,11 +409,11 @@ model and is an estimate. The outline is fixed at RTL freeze.
 ==============================================  ==============
 Item                                            Area
 ==============================================  ==============
-Standard cells, 91,217 synthesized, scan flops  16,479 um2
+Standard cells, 91,266 synthesized, scan flops  16,480 um2
 Hold-cell reserve at the macro inputs           800 um2
 Macros, 28 x 16.72 x 84.0 um                    39,325 um2
-Total                                           56,604 um2
-Core at 62%                                     91,297 um2
+Total                                           56,605 um2
+Core at 62%                                     91,298 um2
 Core at 2:1, on the row and site grid           427.14 x 213.57 um
 ==============================================  ==============
 
@@ -506,9 +506,13 @@ M6, M7       straps, pitch set for the density of the lane sections
 M8, M9       wide straps, fed at the bump sites
 ===========  ===============================================================
 
-The grid is fed at bump sites on a 40 um pitch for each rail, which sign-off
-takes as the power sources. The static drop is at most 3% of 0.7 V (21 mV) on
-VDD and on VSS, at about 290 mA per rail.
+The grid is fed at bump sites on a 40 um pitch for each rail, VSS offset from
+VDD by 20 um along the straps and 10 um across them. Each bump lands on a 16 um
+pad over one M9 strap of its rail, so sign-off takes five points 4 um apart
+along that strap as the bump's sources. Pads of the two rails are 22 um apart
+between centres and 4 um apart at their nearest edges. The static drop is at
+most 3% of 0.7 V (21 mV) on VDD and on VSS, at about 290 mA per rail by this
+estimate.
 
 Drops of the levels of a hierarchy add, so the 3% is divided between them.
 FOYER-FTU is implemented flat as one level and fed straight from the bumps, so
