@@ -29,3 +29,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,7042761,route,-12.5,-12.5,8.1,0,0,,global-route figures after repair; 127 tracks over the adjusted capacity
 012,7042761,eco,4.9,0.0,12.0,0,0,57835,trims to 345.7 and 360.7 ps and routed repair
 012,7042761,finish,4.9,0.0,12.0,0,0,57835,core_clk 334.1 to 364.3 ps at SS (skew 30.2) and 225.0 to 269.0 ps at FF (skew 44.0); RTL freeze
+013,f146e2b,finish,4.9,0.0,12.0,0,0,57835,same database as run 012 rebuilt from synthesis; bumps fed along their pads; static drop VDD 1.92% VSS 1.79%
