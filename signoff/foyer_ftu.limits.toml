@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 160000                        # ceiling: twice the planned 80,000 cells
+cells = 160000                        # ceiling: 1.75 times the 91,266 cells of the first synthesis
 
 [limits]
 ir_drop_pct = 3                       # static drop on each rail
@@ -95,3 +95,7 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"     # FIGURE pixels_per_cycle, workload run
 min    = 3.59                         # 5.06 Gpixel/s at 1.41 GHz
+
+[[goal]]
+figure = "die_area_um2"               # outline fixed at RTL freeze, 427.14 x 213.57 um
+max    = 91225.0                      # 2:1 at 62% utilization

@@ -121,15 +121,6 @@ from   = ["u_registers.status_hold"]
 reason = "status events held stable during their handshake; the register side loads them only after the synchronized request"
 
 # ---------------------------------------------------------------------------
-# Goals
-# ---------------------------------------------------------------------------
-
-# Outline fixed at RTL freeze, 427.14 x 213.57 um
-[[goal]]
-figure = "die_area_um2"
-max    = 91224.3
-
-# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 

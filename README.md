@@ -25,8 +25,8 @@ times the whole netlist with its extracted parasitics.
 The RTL is frozen as of run 012: `rtl/` has not changed since commit
 `ebdc435`, and `design.json` since `d3e4067`, which gave scan_clk its period.
 A later RTL change needs a reason from a report, a review or a failing test.
-The outline, 427.14 x 213.57 um, is fixed with it and stands as a goal in
-`signoff/foyer_ftu.toml`.
+The outline, 427.14 x 213.57 um, is fixed with it; the locked limits bound
+the die area to at most 91,225 um2.
 
 The project's own checks of what sign-off does not measure all pass on the
 same database: the clock report (insertion delay, skew, gated share, enable
@@ -80,7 +80,7 @@ project's scripts.
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | Line and branch coverage | at least 90% | 99.54% / 98.92% | sign-off |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | sign-off |
-| Outline at 2:1 | 427.14 x 213.57 um | 427.14 x 213.57 um | sign-off |
+| Die area, outline at 2:1 | at most 91,225 um2 (427.14 x 213.57 um) | 91,224.3 um2 | sign-off |
 | Utilization | outline at 62% of the synthesized area | 62.1% synthesized, 63.4% routed | own, sign-off |
 | core_clk insertion delay, SS | at most 380 ps | 334.1 to 364.3 ps | own |
 | core_clk skew, SS / FF | at most 60 ps | 30.2 / 44.0 ps | own |
