@@ -7,7 +7,7 @@ read_backend_stage $backend/route.odb func 1
 set_route_layers
 
 set block [ord::get_db_block]
-set setup_margin 5.0
+set setup_margin 18.0
 set hold_margin  12.0
 set rules       $platform/rcx_patterns.rules
 
@@ -98,6 +98,52 @@ for {set round 0} {$round < 2} {incr round} {
     set target [tcl::mathfunc::max {*}$bare]
 }
 read_modes
+
+# ---------------------------------------------------------------------------
+# Hold padding at the core_clk inputs
+# ---------------------------------------------------------------------------
+
+# The hold cells between the core_clk input ports and their first registers were laid
+# by the tree and route stages against tap latencies that the trim has moved since.
+# Run 013 kept up to three of them on an ingress input, 64 ps over the hold margin at
+# FF and 3 ps of setup at SS. They are taken out here, and the repair below pads those
+# ends again on the trimmed tree.
+proc port_hold_cells {} {
+    set found {}
+    foreach term [$::block getBTerms] {
+        set name [$term getName]
+        if {[$term getIoType] ne "INPUT" || ![regexp {^(ing_|egr_row_strobe|egr_frame_start)} $name]} continue
+        set pending [list [$term getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach it [$net getITerms] {
+                set inst [$it getInst]
+                if {[$it isOutputSignal] || ![is_buffer [$inst getMaster]]} continue
+                if {[string match HB* [[$inst getMaster] getName]]} {
+                    lappend found $inst
+                }
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set padding [port_hold_cells]
+puts "port hold cells taken out: [llength $padding]"
+if {[llength $padding]} {
+    global_route -start_incremental
+    remove_buffers {*}[lmap inst $padding { plain_name $inst }]
+    global_route -end_incremental
+    detailed_route -output_drc [stage_report eco_ports_drc.rpt] -droute_end_iter 64 -verbose 1
+    extract
+    read_modes
+    set file [open $report a]
+    puts $file "port hold cells taken out: [llength $padding]"
+    close $file
+    timing_summary $report
+}
 
 # ---------------------------------------------------------------------------
 # Timing repair
