@@ -53,6 +53,12 @@ def register_gate(text, prefix, depth=6):
     return None
 
 
+def first_xor(text):
+    """Start, kind and name of the first XOR gate."""
+    cell = re.search(r"^\s*(XOR2x\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)", text, re.M)
+    return (cell.start(1), cell.group(1), cell.group(2)) if cell else None
+
+
 def run(runner, work):
     result = subprocess.run([*shlex.split(runner), "--work", work], capture_output=True, text=True)
     lines = (result.stdout + result.stderr).strip().splitlines()
@@ -66,8 +72,11 @@ def prepare(source, work, netlist_text):
     os.makedirs(os.path.join(work, "in"))
     shutil.copy(os.path.join(source, "job.yaml"), work)
     for name in ("ref.v", "ref.v.boxes", "findings.txt"):
-        os.link(os.path.join(source, "in", name), os.path.join(work, "in", name))
-    shutil.copytree(os.path.join(source, "in", "stages"), os.path.join(work, "in", "stages"), copy_function=os.link)
+        if os.path.exists(os.path.join(source, "in", name)):
+            os.link(os.path.join(source, "in", name), os.path.join(work, "in", name))
+    if os.path.isdir(os.path.join(source, "in", "stages")):
+        shutil.copytree(os.path.join(source, "in", "stages"), os.path.join(work, "in", "stages"),
+                        copy_function=os.link)
     if netlist_text is not None:
         with open(os.path.join(work, "in", "net.v"), "w") as stream:
             stream.write(netlist_text)
@@ -77,22 +86,27 @@ def main():
     parser = argparse.ArgumentParser(description="Runs the equivalence job of a folder on broken netlist copies.")
     parser.add_argument("--work", required=True, help="folder of a prepared job")
     parser.add_argument("--runner", required=True, help="command that runs the job of a folder given by --work")
+    parser.add_argument("--cut", action="store_true",
+                        help="the netlist is cut at its registers; its first XOR gate is changed instead")
     args = parser.parse_args()
 
     source = os.path.realpath(args.work)
     text = open(os.path.join(source, "in", "net.v")).read()
-    gate = register_gate(text, REGISTERS)
+    if args.cut:
+        gate, old, new = first_xor(text), "XOR", "XNOR"
+    else:
+        gate, old, new = register_gate(text, REGISTERS), "AND", "OR"
     if gate is None:
-        print(f"FAIL: no AND gate found before {REGISTERS}")
+        print(f"FAIL: no {old} gate found")
         return 1
     start, kind, name = gate
-    swapped = kind.replace("AND", "OR")
+    swapped = kind.replace(old, new, 1)
     broken = text[:start] + swapped + text[start + len(kind):]
     print(f"changed {name}: {kind} to {swapped}")
 
     # The changed gate must end as a difference (exit 1), the missing netlist with any failure
     cases = {
-        "AND swapped for OR": (broken, {1}),
+        f"{old} swapped for {new}": (broken, {1}),
         "netlist missing": (None, None),
     }
     failures = 0
