@@ -15,6 +15,14 @@ EQCHECK_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO
 EQCHECK_HELD    := scan_en scan_mode
 EQCHECK_REMOVED := scan_out
 
+# Packer CRC registers
+# signoff's rtl check leaves their next states to random cycles, because each is a wide
+# parity that synthesis rebuilds as its own XOR tree. They are proved here against the
+# unit's RTL, with the final netlist cut at its registers.
+EQCHECK_UNIT           := ftu_packer
+EQCHECK_UNIT_INSTANCE  := u_packer
+EQCHECK_UNIT_REGISTERS := term crc
+
 .PHONY: eqcheck eqcheck-test equivalence equivalence-test
 
 # The flow's own names for these steps
@@ -40,8 +48,21 @@ eqcheck:
 	/usr/bin/time -f "eqcheck %e s" -o $(EQCHECK_DIR)/eqcheck.time \
 	  $(PIN) $(PYTHON) tools/eqcheck.py run --work $(EQCHECK_DIR)
 	@cat $(EQCHECK_DIR)/eqcheck.time
+	mkdir -p $(EQCHECK_DIR)/unit
+	$(SYNTHESIS) ref --top $(EQCHECK_UNIT) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	  --findings $(EQCHECK_DIR)/unit_findings.txt -o $(EQCHECK_DIR)/unit_ref.v $(RTL_FILES) > $(EQCHECK_DIR)/unit_ref.log 2>&1
+	$(PYTHON) tools/eqcheck.py unit --design $(DESIGN_JSON) --netlist $(BACKEND_DIR)/final.v \
+	  --reference $(EQCHECK_DIR)/unit_ref.v --unit $(EQCHECK_UNIT) --instance $(EQCHECK_UNIT_INSTANCE) \
+	  $(addprefix --register ,$(EQCHECK_UNIT_REGISTERS)) --work $(EQCHECK_DIR)/unit \
+	  $(addprefix --lib ,$(EQCHECK_LIBS)) --budget $(EQCHECK_BUDGET) --threads $(THREADS)
+	/usr/bin/time -f "eqcheck unit %e s" -o $(EQCHECK_DIR)/unit.time \
+	  $(PIN) $(PYTHON) tools/eqcheck.py run --work $(EQCHECK_DIR)/unit
+	@cat $(EQCHECK_DIR)/unit.time
 
-# A copy with one gate of the register block changed must end as not equivalent
+# A copy with one gate of the register block changed must end as not equivalent, and
+# so must the packer cut with one XOR gate changed.
 eqcheck-test:
-	@test -f $(EQCHECK_DIR)/job.yaml || { echo "missing $(EQCHECK_DIR)/job.yaml: run make eqcheck first"; exit 1; }
+	@for job in $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/unit/job.yaml; do \
+	  test -f $$job || { echo "missing $$job: run make eqcheck first"; exit 1; }; done
 	$(PIN) $(PYTHON) tests/test_equivalence.py --work $(EQCHECK_DIR) --runner "$(PYTHON) tools/eqcheck.py run"
+	$(PIN) $(PYTHON) tests/test_equivalence.py --work $(EQCHECK_DIR)/unit --cut --runner "$(PYTHON) tools/eqcheck.py run"
