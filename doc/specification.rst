@@ -330,7 +330,10 @@ Farthest flop (limit 380 ps)                    320 ps
 ==============================================  ========
 
 The limit of 380 ps matches the link controller and the PHY adapter, which are
-on the same tree. Skew is at most 60 ps over every core_clk flop, gated or not,
+on the same tree. It is the nominal latency at SS (the mean of early and late
+arrival), since the chip tree is balanced on nominal latencies. The clock report
+also gives each region's latest late arrival with the 5% late derate, for the
+chip's own timing. Skew is at most 60 ps over every core_clk flop, gated or not,
 so taps near the centre carry added delay to match the trunk ends.
 
 7.4 Enable timing

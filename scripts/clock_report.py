@@ -17,7 +17,7 @@ ENABLE_REACH = 15.0     # um from enable register to gate
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 PATTERNS = {
     "share": re.compile(rf"^share gated (\d+) of (\d+)$"),
-    "latency": re.compile(rf"^latency (\w+) (\w+) sinks (\d+) min {NUMBER} max {NUMBER} mean {NUMBER}$"),
+    "latency": re.compile(rf"^latency (\w+) (\w+) sinks (\d+) min {NUMBER} max {NUMBER} mean {NUMBER} late {NUMBER}$"),
     "enable": re.compile(rf"^enable (\w+) distance {NUMBER}$"),
     "gating": re.compile(rf"^gating (\w+) (\w+) setup {NUMBER} hold {NUMBER}$"),
 }
@@ -70,15 +70,20 @@ def main():
         return 1
 
     misses = []
-    print("Insertion delay of core_clk by region, in ps (mean of early and late arrival).")
+    print("Insertion delay of core_clk by region, in ps. Min, max, mean and skew are nominal, the mean")
+    print("of early and late arrival, and the targets apply to them. Late is the latest late arrival")
+    print("with the 5% late derate of the constraints.")
     print()
-    print(f"{'region':<10} {'corner':<6} {'flops':>6} {'min':>8} {'max':>8} {'mean':>8} {'skew':>7}")
+    print(f"{'region':<10} {'corner':<6} {'flops':>6} {'min':>8} {'max':>8} {'mean':>8} {'skew':>7} {'late':>8}")
     for region in REGIONS:
         for corner in CORNERS:
-            count, low, high, mean = latency[(corner, region)]
-            print(f"{region:<10} {corner:<6} {count:>6} {low:>8.1f} {high:>8.1f} {mean:>8.1f} {high - low:>7.1f}")
+            count, low, high, mean, late = latency[(corner, region)]
+            print(f"{region:<10} {corner:<6} {count:>6} {low:>8.1f} {high:>8.1f} {mean:>8.1f} {high - low:>7.1f} {late:>8.1f}")
+            # A late arrival under the nominal one means a derate went missing
+            if late < high:
+                misses.append(f"late arrival {late:.1f} ps of {region} at {corner} under its nominal {high:.1f}")
     for corner in CORNERS:
-        count, low, high, mean = latency[(corner, "domain")]
+        count, low, high, mean, late = latency[(corner, "domain")]
         if high - low > SKEW_LIMIT:
             misses.append(f"skew {high - low:.1f} ps at {corner} over {SKEW_LIMIT:.0f}")
     high = latency[("slow", "domain")][2]

@@ -74,21 +74,41 @@ puts $file "share gated $gated of [dict size $flops]"
 # Insertion delay per region and corner
 # ---------------------------------------------------------------------------
 
+# Early and late arrival of the rising edge at a clock pin, in ps, with the derates of
+# the SDC
+proc arrival_range {iterm corner} {
+    set pin [sta::db_to_sta_pin $iterm]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "clock report: no arrival of core_clk at [get_full_name $pin] in the $corner corner"
+    }
+    list $early $late
+}
+
+# The mean of early and late is the nominal latency that the targets hold to. The latest
+# late arrival, with the 5% late derate, is given beside it for the chip's own timing.
 foreach corner {slow fast} {
     set times {}
+    set lates {}
     dict for {name iterm} $flops {
-        set time [clock_arrival $iterm $corner core_clk]
+        lassign [arrival_range $iterm $corner] early late
+        set time [expr {($early + $late) / 2}]
         set region [expr {[dict exists $region_of $name] ? [dict get $region_of $name] : "ungated"}]
         dict lappend times $region $time
         dict lappend times domain $time
+        dict lappend lates $region $late
+        dict lappend lates domain $late
     }
     foreach region [concat [dict keys $icg_of] ungated domain] {
         if {![dict exists $times $region]} {
             error "clock report: no registers in region $region"
         }
         set values [dict get $times $region]
-        puts $file [format "latency %s %s sinks %d min %.1f max %.1f mean %.1f" $corner $region [llength $values] \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        puts $file [format "latency %s %s sinks %d min %.1f max %.1f mean %.1f late %.1f" $corner $region [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [tcl::mathfunc::max {*}[dict get $lates $region]]]
     }
 }
 

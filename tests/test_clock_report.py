@@ -21,6 +21,10 @@ def main():
         print(output)
         print("FAIL: the good figures do not pass")
         return 1
+    if not any(line.split()[:2] == ["lane0", "slow"] and line.split()[-1] == "338.1" for line in output.splitlines()):
+        print(output)
+        print("FAIL: the late arrival of lane0 at slow is not in the table")
+        return 1
 
     lines = open(GOOD).read().splitlines()
     broken = {
@@ -34,6 +38,10 @@ def main():
         "gating hold miss": [line.replace("hold 40.2", "hold -3.0")
                              if line.startswith("gating inset fast ") else line for line in lines],
         "share under 85%": [line.replace("14212 of 15009", "12000 of 15009") for line in lines],
+        "late arrival missing": [line.split(" late ")[0] if line.startswith("latency fast lane2 ") else line
+                                 for line in lines],
+        "late under nominal": [line.replace("late 338.1", "late 310.0")
+                               if line.startswith("latency slow lane0 ") else line for line in lines],
     }
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
