@@ -120,6 +120,7 @@ early: $(BUILD_DIR)/placed.def
 SIGNOFF_CONFIG ?= signoff/foyer_ftu.toml
 SIGNOFF_DIR    ?= build/signoff
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
 .PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci
@@ -141,9 +142,11 @@ own-checks: check-floorplan check-bumps clock-report scan-sim
 	$(PYTHON) tests/test_check_floorplan.py
 	$(PYTHON) tests/test_clock_report.py
 	$(PYTHON) tests/test_reset_sim.py $(BACKEND_DIR)/final.v
+	$(MAKE) check-liberty
 
+# SIGNOFF_FLAGS takes --record or --release
 signoff-full: $(BACKEND_DIR)/$(TOP).gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS)
 
 # Every stage from a clean build, then the whole sign-off and the own checks
 signoff: clean
