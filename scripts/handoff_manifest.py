@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# handoff_manifest.py : list of the hand-off files and their digests
+# ---------------------------------------------------------------------------
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+# File name after the top's name, the step or source that made it, its corner and mode
+VIEWS = [
+    (".odb",       "make finish",           "-",      "-"),
+    (".def",       "make finish",           "-",      "-"),
+    (".v",         "make finish",           "-",      "-"),
+    (".gds",       "make gds",              "-",      "-"),
+    (".lef",       "make handoff",          "SS",     "-"),
+    ("_ss.lib",    "make handoff",          "SS",     "func"),
+    ("_tt.lib",    "make handoff",          "TT",     "func"),
+    ("_ff.lib",    "make handoff",          "FF",     "func"),
+    ("_ss.spef",   "make handoff",          "SS",     "-"),
+    ("_tt.spef",   "make handoff",          "TT",     "-"),
+    ("_ff.spef",   "make handoff",          "FF",     "-"),
+    ("_func.sdc",  "constraints/func.sdc",  "-",      "func"),
+    ("_shift.sdc", "constraints/shift.sdc", "-",      "shift"),
+    ("_clock.rpt", "make clock-report",     "SS, FF", "func"),
+]
+
+# Make's own files and the work folder are no part of the hand-off
+SKIPPED = {"MANIFEST.txt", "MANIFEST.txt.new", "handoff.sha", "work"}
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def git(*arguments):
+    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the manifest of a hand-off folder.")
+    parser.add_argument("folder")
+    parser.add_argument("--top", required=True)
+    arguments = parser.parse_args()
+
+    names = [arguments.top + suffix for suffix, *_ in VIEWS]
+    missing = [name for name in names if not os.path.isfile(os.path.join(arguments.folder, name))]
+    unknown = sorted(set(os.listdir(arguments.folder)) - set(names) - SKIPPED)
+    if missing or unknown:
+        for name in missing:
+            print(f"manifest: {name} is missing", file=sys.stderr)
+        for name in unknown:
+            print(f"manifest: {name} is not a hand-off view", file=sys.stderr)
+        return 1
+
+    try:
+        commit = git("rev-parse", "HEAD")
+        changed = git("status", "--porcelain").splitlines()
+    except (OSError, subprocess.CalledProcessError) as error:
+        print(f"manifest: no commit: {error}", file=sys.stderr)
+        return 1
+    state = f"dirty, {len(changed)} files changed or untracked" if changed else "clean"
+
+    print(f"# {arguments.top} hand-off")
+    print(f"commit {commit} ({state})")
+    print()
+    print(f"{'file':<22} {'step':<22} {'corner':<7} {'mode':<6} sha256")
+    for name, (suffix, step, corner, mode) in zip(names, VIEWS):
+        path = os.path.join(arguments.folder, name)
+        print(f"{name:<22} {step:<22} {corner:<7} {mode:<6} {digest(path)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
