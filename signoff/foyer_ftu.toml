@@ -121,6 +121,19 @@ from   = ["u_registers.status_hold"]
 reason = "status events held stable during their handshake; the register side loads them only after the synchronized request"
 
 # ---------------------------------------------------------------------------
+# Generated views
+# ---------------------------------------------------------------------------
+
+# The committed models and abstract are those of the last hand-off (make views)
+[[rebuilt]]
+committed = "views/foyer_ftu_*.lib"
+built     = "build/handoff/foyer_ftu_*.lib"
+
+[[rebuilt]]
+committed = "views/foyer_ftu.lef"
+built     = "build/handoff/foyer_ftu.lef"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
