@@ -153,34 +153,164 @@ limit must then be tightened to what remains.
 8 Hand-off views
 ================
 
-``make handoff`` writes the hand-off views from the routed database, as the
-following table gives.
+8.1 Views
+---------
 
-+--------------+--------------------------------+----------------------------------------------------------+
-| View         | File under build/handoff/      | Contents                                                 |
-+==============+================================+==========================================================+
-| GDS          | foyer_ftu.gds                  | layout with the standard cells merged. The               |
-|              |                                | fakeram_256x128 macros have no layout in the kit and     |
-|              |                                | stay as empty cells of their own name.                   |
-+--------------+--------------------------------+----------------------------------------------------------+
-| LEF          | foyer_ftu.lef                  | abstract with pins, obstructions and the VDD and VSS     |
-|              |                                | straps on M9                                             |
-+--------------+--------------------------------+----------------------------------------------------------+
-| Liberty      | foyer_ftu_ss.lib,              | port timing models, func mode                            |
-|              | foyer_ftu_tt.lib,              |                                                          |
-|              | foyer_ftu_ff.lib               |                                                          |
-+--------------+--------------------------------+----------------------------------------------------------+
-| Netlist      | foyer_ftu.v                    | final netlist with scan chains and clock tree            |
-+--------------+--------------------------------+----------------------------------------------------------+
-| SPEF         | foyer_ftu_ss.spef,             | extracted parasitics, one file from each corner's        |
-|              | foyer_ftu_tt.spef,             | session. ASAP7 has one RC set, so all three come from    |
-|              | foyer_ftu_ff.spef              | the same rules.                                          |
-+--------------+--------------------------------+----------------------------------------------------------+
-| SDC          | foyer_ftu_func.sdc,            | constraints of both modes                                |
-|              | foyer_ftu_shift.sdc            |                                                          |
-+--------------+--------------------------------+----------------------------------------------------------+
-| Database     | foyer_ftu.odb,                 | routed database of the layout tool, and the same layout  |
-|              | foyer_ftu.def                  | as DEF, which OpenROAD reads                             |
-+--------------+--------------------------------+----------------------------------------------------------+
-| Clock report | foyer_ftu_clock.rpt            | insertion delay and skew per region at SS and FF         |
-+--------------+--------------------------------+----------------------------------------------------------+
+``make handoff`` writes the hand-off views from the routed database into
+build/handoff/, as the following table gives. The step is the make target that
+wrote the file.
+
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| View         | File under build/handoff/      | Step               | Contents                                        |
++==============+================================+====================+=================================================+
+| GDS          | foyer_ftu.gds                  | make gds           | layout with the standard cells merged. The      |
+|              |                                |                    | fakeram_256x128 macros have no layout in the    |
+|              |                                |                    | kit and stay as empty cells of their own name.  |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| LEF          | foyer_ftu.lef                  | make handoff (SS)  | abstract with pins, obstructions and the VDD    |
+|              |                                |                    | and VSS straps on M9                            |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| Liberty      | foyer_ftu_ss.lib,              | make handoff       | port timing models, func mode                   |
+|              | foyer_ftu_tt.lib,              |                    |                                                 |
+|              | foyer_ftu_ff.lib               |                    |                                                 |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| SPEF         | foyer_ftu_ss.spef,             | make handoff       | extracted parasitics, one file from each        |
+|              | foyer_ftu_tt.spef,             |                    | corner's session. ASAP7 has one RC set, so all  |
+|              | foyer_ftu_ff.spef              |                    | three come from the same rules.                 |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| Netlist      | foyer_ftu.v                    | make finish        | final netlist with scan chains and clock tree   |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| Database     | foyer_ftu.odb,                 | make finish        | routed database, and the same layout as DEF     |
+|              | foyer_ftu.def                  |                    |                                                 |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| SDC          | foyer_ftu_func.sdc,            | constraints/       | constraints of both modes                       |
+|              | foyer_ftu_shift.sdc            |                    |                                                 |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| Clock report | foyer_ftu_clock.rpt            | make clock-report  | insertion delay and skew per region at SS and   |
+|              |                                |                    | FF                                              |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+| Manifest     | MANIFEST.txt                   | make handoff       | every file above with its step, corner, mode    |
+|              |                                |                    | and SHA-256 digest, and the commit it was made  |
+|              |                                |                    | from, marked dirty when the checkout had        |
+|              |                                |                    | changes                                         |
++--------------+--------------------------------+--------------------+-------------------------------------------------+
+
+The Liberty models, the SPEF files and the LEF abstract are written by
+``flow/handoff.tcl`` in three layout sessions, one for each corner, each with
+the libraries of that corner alone. With several corners loaded, the fast model
+would take the slow corner's clock-to-output delays. Each session reads the
+routed database and the func constraints without their ``set_driving_cell``
+lines, extracts the parasitics, writes the SPEF, reads it back and writes the
+model. The SS session also writes the abstract. Without the driving cell, the
+arcs count no driver at the clock or data ports, and the chip's own drivers are
+counted once, at chip level (section 2.2).
+
+Make replaces the layout tool's first comment in each model and in the abstract
+with a fixed header that says make handoff generated the file. The header holds
+no date or build, so a rebuild from the same database gives the same bytes. The
+logs, the constraints without driving cells and the figures of the check in
+section 8.4 are kept in build/handoff/work/, which is not part of the hand-off.
+
+8.2 Model arcs
+--------------
+
+Each model has one cell, foyer_ftu, whose arcs are related to the clock ports
+and include the block's insertion delay, as the following table gives.
+
++------------------------+------------------------------------+----------------------------------------------+
+| Arc                    | Ports                              | Meaning                                      |
++========================+====================================+==============================================+
+| setup_rising,          | data inputs and scan_in            | the worst over the port's registers of the   |
+| hold_rising            |                                    | data delay against the propagated clock      |
+|                        |                                    | latency, with the flop's setup or hold time  |
+|                        |                                    | and the block's 5% OCV derates               |
++------------------------+------------------------------------+----------------------------------------------+
+| setup_rising           | core_rst_n, desc_rst_n, reg_rst_n  | setup at the first stage of the port's reset |
+|                        |                                    | synchronizer. The one-period bound of the    |
+|                        |                                    | block's constraints is not in the model, and |
+|                        |                                    | there is no hold arc.                        |
++------------------------+------------------------------------+----------------------------------------------+
+| rising_edge            | outputs and scan_out               | clock to output without derates, because the |
+|                        |                                    | chip derates the model's delay arcs with its |
+|                        |                                    | own. The group with an ``sdf_cond`` holds    |
+|                        |                                    | the early delays.                            |
++------------------------+------------------------------------+----------------------------------------------+
+| min_clock_tree_path,   | core_clk, desc_clk, reg_clk        | early and late insertion delay               |
+| max_clock_tree_path    |                                    |                                              |
++------------------------+------------------------------------+----------------------------------------------+
+
+The models hold no clock uncertainty, which the chip applies. The inputs that
+the block does not read (reserved descriptor bits, pad bits of the pixel words,
+the register byte offset and register bits above the widest field) have no arcs,
+and neither have scan_mode, scan_en and scan_clk, which are constant or unused
+in func mode.
+
+8.3 Committed views
+-------------------
+
+The three Liberty models and the LEF abstract are committed under views/, so
+that the chip can integrate against them from a checkout alone. ``make views``
+copies them from the last hand-off, and sign-off holds every committed copy
+equal to the one in build/handoff/ (Liberty figures within 1% or 0.5 ps), so a
+view that was not copied again after a layout change fails sign-off. The
+committed views are those of run 013. Netlists, databases, DEF, GDS and SPEF are
+never committed. They are made again by ``make handoff`` from the checkout and
+the installed tools.
+
+8.4 Liberty check
+-----------------
+
+``make check-liberty`` holds the SS and FF models to the block's own timing. One
+layout session for each corner reads the hand-off database, the SPEF of that
+corner and the constraints without driving cells, with that corner's libraries
+alone. Port delays count from the clock port's edge, and the clock uncertainty
+is set to zero. For every data input, the setup and hold time are measured
+as in section 8.2, separately for a rising and a falling input, and for every
+output the late and early clock-to-output delay of a rising and a falling output,
+with no load and with the constraints' 4 fF. Every figure must agree with the
+model's arc within 2 ps or 1%, whichever is larger. Every arc of the model must
+have a figure, and every figure an arc, so a missing or extra arc fails too. The
+figures and the summary are kept in build/handoff/work/. The check also runs ``tests/test_check_liberty.py``, in which a model with one arc
+moved by a few picoseconds, a missing arc and the wrong corner's model must
+fail.
+
+Paths from the input ports are found by endpoint, because a search from a port
+does not end on this design. The ports whose endpoints are apart are timed
+together, with their input delays moved by 50 ns, so that at each of those
+endpoints the worst path starts at that port.
+
+The following table gives the largest difference of model less block on the
+database of run 013, in ps, for each interface, corner and kind of arc. Each
+corner took 2.5 to 7 minutes on one core.
+
++-------------+---------+--------------+--------------+-------------------+
+| Interface   | Corner  | Setup        | Hold         | Clock to output   |
++=============+=========+==============+==============+===================+
+| Ingress     | SS      | +0.02        | +0.02        | +0.70             |
+|             +---------+--------------+--------------+-------------------+
+|             | FF      | -0.01        | +0.01        | +0.50             |
++-------------+---------+--------------+--------------+-------------------+
+| Egress      | SS      | -0.00        | -0.01        | +0.66             |
+|             +---------+--------------+--------------+-------------------+
+|             | FF      | +0.01        | +0.01        | +0.45             |
++-------------+---------+--------------+--------------+-------------------+
+| Descriptor  | SS      | +0.02        | -0.01        | +0.24             |
+|             +---------+--------------+--------------+-------------------+
+|             | FF      | -0.01        | -0.01        | +0.19             |
++-------------+---------+--------------+--------------+-------------------+
+| Register    | SS      | +0.49        | +0.01        | +0.63             |
+|             +---------+--------------+--------------+-------------------+
+|             | FF      | +0.26        | -0.01        | +0.35             |
++-------------+---------+--------------+--------------+-------------------+
+| Scan        | SS      | -0.01        | +0.01        | +0.77             |
+|             +---------+--------------+--------------+-------------------+
+|             | FF      | +0.01        | +0.01        | +0.53             |
++-------------+---------+--------------+--------------+-------------------+
+| Resets      | SS      | +0.01        | none         | none              |
+|             +---------+--------------+--------------+-------------------+
+|             | FF      | -0.01        | none         | none              |
++-------------+---------+--------------+--------------+-------------------+
+
+The largest differences are in the late clock-to-output without load, under
+0.8 ps. The setup of reg_addr[5] and reg_addr[6] differs by 0.5 ps at SS, which
+was not traced further.
