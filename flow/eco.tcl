@@ -8,7 +8,7 @@ set_route_layers
 
 set block [ord::get_db_block]
 set setup_margin 18.0
-set hold_margin  12.0
+set hold_margin  13.0
 set rules       $platform/rcx_patterns.rules
 
 # The timer takes extracted values through a SPEF file only
@@ -111,21 +111,36 @@ read_modes
 proc port_hold_cells {} {
     set found {}
     foreach term [$::block getBTerms] {
-        set name [$term getName]
-        if {[$term getIoType] ne "INPUT" || ![regexp {^(ing_|egr_row_strobe|egr_frame_start)} $name]} continue
-        set pending [list [$term getNet]]
-        while {[llength $pending]} {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            foreach it [$net getITerms] {
-                set inst [$it getInst]
-                if {[$it isOutputSignal] || ![is_buffer [$inst getMaster]]} continue
-                if {[string match HB* [[$inst getMaster] getName]]} {
-                    lappend found $inst
-                }
-                lappend pending [[$inst findITerm Y] getNet]
+        if {[$term getIoType] ne "INPUT" || ![regexp {^(ing_|egr_row_strobe|egr_frame_start)} [$term getName]]} continue
+        lappend found {*}[hold_cells_below [$term getNet] 1]
+    }
+    return $found
+}
+
+# A hold cell on the port's own net goes only where plain buffers alone take its
+# loads, so that every port still meets a buffer before any logic.
+proc hold_cells_below {net at_port} {
+    set found {}
+    foreach it [$net getITerms] {
+        set inst [$it getInst]
+        if {[$it isOutputSignal] || ![is_buffer [$inst getMaster]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {![string match HB* [[$inst getMaster] getName]]} {
+            lappend found {*}[hold_cells_below $out 0]
+            continue
+        }
+        set plain_loads 1
+        foreach load [$out getITerms] {
+            if {![$load isOutputSignal] && ![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+                set plain_loads 0
             }
         }
+        if {$at_port && !$plain_loads} {
+            lappend found {*}[hold_cells_below $out 0]
+            continue
+        }
+        lappend found $inst
+        lappend found {*}[hold_cells_below $out $at_port]
     }
     return $found
 }
