@@ -64,7 +64,7 @@ registers = ["g_lane[*].u_lane.weighted_sum*", "g_lane[*].u_lane.weighted_carry*
              "u_packer.crc*", "u_packer.term*",
              "u_row_control.read_slots*", "u_row_control.slot_mask*", "u_row_control.read_select*",
              "g_eye[*].u_line_buffer.slot_valid*"]
-reason = "synthesis re-encodes the carry-save pairs of the lane, stitch and CRC stages and merges the one-hot slot selects, so their registers have no one-to-one partner; the equivalence proof of the final netlist against the RTL, with registers free, covers them"
+reason = "synthesis re-encodes the carry-save pairs of the lane and stitch stages and merges the one-hot slot selects, so their registers have no one-to-one partner; the packer's CRC and term registers keep their partners, but their next states are parities of up to 69 bits that synthesis rebuilds as XOR trees, which the register match leaves to random cycles. make equivalence proves the final netlist against the RTL with registers free, and the packer's CRC and term next states register by register"
 
 # ---------------------------------------------------------------------------
 # Crossings
