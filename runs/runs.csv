@@ -30,3 +30,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,7042761,eco,4.9,0.0,12.0,0,0,57835,trims to 345.7 and 360.7 ps and routed repair
 012,7042761,finish,4.9,0.0,12.0,0,0,57835,core_clk 334.1 to 364.3 ps at SS (skew 30.2) and 225.0 to 269.0 ps at FF (skew 44.0); RTL freeze
 013,f146e2b,finish,4.9,0.0,12.0,0,0,57835,same database as run 012 rebuilt from synthesis; bumps fed along their pads; static drop VDD 1.92% VSS 1.79%
+014,b6eaefc,eco,19.7,0.0,13.0,0,0,,input hold cells taken out after the trim and padded again (491 out 1121 in); sign-off setup SS +13.8 ps hold +10.8 ps
+015,f146e2b,finish,4.9,0.0,12.0,0,0,57835,hold buffers of run 013 traced: 9359 (cts 8270 route 682 eco 407); 5486 on scan inputs; 1293 at macro inputs; 959 from input ports; no flow change
+016,6324dcb,equivalence,,,,,,,next states of u_packer.term and u_packer.crc proved register by register on a cut (64 points; 2.0 s); the 42 random-only sign-off points now proved
+017,fb7011a,signoff,,,,,,,bench mutants coverage only; 29 of 30 and 18 of 20 mutants caught as in run 013; survivors 4 92 103 argued in tb/README.rst
