@@ -71,18 +71,18 @@ THREADS=8 CPUS=0-7``, and their timing was signed off with ``signoff run
 --only slack,electrical`` (``slack,clocks,electrical,routing`` for the
 second). The following table gives the figures.
 
-===================================  ==========  ==========  ==========  ==========
-Figure                               run 013     margin 18   all ports   rule, 13
-===================================  ==========  ==========  ==========  ==========
-ECO setup at SS, func                4.9 ps      4.7 ps      19.5 ps     19.7 ps
-ECO hold at FF                       12.0 ps     12.0 ps     12.0 ps     13.0 ps
-Hold cells taken out                 0           0           651         491
-Hold cells added by the routed ECO   407         407         708         1,121
-Cells named hold*                    9,359       not counted 9,109       9,665
-Sign-off setup at SS, func           +3.2 ps     not run     +20.2 ps    +13.8 ps
-Sign-off hold, worst scene           +10.3 ps    not run     +9.1 ps     +10.8 ps
-Sign-off electrical                  pass        not run     fail (6)    pass
-===================================  ==========  ==========  ==========  ==========
+===================================  ===========  ===========  ===========  ===========
+Figure                               run 013      margin 18    all ports    rule, 13
+===================================  ===========  ===========  ===========  ===========
+ECO setup at SS, func                4.9 ps       4.7 ps       19.5 ps      19.7 ps
+ECO hold at FF                       12.0 ps      12.0 ps      12.0 ps      13.0 ps
+Hold cells taken out                 0            0            651          491
+Hold cells added by the routed ECO   407          407          708          1,121
+Cells named hold*                    9,359        not counted  9,109        9,665
+Sign-off setup at SS, func           +3.2 ps      not run      +20.2 ps     +13.8 ps
+Sign-off hold, worst scene           +10.3 ps     not run      +9.1 ps      +10.8 ps
+Sign-off electrical                  pass         not run      fail (6)     pass
+===================================  ===========  ===========  ===========  ===========
 
 The aim was 14 ps (2% of the period) of setup at SS and at least 10 ps of hold.
 The kept database misses the setup aim by 0.2 ps. Its worst setup path is
