@@ -10,11 +10,29 @@ FOYER-FTU integration
 ===========
 
 FOYER-FTU sits between the link controller on its west side and the panel PHY
-adapter on its east side, with the adapter at the die edge. Descriptor and
-register pins are on the north edge, and core_clk, core_rst_n and the scan pins
-on the south edge. The outline is 427.14 x 213.57 um, fixed at RTL freeze.
-Pins, layers and the outline are derived in the *FOYER-FTU specification*,
-section 10.
+adapter on its east side, with the adapter at the die edge. The outline is
+427.14 x 213.57 um (91,224 um2), fixed at RTL freeze, with the core equal to
+the die. Pins are grouped by interface, one edge each, as the following table
+gives. The order along an edge is that of the port names, and the LEF abstract
+gives every pin's place.
+
+===========================  =====  ========================================  ========
+Interface                    Pins   Edge                                      Layers
+===========================  =====  ========================================  ========
+Ingress (``ing_*``)          259    west, spread over the whole edge          M4, M6
+Egress (``egr_*``)           133    east, spread over the whole edge          M4, M6
+Descriptor (``desc_*``)      68     north, 120 um about the middle            M5, M7
+Register (``reg_*``)         82     north, with the descriptor pins           M5, M7
+core_clk                     1      south, middle                             M7
+core_rst_n and scan          36     south, 20 um each side of core_clk        M5, M7
+===========================  =====  ========================================  ========
+
+Signals are routed on M2 to M7, and the block takes every track of those layers
+inside its outline. M8 and M9 carry only the VDD and VSS straps, on a 20 um
+pitch, which the abstract shows. The chip must not route signals over the
+block. The 28 SRAM macros
+stand along the north and south edges, flush with the core boundary (*FOYER-FTU
+specification*, section 10), and the abstract holds their obstructions.
 
 2 Clocks
 ========
@@ -23,30 +41,78 @@ section 10.
 -----------------
 
 core_clk comes from the chip PLL on the same tree as the link controller and
-the PHY adapter, and enters the block at the middle of its south edge. From that
-pin the insertion delay to every flop in the block is at most 380 ps at SS, to
-match the two neighbours, with at most 60 ps skew, gated or not. The port
-budgets (*FOYER-FTU specification*, section 12) count from the mean clock
-arrival at the block's registers, so they hold at chip level only when the
-neighbours' registers see the same edge at the same time. The chip tree must
-balance the three blocks at their registers. The block's insertion delay for
-this is given per region in the clock report of the hand-off, and the Liberty
-views include it in their arcs.
+the PHY adapter, and enters the block at the middle of its south edge on M7.
+From that pin a test clock mux, a stem, the trunk, seven regional gates and
+their spines carry it to the taps, whose subtrees reach every flop. The
+following table gives the insertion delay per region from the clock report of
+the released database (run 018), in ps. The nominal figures are the mean of
+early and late arrival, and late is the latest arrival with the 5% late
+derate.
+
+==========  ======  ================  ========  ================  ========
+Region      Flops   SS min to max     SS late   FF min to max     FF late
+==========  ======  ================  ========  ================  ========
+ingress     913     341.7 to 364.3    391.2     239.1 to 269.0    288.2
+lane0       4844    334.1 to 357.8    384.8     233.3 to 245.2    263.0
+lane1       4844    340.0 to 355.5    382.6     234.6 to 242.7    260.4
+lane2       4844    338.8 to 360.5    388.7     241.8 to 252.4    271.4
+lane3       4844    342.9 to 359.4    386.1     232.4 to 241.0    258.1
+inset       1194    342.6 to 355.3    382.0     240.3 to 249.7    268.0
+packer      1097    344.3 to 349.7    375.3     242.2 to 249.8    267.9
+ungated     1508    343.5 to 357.6    383.7     225.0 to 249.4    267.8
+all         24088   334.1 to 364.3    391.2     225.0 to 269.0    288.2
+==========  ======  ================  ========  ================  ========
+
+The mean nominal arrival over every flop is 350.9 ps at SS and 241.4 ps at FF.
+The target of 380 ps is the nominal latency at SS, and the chip tree balances
+the three blocks on nominal latencies at their registers. The branch to this
+block's core_clk pin must therefore reach it 350.9 ps (SS) before the link
+controller's and the PHY adapter's registers see the same edge, so that the
+block's mean arrival meets theirs, which the port budgets assume (section 2.3).
+The late figures are for the
+chip's own OCV timing and are not balanced.
 
 desc_clk and reg_clk are asynchronous to core_clk and to each other, and every
-crossing between them is inside the block. scan_clk is used in shift mode only.
-No clock leaves the block.
+crossing between them is inside the block. Each enters on the north edge through
+its own test clock mux. scan_clk is used in shift mode only. No clock leaves the
+block.
 
 2.2 Port timing models
 ----------------------
 
 The Liberty views are written from the routed database with its extracted
 parasitics, one view for each corner (SS, TT and FF), each in a timing session
-with that corner alone. Their arcs start at the core_clk pin and include the
+with that corner alone. Their arcs start at the clock pins and include the
 block's insertion delay, so the chip must not add it again. They are written
 from the func constraints without their driving cell on the inputs, so the
 chip's own drivers, the clock driver among them, are counted once, at chip
-level.
+level. Section 8 describes the views and their check.
+
+2.3 Port budgets
+----------------
+
+Each port has a share of the period outside the block, counted from the mean
+clock arrival at the block's registers of its clock (the mean-arrival
+convention of the *FOYER-FTU specification*, section 12). A neighbour that
+launches or captures at that same arrival has the budget below for its own
+flop and wire, and the block keeps the rest. The minimum delay is 0 on every
+port, so a neighbour must not capture an output or launch an input earlier than
+that mean arrival.
+
+===========================  =========  =================================  ===============
+Ports                        Clock      Input and output delay outside     Minimum delay
+===========================  =========  =================================  ===============
+``ing_*``                    core_clk   320 ps                             0
+``egr_*``                    core_clk   390 ps (adapter at the die edge)   0
+``desc_*``                   desc_clk   1.6 ns (40% of 4.0 ns)             0
+``reg_*``                    reg_clk    4.0 ns (40% of 10.0 ns)            0
+``scan_*``                   scan_clk   4.0 ns (40% of 10.0 ns), shift     0
+===========================  =========  =================================  ===============
+
+The descriptor and register ports are valid/ready and request/acknowledge
+interfaces on their own clocks, and their budgets leave them more than 1.6 ns of
+setup slack inside the block at SS. The resets are asynchronous inputs, bounded to one
+period of their clock and taken in by synchronizers (section 5).
 
 3 Host packet order
 ===================
@@ -131,20 +197,46 @@ The scan flops are SDFH cells, which have only a QN output, so each chain
 inverts at every stage. A chain with an odd number of flops delivers its input
 inverted at ``scan_out``, and the pattern generator must follow each chain's
 length. The chains are stitched by location, each within one functional clock
-domain, and their order and length can be read from the hand-off netlist. Only
-shift is timed at sign-off, so capture has no block-level timing constraints
-and its clocking is left to chip test.
+domain, and their order can be read from the hand-off netlist. Their lengths
+and domains are given in the following table.
+
+===========  ==========  ======================
+Chains       Domain      Flops in each chain
+===========  ==========  ======================
+0 to 12      core_clk    1,721
+13           core_clk    1,715
+14           desc_clk    57
+15           reg_clk     142
+===========  ==========  ======================
+
+The 24,287 flops shift in at most 1,721 cycles, 17.2 us at 100 MHz. In shift the
+trees of desc_clk and reg_clk carry delay buffers behind their test clock muxes,
+so that their registers see scan_clk within one balance step of the core_clk
+registers, and paths between the domains meet hold on one clock. The scan shift
+simulation of the routed netlist shifts a pattern through every chain (run
+018). Only shift is timed at sign-off, so capture has no block-level timing
+constraints and its clocking is left to chip test.
 
 7 Power
 =======
 
-The block has one supply, VDD at 0.7 V typical, and ground VSS, and draws about
-200 mW at TT (an estimate, with 98 mW of it in the 28 macros). The lane sections
-reach about 8 W/mm2 locally. VDD and VSS are brought out on the block's M9 straps
-and are fed from bump sites directly over the block, on a 40 um pitch for each
-rail.
+The block has one supply, VDD at 0.7 V typical, and ground VSS. VDD and VSS are
+brought out on the block's M9 straps and are fed from bump sites directly over
+the block, on a 40 um pitch for each rail, with VSS offset from VDD by 20 um
+along the straps and 10 um across them. Each bump lands on a 16 um pad over one
+M9 strap of its rail, and the static drop was computed with five feed points
+4 um apart along that strap under each pad. The bump table stands in
+``signoff/foyer_ftu.toml`` under ``[power]``, as the power grid step writes it.
 
-The static drop is at most 3% (21 mV) on each rail, from the bump to every cell.
+The specification's estimate is about 200 mW at TT, with 3.5 mW in each of the 28
+macros. Sign-off computes 287.1 mW at TT on the workload run, and it adds those
+3.5 mW to the 3.96 mW per macro that the SRAM model gives, so its macro share is
+208.8 mW (figures of run 013). The static drop is computed at that total, on the
+bump table above, and was 1.92% on VDD and 1.79% on VSS (run 013) against a
+limit of 3% (21 mV), from the bump to every cell. Every power and drop figure
+rests on the typical-only SRAM model and is an estimate. The lane sections
+reach about 8 W/mm2 locally.
+
 The block is implemented flat, so the whole 3% belongs to this level. Drops of
 levels add, so a parent level that feeds the block through a grid of its own
 instead of bumps over it must take its share from the same 3%, and the block's
@@ -253,7 +345,8 @@ that the chip can integrate against them from a checkout alone. ``make views``
 copies them from the last hand-off, and sign-off holds every committed copy
 equal to the one in build/handoff/ (Liberty figures within 1% or 0.5 ps), so a
 view that was not copied again after a layout change fails sign-off. The
-committed views are those of run 013. Netlists, databases, DEF, GDS and SPEF are
+committed views are those of run 014, which the release build (run 018)
+reproduces. Netlists, databases, DEF, GDS and SPEF are
 never committed. They are made again by ``make handoff`` from the checkout and
 the installed tools.
 
@@ -314,3 +407,27 @@ corner took 2.5 to 7 minutes on one core.
 The largest differences are in the late clock-to-output without load, under
 0.8 ps. The setup of reg_addr[5] and reg_addr[6] differs by 0.5 ps at SS, which
 was not traced further.
+
+9 Known weaknesses and estimates
+================================
+
+The following points are open, estimated or outside what sign-off judges. Each
+names the run that gives it.
+
+- The SRAM model has a typical view only, so the macro timing at SS and FF, the
+  hold cells at the macro inputs, the power and the static drop are estimates.
+- Sign-off's DRC deck runs on a sample of the die's windows and leaves out the
+  rules that the kit's stock blocks also break. The kit has no LVS deck, so LVS
+  traces the GDS's metal and vias to the cells' pins and extracts no device.
+- Three mutants of the RTL survive the testbench (4, 92 and 103). No legal
+  port sequence tells them apart from the design, as the testbench document
+  argues (run 017).
+- The equivalence proof holds scan_en and scan_mode at 0. Sign-off's own RTL
+  check leaves 42 next-state points of the packer's CRC and term registers to
+  random cycles, and ``make equivalence`` proves them register by register
+  (run 016). Glitches on clocks and resets and the crossings are outside the
+  proofs.
+- Setup at SS in func passes by 13.8 ps, on ingress inputs, 0.2 ps short of the
+  2% of the period that was aimed at (run 014).
+- About 9,700 hold cells, 59% of them on scan inputs where a chain crosses
+  clock regions (run 015).
