@@ -373,29 +373,29 @@ together, with their input delays moved by 50 ns, so that at each of those
 endpoints the worst path starts at that port.
 
 The following table gives the largest difference of model less block on the
-database of run 013, in ps, for each interface, corner and kind of arc. Each
+database of run 018, in ps, for each interface, corner and kind of arc. Each
 corner took 2.5 to 7 minutes on one core.
 
 +-------------+---------+--------------+--------------+-------------------+
 | Interface   | Corner  | Setup        | Hold         | Clock to output   |
 +=============+=========+==============+==============+===================+
-| Ingress     | SS      | +0.02        | +0.02        | +0.70             |
-|             +---------+--------------+--------------+-------------------+
-|             | FF      | -0.01        | +0.01        | +0.50             |
-+-------------+---------+--------------+--------------+-------------------+
-| Egress      | SS      | -0.00        | -0.01        | +0.66             |
+| Ingress     | SS      | +0.01        | +0.01        | +0.62             |
 |             +---------+--------------+--------------+-------------------+
 |             | FF      | +0.01        | +0.01        | +0.45             |
 +-------------+---------+--------------+--------------+-------------------+
-| Descriptor  | SS      | +0.02        | -0.01        | +0.24             |
+| Egress      | SS      | +0.01        | +0.00        | +0.66             |
+|             +---------+--------------+--------------+-------------------+
+|             | FF      | +0.01        | -0.00        | +0.45             |
++-------------+---------+--------------+--------------+-------------------+
+| Descriptor  | SS      | +0.02        | +0.01        | +0.24             |
 |             +---------+--------------+--------------+-------------------+
 |             | FF      | -0.01        | -0.01        | +0.19             |
 +-------------+---------+--------------+--------------+-------------------+
-| Register    | SS      | +0.49        | +0.01        | +0.63             |
+| Register    | SS      | +0.50        | +0.01        | +0.63             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | +0.26        | -0.01        | +0.35             |
+|             | FF      | +0.26        | +0.01        | +0.35             |
 +-------------+---------+--------------+--------------+-------------------+
-| Scan        | SS      | -0.01        | +0.01        | +0.77             |
+| Scan        | SS      | +0.01        | +0.01        | +0.74             |
 |             +---------+--------------+--------------+-------------------+
 |             | FF      | +0.01        | +0.01        | +0.53             |
 +-------------+---------+--------------+--------------+-------------------+
