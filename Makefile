@@ -10,6 +10,7 @@ PYTHON      ?= python3
 
 DESIGN_JSON  ?= design.json
 BUILD_DIR    ?= build/flow
+BACKEND_DIR  ?= build/backend
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 TOP       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
@@ -144,7 +145,7 @@ own-checks: check-floorplan check-bumps clock-report scan-sim
 	$(PYTHON) tests/test_reset_sim.py $(BACKEND_DIR)/final.v
 	$(MAKE) check-liberty
 
-# SIGNOFF_FLAGS takes --record or --release
+# SIGNOFF_FLAGS takes --record or --release; sign-off refuses both in one run
 signoff-full: $(BACKEND_DIR)/$(TOP).gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS)
 
