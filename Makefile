@@ -124,7 +124,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci
+.PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci digests
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -168,8 +168,14 @@ ci:
 	$(MAKE) check-floorplan-test
 	$(MAKE) check-bumps
 	$(PYTHON) tests/test_flow_gate.py
+	$(PYTHON) tests/test_gds_digest.py
 	$(MAKE) early
 	$(MAKE) equivalence
+
+# Digests that a rebuild of a release is compared with; the GDS's write dates are cleared
+digests: $(BACKEND_DIR)/$(TOP).gds
+	sha256sum $(BACKEND_DIR)/final.def
+	$(PYTHON) scripts/gds_digest.py $(BACKEND_DIR)/$(TOP).gds
 
 clean:
 	rm -rf $(BUILD_DIR) $(BACKEND_DIR)
