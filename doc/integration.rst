@@ -229,10 +229,10 @@ M9 strap of its rail, and the static drop was computed with five feed points
 ``signoff/foyer_ftu.toml`` under ``[power]``, as the power grid step writes it.
 
 The specification's estimate is about 200 mW at TT, with 3.5 mW in each of the 28
-macros. Sign-off computes 287.1 mW at TT on the workload run, and it adds those
+macros. Sign-off computes 287.0 mW at TT on the workload run, and it adds those
 3.5 mW to the 3.96 mW per macro that the SRAM model gives, so its macro share is
-208.8 mW (figures of run 013). The static drop is computed at that total, on the
-bump table above, and was 1.92% on VDD and 1.79% on VSS (run 013) against a
+208.8 mW (figures of run 018). The static drop is computed at that total, on the
+bump table above, and was 1.92% on VDD and 1.79% on VSS (run 018) against a
 limit of 3% (21 mV), from the bump to every cell. Every power and drop figure
 rests on the typical-only SRAM model and is an estimate. The lane sections
 reach about 8 W/mm2 locally.

@@ -521,7 +521,7 @@ Sign-off adds the 3.5 mW of each macro to the power that the SRAM model itself
 gives, which is 3.96 mW per macro on the workload run (106.3 mW internal and
 3.6 mW leakage for the 28 macros). Its macro figure is therefore 208.8 mW, or
 7.46 mW per macro, against the 98 mW of the table above, and its total of
-287.1 mW at TT (run 013) holds both. The static drop is computed at that total,
+287.0 mW at TT (run 018) holds both. The static drop is computed at that total,
 so it rests on a macro power about twice the one that this section assumes.
 Both figures are estimates, because the SRAM model is typical only.
 

@@ -34,3 +34,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,f146e2b,finish,4.9,0.0,12.0,0,0,57835,hold buffers of run 013 traced: 9359 (cts 8270 route 682 eco 407); 5486 on scan inputs; 1293 at macro inputs; 959 from input ports; no flow change
 016,6324dcb,equivalence,,,,,,,next states of u_packer.term and u_packer.crc proved register by register on a cut (64 points; 2.0 s); the 42 random-only sign-off points now proved
 017,fb7011a,signoff,,,,,,,bench mutants coverage only; 29 of 30 and 18 of 20 mutants caught as in run 013; survivors 4 92 103 argued in tb/README.rst
+018,3a1f5ce,signoff,13.8,0.0,10.8,0,0,57462,release 1.0 from a clean checkout: make signoff then signoff run --release; SIGNOFF PASS 30 checks; DEF equal to run 014

@@ -12,57 +12,90 @@ region descriptors and take effect on a row boundary. The block is one level,
 `fakeram_256x128` macros and a planned core_clk trunk with seven regional clock
 gates. Its timing is therefore flat as well.
 
-![Routed layout of foyer_ftu](doc/layout.png)
 
 ## Status
 
-The routed database of commit `f178ab5` is signed off: the whole `signoff
-run signoff/foyer_ftu.toml` in both modes (`func`, `shift`) at SS and FF ended
-SIGNOFF PASS, with 28 checks passed and none open (run 013). Nothing stands in
-`signoff/pending`. The block is one level, so its timing is flat and sign-off
-times the whole netlist with its extracted parasitics.
+Release 1.0 is commit `3a1f5ce`. Its routed database is signed off. A clean
+checkout of that commit ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_JOBS=6`,
+which built every stage from synthesis to GDS, the hand-off views, the
+project's own checks and the equivalence proofs, and then the whole `signoff
+run signoff/foyer_ftu.toml --release` in both modes (`func`, `shift`) at SS and
+FF ended SIGNOFF PASS with nothing open (run 018). Nothing stands in
+`signoff/pending`. Later commits add only records, documents and two make
+targets that change no build result.
 
-The RTL is frozen as of run 012: `rtl/` has not changed since commit
-`ebdc435`, and `design.json` since `d3e4067`, which gave scan_clk its period.
-A later RTL change needs a reason from a report, a review or a failing test.
-The outline, 427.14 x 213.57 um, is fixed with it; the locked limits bound
-the die area to at most 91,225 um2.
+The RTL is frozen: `rtl/` has not changed since commit `ebdc435`, and
+`design.json` since `d3e4067`. The outline, 427.14 x 213.57 um, is fixed with
+it, and the locked limits bound the die area to 91,225 um2.
 
 The project's own checks of what sign-off does not measure all pass on the
 same database: the clock report (insertion delay, skew, gated share, enable
 distance), scan shift through all 16 chains, the four-state reset simulation,
-the floorplan check, the bump-table check, the cell counts and Vt shares, and
-the equivalence proof of the final netlist against the RTL.
+the floorplan and bump-table checks, the cell counts and Vt shares, the
+Liberty check of the hand-off models, and the equivalence proof of the final
+netlist against the RTL.
 
 Open or weak points:
 
-- Three mutants survive (4, `term_valid` reset in the packer; 92, the
-  `groups_left` count in the inset buffer; 103, `write_half_b` on inset writes
-  in the ingress). No bench run tells them apart at the ports; they are listed
-  weaknesses of the bench, within the mutant limits.
-- Setup at SS in `func` passes by 3.2 ps, on an ingress input path.
+- Setup at SS in `func` passes by 13.8 ps, on ingress inputs, 0.2 ps
+  short of the 14 ps (2% of the period) aimed at. The ingress capture edge
+  arrives about 61 ps before the derated reference of the port budget
+  (run 014).
 - Power, the static drop and every path through a macro rest on the kit's
-  typical-only SRAM model, so they are estimates.
-- Sign-off's DRC deck ran on 190 of the die's 946 windows, which it draws, and
-  judges no marker of the 14 rules that stock blocks also break. The kit has
-  no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and
+  typical-only SRAM model, so they are estimates. Sign-off adds the
+  specification's 3.5 mW per macro to the 3.96 mW that the model gives, so the
+  drop is computed at about twice the macro power of the specification's
+  estimate.
+- Sign-off's DRC deck ran on a sample of the die's windows, which it draws, and
+  judges no marker of the rules that stock blocks also break. The kit has no
+  LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and
   extracts no device.
-- The cell count is 91,266 at synthesis and 110,633 as routed, against about
+- Three mutants survive (4, the `term_valid` reset in the packer; 92, the
+  `groups_left` count in the inset buffer; 103, `write_half_b` on inset writes
+  in the ingress). No legal port sequence tells them apart from the design, and
+  the testbench document ([tb/README.rst](tb/README.rst), section 3) gives the
+  argument for each (run 017).
+- About 9,700 hold cells remain, 59% of them on scan inputs where a chain
+  crosses clock regions and 1,293 at the macro inputs (run 015). Stitching the
+  chains by clock region is a later area and power job.
+- The cell count is 91,266 at synthesis and 110,619 as routed, against about
   80,000 planned, mostly from the lanes' flops and about 15,000 tree, hold and
-  repair buffers (runs 001 and 012). The design was neither padded nor cut.
-- The equivalence proof holds `scan_mode` and `scan_en` at 0 and compares 42
-  of 77,160 points on random cycles only. Scan is covered by the scan shift
-  simulation instead.
+  repair buffers (runs 001 and 015). The design was neither padded nor cut.
+- Sign-off's rtl check leaves 42 register next states of the packer to random
+  cycles: all 32 bits of `u_packer.term` and bits 0, 10, 14, 15, 20, 22, 23, 27,
+  30 and 31 of `u_packer.crc`. `make equivalence` proves these, with the other
+  22 bits of `u_packer.crc`, register by register on the final netlist (run
+  016). The equivalence proofs hold `scan_mode` and `scan_en` at 0, and
+  glitches on clocks and resets and the crossings are outside them. Scan is
+  covered by the scan shift simulation instead.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Commit | `3a1f5ce` |
+| Sign-off | `signoff run signoff/foyer_ftu.toml --release`, SIGNOFF PASS, 30 checks passed (run 018, 113 min) |
+| Build | clean checkout, `make signoff THREADS=8 CPUS=0-7 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` |
+| Final DEF, sha256 | `7766ca6652f0d3c13e8b9155e89537c5cc7408d3988c11a4e71cd853529c361d` |
+| Final GDS, sha256 | `26743661042083dd2b038b26dd63f9a57c95714146e619853f5ab36289e43958 (write dates cleared, `make digests`)` |
+| Committed views | `views/`: Liberty models at SS, TT and FF and the LEF abstract, held equal to the rebuilt ones by sign-off |
+| Hand-off | `make handoff` writes every view with a manifest into `build/handoff` ([doc/integration.rst](doc/integration.rst), section 8) |
+
+To rebuild and check the release, check out the commit, make `build/` a link
+to an empty scratch folder and run the build line above. In run 018 the
+release sign-off ran as the same command from `make signoff-full`, because the
+first call also asked for `--record`, which sign-off refuses under
+`--release`. The flow is deterministic at a pinned thread count: the DEF and GDS must come out with the
+digests above, and sign-off compares its figures with
+[runs/signoff.csv](runs/signoff.csv). The record of the run is
+[runs/018-release.rst](runs/018-release.rst).
 
 ## Targets and results
 
-The figures below come from one build of commit `f178ab5` (`make gds
-THREADS=8 CPUS=0-7` from an empty build folder), the whole sign-off run of that
-database (run 013, `signoff run signoff/foyer_ftu.toml --record -j 6`, whose
-figures stand in [runs/signoff.csv](runs/signoff.csv)), and the project's own
-checks on the same database (`make own-checks`, `make equivalence`). The runs
-are recorded in [runs/](runs/). Figures that involve the SRAMs rest on the
-kit's typical-only macro model and are estimates.
+The figures below come from run 018, the clean build of release 1.0 and its
+whole sign-off (`build/signoff/full/report.json` of that build), and from the
+project's own checks on the same database. Figures that involve
+the SRAMs rest on the kit's typical-only macro model and are estimates.
 
 The following table compares the specification's targets with the measured
 figures. "Sign-off" marks figures of the sign-off command, "own" those of the
@@ -71,28 +104,29 @@ project's scripts.
 | Target | Limit | Measured | By |
 |---|---|---|---|
 | Clock period, core_clk | 709 ps | met in both modes at SS, TT and FF | sign-off |
-| Setup slack, func, SS | at least 0 | +3.2 ps | sign-off |
-| Hold slack, worst scene | at least 0 | +10.3 ps (FF) | sign-off |
+| Setup slack, func, SS | at least 0 | +13.8 ps | sign-off |
+| Hold slack, worst scene | at least 0 | +10.8 ps | sign-off |
 | core_clk port-register skew, SS / FF | 35.45 ps | 13.6 / 24.2 ps | sign-off |
 | Throughput, `FIGURE pixels_per_cycle` | at least 3.59 | 3.8494 | sign-off |
 | Static drop, VDD / VSS (estimate) | at most 3% | 1.92% / 1.79% | sign-off |
-| Power at TT (estimate) | | 287.1 mW, 208.8 mW of it in macros | sign-off |
+| Power at TT (estimate) | | 287.0 mW, 208.8 mW of it in macros | sign-off |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | Line and branch coverage | at least 90% | 99.54% / 98.92% | sign-off |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | sign-off |
-| Die area, outline at 2:1 | at most 91,225 um2 (427.14 x 213.57 um) | 91,224.3 um2 | sign-off |
+| Die area, outline at 2:1 | at most 91,225 um2 | 91,224.3 um2 (427.14 x 213.57 um) | sign-off |
 | Utilization | outline at 62% of the synthesized area | 62.1% synthesized, 63.4% routed | own, sign-off |
-| core_clk insertion delay, SS | at most 380 ps | 334.1 to 364.3 ps | own |
+| core_clk insertion delay, SS | at most 380 ps nominal | 334.1 to 364.3 ps (late with derate 391.2 ps) | own |
 | core_clk skew, SS / FF | at most 60 ps | 30.2 / 44.0 ps | own |
 | Flops behind a regional gate | at least 85% | 93.7% (22,580 of 24,088) | own |
 | Enable register to its gate | within 15 um | 1.26 to 1.61 um | own |
-| SLVT share of cells | at most 25% | 9.6% | own |
+| SLVT share of cells | at most 25% | 9.0% | own |
 | Scan chains shifted | 16 | 16, 24,287 flops | own |
 | Control outputs known after reset | all | all | own |
-| Cells as placed | about 80,000 | 91,266 synthesized, 110,633 routed | own |
+| Liberty models against the block, SS and FF | within 1% or 2 ps | within 0.74 ps | own |
+| Cells as placed | about 80,000 | 91,266 synthesized, 110,619 routed | own |
 
 The clock report of this database is committed as
-[runs/013-clock-report.txt](runs/013-clock-report.txt).
+[runs/018-clock-report.txt](runs/018-clock-report.txt).
 
 ## Documents
 
@@ -101,8 +135,10 @@ The clock report of this database is committed as
 - [doc/interface.rst](doc/interface.rst): ports, packets, registers and timing,
   enough to verify from.
 - [doc/design_review.rst](doc/design_review.rst): review findings D1 to D15.
-- [doc/integration.rst](doc/integration.rst): notes for chip integration and
-  the hand-off views.
+- [doc/integration.rst](doc/integration.rst): the hand-off document for chip
+  integration, with the views and their check.
+- [tb/README.rst](tb/README.rst): the testbench, its runs and the surviving
+  mutants.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
 - [tools/README.rst](tools/README.rst): the synthesis, layout, simulation and
@@ -134,10 +170,12 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `place` | front of the flow, in `build/flow` |
 | `make trunk`, `cts`, `route`, `eco`, `finish`, `gds` | back end, in `build/backend` |
 | `make bench-run` | the twelve bench runs in Verilator |
-| `make own-checks` | clock report, scan shift, four-state reset, floorplan, bump table, cell counts and Vt shares |
-| `make equivalence` | final netlist against the RTL |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDCs in `build/handoff` |
-| `make signoff` | every stage from a clean build, then the whole sign-off and the own checks |
+| `make own-checks` | clock report, scan shift, four-state reset, floorplan, bump table, cell counts and Vt shares, Liberty check |
+| `make equivalence` | final netlist against the RTL, and the packer's CRC registers one by one |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDCs, clock report and manifest in `build/handoff` |
+| `make views` | copies the Liberty models and the LEF abstract of the last hand-off into `views/` |
+| `make check-liberty` | the hand-off Liberty models against the block's own port timing at SS and FF |
+| `make signoff` | every stage from a clean build, the hand-off, the own checks, the equivalence proof and the whole sign-off (`SIGNOFF_FLAGS` takes `--record` or `--release`) |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a
 link to a scratch folder; nothing under it is committed.
