@@ -93,7 +93,11 @@ Pixels per cycle                3.8494
 ==============================  ==========================================
 
 Sign-off refuses --record under --release, so this run could not renew
-runs/signoff.csv.
+runs/signoff.csv. A second run on the same build, ``signoff run
+signoff/foyer_ftu.toml --record --only slack,size -j 6`` (27 min), renewed the
+setup and hold slack (13.796 and 10.757 ps) and the period and synthesized
+cell count. Cell area, wire length and power in the file stay those of run 013
+(18,158.4 um2, 1,401,890 um and 287.088 mW), within 0.2% of this run's.
 
 3 Own checks
 ============

@@ -94,7 +94,9 @@ digests above, and sign-off compares its figures with
 
 The figures below come from run 018, the clean build of release 1.0 and its
 whole sign-off (`build/signoff/full/report.json` of that build), and from the
-project's own checks on the same database. Figures that involve
+project's own checks on the same database. The slack figures in
+[runs/signoff.csv](runs/signoff.csv) were renewed from the same build with
+`signoff run --record --only slack,size`. Figures that involve
 the SRAMs rest on the kit's typical-only macro model and are estimates.
 
 The following table compares the specification's targets with the measured
