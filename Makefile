@@ -60,7 +60,9 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha
 	@tail -n 3 $(BUILD_DIR)/synth.log; cat $(BUILD_DIR)/synth.time
 
 $(BUILD_DIR)/cell_counts.txt: $(BUILD_DIR)/synth.v flow/cell_counts.py
-	$(PYTHON) flow/cell_counts.py $< | tee $@
+	$(PYTHON) flow/cell_counts.py $< \
+	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  | tee $@
 
 # ---------------------------------------------------------------------------
 # Floorplan, power grid, placement
@@ -137,7 +139,9 @@ signoff-function:
 
 # The project's own checks of what sign-off does not measure
 own-checks: check-floorplan check-bumps clock-report scan-sim
-	$(PYTHON) flow/cell_counts.py $(BACKEND_DIR)/final.v 25 | tee $(BACKEND_DIR)/cell_counts.txt
+	$(PYTHON) flow/cell_counts.py $(BACKEND_DIR)/final.v 25 --chains \
+	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  | tee $(BACKEND_DIR)/cell_counts.txt
 	$(PYTHON) tests/test_cell_counts.py
 	$(PYTHON) tools/reset_sim.py --netlist $(BACKEND_DIR)/final.v --work $(BACKEND_DIR)/reset_sim
 	$(PYTHON) tests/test_check_floorplan.py
