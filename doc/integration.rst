@@ -63,6 +63,14 @@ ungated     1508    343.5 to 357.6    383.7     225.0 to 249.4    267.8
 all         24088   334.1 to 364.3    391.2     225.0 to 269.0    288.2
 ==========  ======  ================  ========  ================  ========
 
+Sign-off's ``clock_skew_ns`` (82.7 ps in run 018) is not the core_clk domain
+skew of the last row (30.2 ps at SS, 44.0 ps at FF), which the specification's
+60 ps limit applies to. It is the widest spread of register clock arrivals over
+both modes, every corner and every clock, without the SRAM clock pins, and it
+comes from shift mode at FF, where scan_clk reaches the desc_clk and reg_clk
+registers up to 36 ps ahead of the core_clk flops, which themselves span
+46.2 ps there on sign-off's parasitics (run 020).
+
 The mean nominal arrival over every flop is 350.9 ps at SS and 241.4 ps at FF.
 The target of 380 ps is the nominal latency at SS, and the chip tree balances
 the three blocks on nominal latencies at their registers. The branch to this
@@ -405,8 +413,10 @@ corner took 2.5 to 7 minutes on one core.
 +-------------+---------+--------------+--------------+-------------------+
 
 The largest differences are in the late clock-to-output without load, under
-0.8 ps. The setup of reg_addr[5] and reg_addr[6] differs by 0.5 ps at SS, which
-was not traced further.
+0.8 ps. The setup of reg_addr[5] and reg_addr[6] is 0.5 ps larger in the SS
+model than in the block, because their paths share a NOR2 with reg_write and
+the model gives the block's figures with reg_write at its largest transition
+(317 ps) instead of 0, so the model errs on the safe side (run 020).
 
 9 Known weaknesses and estimates
 ================================
