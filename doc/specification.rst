@@ -111,7 +111,7 @@ first synthesis, and placement adds about 5%.
 |                          |                        |            | repair                                       |
 +--------------------------+------------------------+------------+----------------------------------------------+
 
-Synthesis of the implemented RTL gives 91,217 cells, 24,285 of them flops, so
+Synthesis of the implemented RTL gives 91,266 cells, 24,287 of them flops, so
 the design lies about 14% above the planned 80,000 cells as placed. LANES stays
 at 4, since the other values lose rate or add idle lanes.
 
@@ -278,8 +278,9 @@ data-flow order from west to east, as the following table gives.
 
 Ungated taps serve the row control, the descriptor unit, the register
 crossings, the enable registers, the write register at the inset macros and the
-macro clock pins. About 1,700 of the 24,285 core_clk flops are on ungated taps,
-which puts about 93% behind a gate against the target of at least 85%.
+macro clock pins. 1,508 of the 24,088 core_clk flops are on ungated taps, which
+puts 93.7% behind a gate against the target of at least 85% (clock report, run
+018). The other 199 flops are clocked by desc_clk and reg_clk.
 
 Each gate drives a buffered spine through its region, with a tap for every
 50 um of flops, and the ungated flops get taps on the trunk in the same way.
@@ -373,11 +374,60 @@ shift   1           1         scan_clk in every domain              all open
 ======  ==========  ========  ====================================  =========
 
 In shift, each domain's test clock mux selects scan_clk and the reset
-synchronizers are held deasserted. The flops are swapped to SDFH after the
-floorplan and stitched into 16 chains by location after the first global
-placement. A chain stays within one clock domain and never ends on the first
-stage of a synchronizer. SDFH has only a QN output, so each chain inverts at
+synchronizers are held deasserted. The core_clk mux stands ahead of the trunk,
+so in shift every core_clk region keeps the arrival that it has in func. The
+flops are swapped to SDFH after the floorplan and stitched into 16 chains after
+the first global placement. SDFH has only a QN output, so each chain inverts at
 every stage. ``scan_en`` is driven through a buffer tree.
+
+8.1 Scan chains
+---------------
+
+Each chain stays within one clock domain: 14 chains take the 24,088 core_clk
+flops, one the 57 desc_clk flops and one the 142 reg_clk flops. The core_clk
+chains are of equal length, 1,721 flops (the last one 1,715), which is the
+longest chain and sets the shift time.
+
+Inside the core_clk domain a clock region is the set of flops behind one
+regional gate, or behind the ungated taps. The domain is laid out as one
+sequence that passes the regions in a fixed order, latest clock first, and the
+sequence is cut into the 14 chains. A chain that leaves a region therefore
+passes from a region whose clock arrives later on average to one whose clock
+arrives earlier. The chains are stitched before the tree is built, so the order
+follows the mean arrival of each region at FF in the clock report of release
+1.0, as the following table gives.
+
+=========  ======  ====================
+Region     Flops   Mean arrival at FF
+=========  ======  ====================
+ingress    913     250.3 ps
+lane 2     4,844   248.9 ps
+packer     1,097   244.6 ps
+inset      1,194   243.6 ps
+lane 0     4,844   239.5 ps
+lane 1     4,844   238.6 ps
+lane 3     4,844   237.4 ps
+ungated    1,508   235.2 ps
+=========  ======  ====================
+
+The 14 chains hold at most 14 x 1,721 = 24,094 flops, six more than the domain
+has. No proper subset of the regions adds up to within six flops below a
+multiple of 1,721, so the regions can't be split into groups that fill their
+chains, and the eight regions need at least seven crossings. The order above
+gives seven, in six chains. The means differ by 1 to 4 ps between neighbours in
+the order, less than the 8 ps hold uncertainty, and the two flops at a crossing
+can differ by up to the domain skew either way. The order therefore only keeps
+the crossings few and their direction consistent. Hold at a crossing is padded
+by hold repair like any other scan path, and no lock-up latch is used, because
+all regions are clocked from one trunk and shift runs at 100 MHz.
+
+Within a region the flops are ordered by location: a vertical strip, west to
+east, for each chain piece that the region gives, walked in 20 um bands of
+alternating direction. Where a chain would end on the first stage of a
+synchronizer, its last other flop is moved to the end. A chain of odd length
+delivers its input inverted at its scan output (every chain but the reg_clk
+chain of 142 flops). The chains of the
+release database are listed in *FOYER-FTU integration notes*, section 6.
 
 9 Resets
 ========

@@ -81,6 +81,10 @@ set bump_pad_points 5
 # Chains per clock domain, in the order of the scan ports (scan_in[0] first)
 set scan_chains    {core_clk 14 desc_clk 1 reg_clk 1}
 
+# core_clk regions in the order that the chains pass them, latest clock first (mean
+# arrival at FF in the clock report of release 1.0)
+set scan_regions   {core_clk {ingress lane2 packer inset lane0 lane1 lane3 ungated}}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
