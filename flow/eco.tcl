@@ -100,25 +100,33 @@ for {set round 0} {$round < 2} {incr round} {
 read_modes
 
 # ---------------------------------------------------------------------------
-# Hold padding at the core_clk inputs
+# Hold cells laid on estimates
 # ---------------------------------------------------------------------------
 
-# The hold cells between the core_clk input ports and their first registers were laid
-# by the tree and route stages against tap latencies that the trim has moved since.
-# Run 013 kept up to three of them on an ingress input, 64 ps over the hold margin at
-# FF and 3 ps of setup at SS. They are taken out here, and the repair below pads those
-# ends again on the trimmed tree.
-proc port_hold_cells {} {
-    set found {}
+# The tree and route stages padded hold against tap latencies of global routes, which
+# the trim has moved since. Their hold cells are taken out here, and the repair below
+# pads again on the extracted, trimmed tree. Run 015 found 1,324 of them that the final
+# extraction did not need, and run 013 kept three on an ingress input, 3 ps of setup
+# at SS. Every input port keeps a buffer ahead of its logic.
+proc estimated_hold_cells {} {
+    set at_ports {}
     foreach term [$::block getBTerms] {
-        if {[$term getIoType] ne "INPUT" || ![regexp {^(ing_|egr_row_strobe|egr_frame_start)} [$term getName]]} continue
-        lappend found {*}[hold_cells_below [$term getNet] 1]
+        if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL"} continue
+        foreach inst [hold_cells_below [$term getNet] 1] {
+            dict set at_ports [$inst getId] 1
+        }
+    }
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![string match HB* [[$inst getMaster] getName]] || ![string match hold* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        if {[llength [$input getBTerms]] && ![dict exists $at_ports [$inst getId]]} continue
+        lappend found $inst
     }
     return $found
 }
 
-# A hold cell on the port's own net goes only where plain buffers alone take its
-# loads, so that every port still meets a buffer before any logic.
+# A hold cell on a port's own net goes only where plain buffers alone take its loads
 proc hold_cells_below {net at_port} {
     set found {}
     foreach it [$net getITerms] {
@@ -145,17 +153,17 @@ proc hold_cells_below {net at_port} {
     return $found
 }
 
-set padding [port_hold_cells]
-puts "port hold cells taken out: [llength $padding]"
+set padding [estimated_hold_cells]
+puts "estimated hold cells taken out: [llength $padding]"
 if {[llength $padding]} {
     global_route -start_incremental
     remove_buffers {*}[lmap inst $padding { plain_name $inst }]
     global_route -end_incremental
-    detailed_route -output_drc [stage_report eco_ports_drc.rpt] -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc [stage_report eco_unpad_drc.rpt] -droute_end_iter 64 -verbose 1
     extract
     read_modes
     set file [open $report a]
-    puts $file "port hold cells taken out: [llength $padding]"
+    puts $file "estimated hold cells taken out: [llength $padding]"
     close $file
     timing_summary $report
 }
