@@ -206,6 +206,11 @@ set delay_buffer BUFx2_ASAP7_75t_SL
 set balance_step 15.0
 set balance_limit 24
 
+# The SRAMs' taps aim this far ahead of the registers. It gives the 50 ps hold of the
+# macro inputs (typical-only model) a head start that hold cells paid for before, and
+# the write paths had at least 80 ps of setup to spare at SS in run 018.
+set sram_lead 30.0
+
 # Clock structure of the trunk stage: the stem, the trunk, the spines and their cells.
 # Repairs leave it as it is.
 proc clock_structure {} {
@@ -281,8 +286,8 @@ proc balance_target {figures} {
 # Taps near the centre reach their registers sooner than the trunk ends, so each tap
 # gets the delay buffers that bring its registers' mean latency within one step under
 # the target; a chain that is too long loses the buffers next to its tap. Enable
-# registers and SRAMs follow the target and never set it. Returns buffers added and
-# removed.
+# registers and SRAMs follow the target and never set it, the SRAMs sram_lead ahead of
+# it. Returns buffers added and removed.
 proc balance_taps {figures target} {
     set added 0
     set removed {}
@@ -292,7 +297,8 @@ proc balance_taps {figures target} {
         set chain [delay_chain $tap]
         set have [llength $chain]
         set step [expr {$have ? $delay / $have : $::balance_step}]
-        set want [expr {$have + int(floor(($target - $mean) / $step))}]
+        set goal [expr {[string match clk_tap_sram_* $name] ? $target - $::sram_lead : $target}]
+        set want [expr {$have + int(floor(($goal - $mean) / $step))}]
         set want [expr {min($::balance_limit, max(0, $want))}]
         if {$want < $have} {
             lappend removed {*}[lrange $chain $want end]
