@@ -424,7 +424,11 @@ all regions are clocked from one trunk and shift runs at 100 MHz.
 Within a region the flops are ordered by location: a vertical strip, west to
 east, for each chain piece that the region gives, walked in 20 um bands of
 alternating direction. Where a chain would end on the first stage of a
-synchronizer, its last other flop is moved to the end. A chain of odd length
+synchronizer, its last other flop is moved to the end. Once the clock tree is
+built, each chain is regrouped so that the flops of one leaf buffer follow each
+other, leaves in the order in which the chain first reaches them. A chain keeps
+its flops, its first and last flop and its region order. Neighbours on one leaf
+see nearly the same clock, so their scan paths need no hold cells. A chain of odd length
 delivers its input inverted at its scan output (every chain but the reg_clk
 chain of 142 flops). The chains of the
 release database are listed in *FOYER-FTU integration notes*, section 6.

@@ -87,6 +87,104 @@ foreach {pin net} $macro_pins {
     }
 }
 
+# ---------------------------------------------------------------------------
+# Scan order by leaf
+# ---------------------------------------------------------------------------
+
+# Neighbours on a chain that hang on different leaves of one tap took most of the
+# remaining hold cells. Each chain keeps its flops, its first and its last flop, and
+# its region order, but the flops of one leaf now follow each other, leaves in the
+# order in which the chain first reaches them.
+proc scan_successor {net} {
+    foreach it [$net getITerms] {
+        set inst [$it getInst]
+        if {![$it isOutputSignal] && [[$it getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+            return [list $inst 0]
+        }
+    }
+    foreach it [$net getITerms] {
+        set inst [$it getInst]
+        if {[$it isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        lassign [scan_successor [[$inst findITerm Y] getNet]] next inversions
+        if {$next ne ""} {
+            return [list $next [expr {$inversions + [string match INV* [[$inst getMaster] getName]]}]]
+        }
+    }
+    return {}
+}
+
+proc scan_chain {index} {
+    set flops {}
+    set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+    while {1} {
+        lassign [scan_successor $net] inst inversions
+        if {$inst eq ""} break
+        if {$inversions % 2} {
+            error "scan chain $index inverts between flops at [$inst getName]"
+        }
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} break
+    }
+    return $flops
+}
+
+proc leaf_of {inst} {
+    [[$inst findITerm CLK] getNet] getName
+}
+
+set chain_count [llength [lsearch -all [lmap term [$block getBTerms] { $term getName }] scan_in*]]
+set hops_before 0
+set hops_after 0
+set moved 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set flops [scan_chain $index]
+    set last [lindex $flops end]
+    set groups {}
+    foreach inst [lrange $flops 0 end-1] {
+        dict lappend groups [leaf_of $inst] $inst
+    }
+    set order [concat {*}[dict values $groups] [list $last]]
+    for {set k 1} {$k < [llength $flops]} {incr k} {
+        incr hops_before [expr {[leaf_of [lindex $flops $k]] ne [leaf_of [lindex $flops $k-1]]}]
+        incr hops_after [expr {[leaf_of [lindex $order $k]] ne [leaf_of [lindex $order $k-1]]}]
+    }
+    if {$order eq $flops} continue
+
+    set first_net [[[lindex $flops 0] findITerm SI] getNet]
+    foreach inst $order {
+        [$inst findITerm SI] disconnect
+    }
+    [[lindex $order 0] findITerm SI] connect $first_net
+    for {set k 1} {$k < [llength $order]} {incr k} {
+        [[lindex $order $k] findITerm SI] connect [[[lindex $order $k-1] findITerm QN] getNet]
+        incr moved [expr {[lindex $order $k] ne [lindex $flops $k]}]
+    }
+}
+
+# Buffers that only fed scan inputs drive nothing now
+set freed 0
+while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && ![llength [$out getBTerms]])} {
+            lappend idle $inst
+        }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+            odb::dbNet_destroy $out
+        }
+        incr freed
+    }
+}
+puts "scan order by leaf: $moved flops moved, $freed buffers freed, leaf changes along the chains $hops_before before, $hops_after after"
+
 detailed_placement
 estimate_parasitics -placement
 write_db $backend/cts_tree.odb
