@@ -169,6 +169,33 @@ if {[llength $padding]} {
 }
 
 # ---------------------------------------------------------------------------
+# Hold allowance at the trunk ends
+# ---------------------------------------------------------------------------
+
+# Sign-off's extraction puts the flops at the ends of the trunk later at FF than the
+# flow's does, up to 6.2 ps behind the ingress gate and 3.4 ps behind the packer gate
+# (run 021). It read 5.8 ps of hold from the ungated taps into the ingress region
+# where this repair had padded to 13 ps. Hold at the flops of these two gates is
+# therefore repaired with 7 ps over the constraints' 8 ps of uncertainty.
+set end_hold_uncertainty 15.0
+set end_pins {}
+foreach inst [$block getInsts] {
+    if {[regexp {u_gate_(ingress|packer).u_icg$} [plain_name $inst]]} {
+        foreach iterm [clock_sinks [[$inst findITerm GCLK] getNet]] {
+            lappend end_pins [sta::db_to_sta_pin $iterm]
+        }
+    }
+}
+if {[llength $end_pins] < 2000} {
+    error "the ingress and packer gates clock [llength $end_pins] pins"
+}
+foreach mode {shift func} {
+    set_mode $mode
+    set_clock_uncertainty -hold $end_hold_uncertainty $end_pins
+}
+puts "hold allowance at the trunk ends: [llength $end_pins] clock pins"
+
+# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 
