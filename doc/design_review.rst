@@ -146,3 +146,54 @@ Each was checked by the runs given in the following table.
 | are swapped for SLVT cells of the same function  | over the 380 ps limit.                         | report               |
 | after placement.                                 |                                                |                      |
 +--------------------------------------------------+------------------------------------------------+----------------------+
+
+3 Scan plan review
+==================
+
+Release 1.1 stitches the scan chains by clock region (*FOYER-FTU
+specification*, section 8.1). Before layout, the plan was reviewed against the
+specification alone, by working concrete cases through it: shift at FF across a
+region boundary, capture with the gates closed, the desc_clk and reg_clk flops
+in shift, and the chain ends at the scan ports. The findings are given in the
+following table.
+
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID   | Finding                                        | Severity | Action                                         | Covered by                     |
++======+================================================+==========+================================================+================================+
+| S1   | The region order ranks mean arrivals, which    | low      | The specification no longer claims that the    | hold slack in shift at SS and  |
+|      | differ by 1 to 4 ps between neighbours, less   |          | order favours hold at a crossing. Hold repair  | FF in sign-off, and the hold   |
+|      | than the 8 ps hold uncertainty. The two flops  |          | pads a crossing like any other scan path.      | cells of run 021, section 2    |
+|      | at a crossing can differ by up to the domain   |          |                                                |                                |
+|      | skew either way, so the order does not         |          |                                                |                                |
+|      | guarantee hold at a crossing.                  |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| S2   | The order comes from the tree of release 1.0,  | low      | The means of the new tree were read from its   | clock report of run 021,       |
+|      | and the chains are stitched before the new     |          | clock report. They follow the order but for    | trial D                        |
+|      | tree is built and trimmed.                     |          | lane 0 (235.4 ps at FF) ahead of lane 1 (237.5 |                                |
+|      |                                                |          | ps), so chain 7 crosses 2.1 ps the other way,  |                                |
+|      |                                                |          | and its hold is padded like any scan path.     |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| S3   | Capture (scan_en at 0 in test) is not defined: | medium   | Not changed by this plan: capture stays with   | FOYER-FTU integration notes,   |
+|      | the mode table gives no gate, mux or reset     |          | chip test. The integration notes said that     | section 6                      |
+|      | state for it, paths between desc_clk, reg_clk  |          | scan_mode holds the gates open, but the gates' |                                |
+|      | and core_clk are not timed on one test clock,  |          | test enable is scan_en. They now say that in   |                                |
+|      | and a region whose enable flop was loaded with |          | capture each gate follows its enable flop,     |                                |
+|      | 0 keeps its shifted values.                    |          | which shift loads through chain 13, and that   |                                |
+|      |                                                |          | capture has no block-level timing.             |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| S4   | Chain 14 starts on the first stage of the      | low      | None needed: the chain shifts through the      | scan shift simulation of every |
+|      | desc_clk reset synchronizer, which is held     |          | stage, since the hold acts behind it.          | chain of the routed netlist    |
+|      | deasserted in shift.                           |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| S5   | The inversion of odd-length chains was not     | low      | Section 8.1 now says which chains invert.      | scan shift simulation, which   |
+|      | stated in the plan.                            |          |                                                | follows each chain's length    |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| S6   | Flop counts disagreed: 24,285 core_clk flops   | low      | Sections 3 and 7.2 give the counts of the      | cell counts of the final       |
+|      | with about 1,700 ungated in section 7.2,       |          | netlist: 24,287 flops, 24,088 of them on       | netlist                        |
+|      | against 24,088 and 1,508 in section 8.1.       |          | core_clk, 1,508 ungated.                       |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| S7   | The argument for at least seven crossings only | low      | Section 8.1 gives the argument over every      | none needed                    |
+|      | showed four. The bound holds, since no proper  |          | subset of the regions.                         |                                |
+|      | subset of the regions comes within six flops   |          |                                                |                                |
+|      | below a multiple of 1,721.                     |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
