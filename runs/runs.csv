@@ -35,3 +35,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016,6324dcb,equivalence,,,,,,,next states of u_packer.term and u_packer.crc proved register by register on a cut (64 points; 2.0 s); the 42 random-only sign-off points now proved
 017,fb7011a,signoff,,,,,,,bench mutants coverage only; 29 of 30 and 18 of 20 mutants caught as in run 013; survivors 4 92 103 argued in tb/README.rst
 018,3a1f5ce,signoff,13.8,0.0,10.8,0,0,57462,release 1.0 from a clean checkout: make signoff then signoff run --release; SIGNOFF PASS 30 checks; DEF equal to run 014
+019,2768cb3,analysis,,,,,,,release 1.0 baseline by kind: 9686 hold cells (640 um2) 24294 data buffers 1559 clock-tree cells; power outside macros 78.3 mW; chains with 2377 region changes
+020,2768cb3,analysis,,,,,,,sign-off clock_skew_ns 82.7 ps is shift FF over all clocks (desc_clk and reg_clk 36 ps early); reg_addr 0.5 ps from a NOR2 shared with reg_write
+021a,0b43c0b,eco,18.8,0.0,13.0,0,0,,chains by clock region (7 crossings) and every estimated hold cell out after the trim: 2751 hold cells 103504 cells 17346 um2; sign-off power 285.7 mW (77.0 outside macros)
+021b,6e7fd31,eco,24.5,0.0,13.0,0,0,,A and SRAM taps 30 ps ahead: 2493 hold cells (181 before macros) 103579 cells 17484 um2
+021c,6e7fd31,eco,24.5,0.0,13.0,0,0,,B and repair_timing -recover_power 100 after the ECO repair: no cell changed; not kept
+021d,b141182,eco,20.8,0.0,13.0,0,0,,B and chains regrouped by leaf after the tree: 1271 hold cells 102005 cells 17263 um2; sign-off setup SS +26.5 ps hold FF +5.75 ps (ungated to ingress)
+021e,b141182,eco,19.2,0.0,13.0,0,0,,D without the SRAM lead: 1533 hold cells (359 before macros) 17543 um2
+021f,b141182,eco,19.0,0.0,20.0,0,0,,D with ECO hold margin 20 ps: repair laid 14463 hold cells; stopped
+021g,5bbfed4,eco,19.0,0.0,13.0,0,0,,D with 15 ps hold uncertainty at the ingress and packer gates' flops in the ECO: 1846 hold cells 102588 cells 17301 um2
