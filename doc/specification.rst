@@ -294,7 +294,10 @@ seven gates are SLVT cells. The RTL wrappers name RVT cells, as every wrapper
 does, and the trunk stage swaps the mux and the gates for their SLVT twins,
 which have the same function. Taps are balanced on global routes, and the ECO
 stage trims the balancing delay chains again from extracted parasitics, in two
-rounds.
+rounds. The six SRAM taps are balanced 30 ps ahead of the registers at SS, so
+that the macros' 50 ps input hold needs fewer hold cells. The write paths keep
+their setup and the read paths their hold at SS and FF (estimates, from the
+typical-only SRAM model).
 
 A gate closes in vertical blanking and outside the scan-out window. The ingress
 gate opens PF rows before the first active row, so that five periphery rows and

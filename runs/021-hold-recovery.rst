@@ -50,7 +50,7 @@ The stitch now orders each clock region by location on its own and passes the
 regions of core_clk in one fixed order, latest mean arrival at FF first
 (*FOYER-FTU specification*, section 8.1), before the domain is cut into its 14
 chains of 1,721 flops. The chains cross a region boundary seven times, the
-least that the region counts allow, and keep their count, length and ends.
+least that the region counts allow, and keep their count and lengths.
 The stitch step reports::
 
     scan chains 16, 10 synchronizer first stages kept off the chain ends, 7 region crossings, over core_clk 24088, desc_clk 57, reg_clk 142
@@ -81,15 +81,18 @@ again on the extracted, trimmed tree with its margin of 13 ps, as run 014 did
 for the core_clk inputs alone. The following table gives the hold cells by
 stage, from the repair logs.
 
-=============================  ==============  =========  =========
-Stage                          Release 1.0     Trial A    Trial D
-=============================  ==============  =========  =========
-Tree stage, laid               8,270           4,215      3,149
-Route stage, laid              682             267        325
-ECO, taken out after the trim  491             4,192      3,080
-ECO, laid on extraction        1,121           2,368      953
-Hold cells in the final        9,686           2,751      1,271
-=============================  ==============  =========  =========
+=============================  ==============  =========  =========  =========
+Stage                          Release 1.0     Trial A    Trial D    Trial G
+=============================  ==============  =========  =========  =========
+Tree stage, laid               8,270           4,215      3,149      3,149
+Route stage, laid              682             267        325        325
+ECO, taken out after the trim  491             4,192      3,080      3,080
+ECO, laid on extraction        1,121           2,368      953        1,536
+Hold cells in the final        9,686           2,751      1,271      1,846
+=============================  ==============  =========  =========  =========
+
+The final counts also hold port buffers that a repair resized to HB masters,
+and lack the hold cells that later repairs took out again.
 
 In trial D the ECO reads hold at -40.0 ps (shift, FF) once the cells are out,
 and the repair ends at +13.0 ps. Setup at SS went from -5.3 ps routed to
