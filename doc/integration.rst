@@ -45,40 +45,44 @@ the PHY adapter, and enters the block at the middle of its south edge on M7.
 From that pin a test clock mux, a stem, the trunk, seven regional gates and
 their spines carry it to the taps, whose subtrees reach every flop. The
 following table gives the insertion delay per region from the clock report of
-the released database (run 018), in ps. The nominal figures are the mean of
+release 1.1 (run 022), in ps. The nominal figures are the mean of
 early and late arrival, and late is the latest arrival with the 5% late
 derate.
 
 ==========  ======  ================  ========  ================  ========
 Region      Flops   SS min to max     SS late   FF min to max     FF late
 ==========  ======  ================  ========  ================  ========
-ingress     913     341.7 to 364.3    391.2     239.1 to 269.0    288.2
-lane0       4844    334.1 to 357.8    384.8     233.3 to 245.2    263.0
-lane1       4844    340.0 to 355.5    382.6     234.6 to 242.7    260.4
-lane2       4844    338.8 to 360.5    388.7     241.8 to 252.4    271.4
-lane3       4844    342.9 to 359.4    386.1     232.4 to 241.0    258.1
-inset       1194    342.6 to 355.3    382.0     240.3 to 249.7    268.0
-packer      1097    344.3 to 349.7    375.3     242.2 to 249.8    267.9
-ungated     1508    343.5 to 357.6    383.7     225.0 to 249.4    267.8
-all         24088   334.1 to 364.3    391.2     225.0 to 269.0    288.2
+ingress     913     337.2 to 357.7    383.2     236.8 to 266.1    284.8
+lane0       4844    336.5 to 345.9    372.7     230.7 to 239.4    257.2
+lane1       4844    340.9 to 351.8    378.7     232.8 to 242.3    260.0
+lane2       4844    334.5 to 353.6    381.9     239.1 to 247.3    266.0
+lane3       4844    339.2 to 351.4    377.8     228.1 to 236.9    253.9
+inset       1194    332.6 to 349.9    377.0     236.7 to 246.2    264.8
+packer      1097    333.6 to 348.0    375.4     239.8 to 251.6    269.9
+ungated     1508    339.8 to 354.1    379.7     222.6 to 244.2    262.2
+all         24088   332.6 to 357.7    383.2     222.6 to 266.1    284.8
 ==========  ======  ================  ========  ================  ========
 
-Sign-off's ``clock_skew_ns`` (82.7 ps in run 018) is not the core_clk domain
-skew of the last row (30.2 ps at SS, 44.0 ps at FF), which the specification's
+Sign-off's ``clock_skew_ns`` (82.7 ps in run 018, 83.7 ps in run 022) is
+not the core_clk domain skew of the last row (25.1 ps at SS, 43.5 ps at FF in
+release 1.1), which the specification's
 60 ps limit applies to. It is the widest spread of register clock arrivals over
 both modes, every corner and every clock, without the SRAM clock pins, and it
 comes from shift mode at FF, where scan_clk reaches the desc_clk and reg_clk
 registers up to 36 ps ahead of the core_clk flops, which themselves span
 46.2 ps there on sign-off's parasitics (run 020).
 
-The mean nominal arrival over every flop is 350.9 ps at SS and 241.4 ps at FF.
-The target of 380 ps is the nominal latency at SS, and the chip tree balances
-the three blocks on nominal latencies at their registers. The branch to this
-block's core_clk pin must therefore reach it 350.9 ps (SS) before the link
+The mean nominal arrival over every flop is 346.2 ps at SS and 238.2 ps at FF
+(350.9 and 241.4 ps in release 1.0). The target of 380 ps is the nominal
+latency at SS, and the chip tree balances the three blocks on nominal latencies
+at their registers. The branch to this block's core_clk pin must therefore
+reach it 346.2 ps (SS) before the link
 controller's and the PHY adapter's registers see the same edge, so that the
 block's mean arrival meets theirs, which the port budgets assume (section 2.3).
 The late figures are for the
-chip's own OCV timing and are not balanced.
+chip's own OCV timing and are not balanced. The 28 SRAM clock pins are balanced
+30 ps ahead of the registers at SS from release 1.1 on, so that their 50 ps
+input hold (typical-only model) needs fewer hold cells.
 
 desc_clk and reg_clk are asynchronous to core_clk and to each other, and every
 crossing between them is inside the block. Each enters on the north edge through
@@ -197,33 +201,55 @@ resets have no effect during scan.
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, on
 the south edge, shifted by scan_clk at 100 MHz. ``scan_mode`` is held at 1
 throughout test. It selects scan_clk in every domain through the test clock
-muxes, holds every regional gate open and holds the reset synchronizers
-deasserted. ``scan_en`` at 1 shifts the chains. The scan ports have 40% of the
-10 ns period outside the block.
+muxes and holds the reset synchronizers deasserted. ``scan_en`` at 1 shifts the
+chains and holds every regional gate open. At 0, in capture, each gate follows
+its enable flop, an ungated core_clk flop on chain 13 that the shift has
+loaded, so a region whose enable bit was shifted in as 0 keeps its state. The
+scan ports have 40% of the 10 ns period outside the block.
 
 The scan flops are SDFH cells, which have only a QN output, so each chain
 inverts at every stage. A chain with an odd number of flops delivers its input
 inverted at ``scan_out``, and the pattern generator must follow each chain's
-length. The chains are stitched by location, each within one functional clock
-domain, and their order can be read from the hand-off netlist. Their lengths
-and domains are given in the following table.
+length. Each chain stays within one functional clock domain. Within core_clk
+the chains pass the clock regions in a fixed order and cross from one region to
+the next seven times in all, and within a region the flops of one leaf clock
+buffer follow each other (*FOYER-FTU specification*, section 8.1). The order
+of the flops can be read from the hand-off netlist. The chains of release 1.1
+are given in the following table, with the flops of each region in the order
+in which the chain passes them.
 
-===========  ==========  ======================
-Chains       Domain      Flops in each chain
-===========  ==========  ======================
-0 to 12      core_clk    1,721
-13           core_clk    1,715
-14           desc_clk    57
-15           reg_clk     142
-===========  ==========  ======================
+=====  ==========  ======  ==========================================
+Chain  Domain      Flops   Regions, scan_in to scan_out
+=====  ==========  ======  ==========================================
+0      core_clk    1,721   ingress 913, lane 2 808
+1      core_clk    1,721   lane 2
+2      core_clk    1,721   lane 2
+3      core_clk    1,721   lane 2 594, packer 1,097, inset 30
+4      core_clk    1,721   inset 1,164, lane 0 557
+5      core_clk    1,721   lane 0
+6      core_clk    1,721   lane 0
+7      core_clk    1,721   lane 0 845, lane 1 876
+8      core_clk    1,721   lane 1
+9      core_clk    1,721   lane 1
+10     core_clk    1,721   lane 1 526, lane 3 1,195
+11     core_clk    1,721   lane 3
+12     core_clk    1,721   lane 3
+13     core_clk    1,715   lane 3 207, ungated 1,508
+14     desc_clk    57      desc_clk
+15     reg_clk     142     reg_clk
+=====  ==========  ======  ==========================================
 
+The count, the lengths and the domains are those of release 1.0, and so are
+the desc_clk and reg_clk chains. The core_clk chains hold other flops in
+another order, so patterns of release 1.0 don't apply.
 The 24,287 flops shift in at most 1,721 cycles, 17.2 us at 100 MHz. In shift the
 trees of desc_clk and reg_clk carry delay buffers behind their test clock muxes,
-so that their registers see scan_clk within one balance step of the core_clk
-registers, and paths between the domains meet hold on one clock. The scan shift
-simulation of the routed netlist shifts a pattern through every chain (run
-018). Only shift is timed at sign-off, so capture has no block-level timing
-constraints and its clocking is left to chip test.
+so that at SS their registers see scan_clk within one balance step of the
+core_clk registers. At FF they see it about 50 ps earlier on the mean (run
+020), and hold between the domains in shift is met at every corner in
+sign-off. The scan shift simulation of the routed netlist shifts a pattern
+through every chain (run 022). Only shift is timed at sign-off, so capture has
+no block-level timing constraints and its clocking is left to chip test.
 
 7 Power
 =======
@@ -237,10 +263,11 @@ M9 strap of its rail, and the static drop was computed with five feed points
 ``signoff/foyer_ftu.toml`` under ``[power]``, as the power grid step writes it.
 
 The specification's estimate is about 200 mW at TT, with 3.5 mW in each of the 28
-macros. Sign-off computes 287.0 mW at TT on the workload run, and it adds those
+macros. Sign-off computes 285.2 mW at TT on the workload run, and it adds those
 3.5 mW to the 3.96 mW per macro that the SRAM model gives, so its macro share is
-208.8 mW (figures of run 018). The static drop is computed at that total, on the
-bump table above, and was 1.92% on VDD and 1.79% on VSS (run 018) against a
+208.8 mW (figures of run 022; 287.0 mW in release 1.0). The static drop is
+computed at that total, on the bump table above, and was 2.02% on VDD and 1.86%
+on VSS (run 022; 1.92% and 1.79% in release 1.0) against a
 limit of 3% (21 mV), from the bump to every cell. Every power and drop figure
 rests on the typical-only SRAM model and is an estimate. The lane sections
 reach about 8 W/mm2 locally.
@@ -353,8 +380,9 @@ that the chip can integrate against them from a checkout alone. ``make views``
 copies them from the last hand-off, and sign-off holds every committed copy
 equal to the one in build/handoff/ (Liberty figures within 1% or 0.5 ps), so a
 view that was not copied again after a layout change fails sign-off. The
-committed views are those of run 014, which the release build (run 018)
-reproduces. Netlists, databases, DEF, GDS and SPEF are
+committed views are those of release 1.1, which the release build (run 022)
+reproduces. Its LEF abstract equals release 1.0's, and its timing models differ
+from release 1.0's by the new clock tree and hold cells. Netlists, databases, DEF, GDS and SPEF are
 never committed. They are made again by ``make handoff`` from the checkout and
 the installed tools.
 
@@ -381,33 +409,33 @@ together, with their input delays moved by 50 ns, so that at each of those
 endpoints the worst path starts at that port.
 
 The following table gives the largest difference of model less block on the
-database of run 018, in ps, for each interface, corner and kind of arc. Each
-corner took 2.5 to 7 minutes on one core.
+database of release 1.1 (run 022), in ps, for each interface, corner and kind
+of arc. Each corner took 2.5 to 7 minutes on one core.
 
 +-------------+---------+--------------+--------------+-------------------+
 | Interface   | Corner  | Setup        | Hold         | Clock to output   |
 +=============+=========+==============+==============+===================+
-| Ingress     | SS      | +0.01        | +0.01        | +0.62             |
+| Ingress     | SS      | +0.01        | -0.02        | +0.69             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | +0.01        | +0.01        | +0.45             |
+|             | FF      | -0.01        | -0.01        | +0.49             |
 +-------------+---------+--------------+--------------+-------------------+
-| Egress      | SS      | +0.01        | +0.00        | +0.66             |
+| Egress      | SS      | -0.00        | +0.00        | +0.64             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | +0.01        | -0.00        | +0.45             |
+|             | FF      | -0.01        | +0.00        | +0.44             |
 +-------------+---------+--------------+--------------+-------------------+
-| Descriptor  | SS      | +0.02        | +0.01        | +0.24             |
+| Descriptor  | SS      | +0.02        | +0.01        | +0.33             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | -0.01        | -0.01        | +0.19             |
+|             | FF      | -0.01        | -0.01        | +0.32             |
 +-------------+---------+--------------+--------------+-------------------+
-| Register    | SS      | +0.50        | +0.01        | +0.63             |
+| Register    | SS      | +0.51        | +0.01        | +0.55             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | +0.26        | +0.01        | +0.35             |
+|             | FF      | +0.26        | +0.01        | +0.29             |
 +-------------+---------+--------------+--------------+-------------------+
-| Scan        | SS      | +0.01        | +0.01        | +0.74             |
+| Scan        | SS      | -0.01        | +0.01        | +0.75             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | +0.01        | +0.01        | +0.53             |
+|             | FF      | +0.01        | -0.01        | +0.54             |
 +-------------+---------+--------------+--------------+-------------------+
-| Resets      | SS      | +0.01        | none         | none              |
+| Resets      | SS      | -0.01        | none         | none              |
 |             +---------+--------------+--------------+-------------------+
 |             | FF      | -0.01        | none         | none              |
 +-------------+---------+--------------+--------------+-------------------+
@@ -416,7 +444,8 @@ The largest differences are in the late clock-to-output without load, under
 0.8 ps. The setup of reg_addr[5] and reg_addr[6] is 0.5 ps larger in the SS
 model than in the block, because their paths share a NOR2 with reg_write and
 the model gives the block's figures with reg_write at its largest transition
-(317 ps) instead of 0, so the model errs on the safe side (run 020).
+(317 ps) instead of 0, so the model errs on the safe side (run 020, on the
+database of release 1.0).
 
 9 Known weaknesses and estimates
 ================================
@@ -437,7 +466,36 @@ names the run that gives it.
   random cycles, and ``make equivalence`` proves them register by register
   (run 016). Glitches on clocks and resets and the crossings are outside the
   proofs.
-- Setup at SS in func passes by 13.8 ps, on ingress inputs, 0.2 ps short of the
-  2% of the period that was aimed at (run 014).
-- About 9,700 hold cells, 59% of them on scan inputs where a chain crosses
-  clock regions (run 015).
+- Hold is repaired on the flow's extraction, which puts the flops at both ends
+  of the trunk (ingress and packer gates) up to 6 ps earlier at FF than
+  sign-off's does. The ECO therefore repairs hold there with 7 ps more
+  uncertainty (run 021). The allowance is fixed, not derived from sign-off's
+  extraction in each build.
+- 1,846 hold cells remain (run 022): 693 pad scan inputs, most of them behind
+  the ingress and packer gates, where the allowance above pads, 176 pad macro
+  inputs (an estimate, from the typical-only SRAM model), 850 pad other
+  register inputs and 127 output ports.
+
+10 Changes in release 1.1
+=========================
+
+Release 1.1 changes the layout of release 1.0 and nothing of its RTL, ports,
+outline, pins or constraints. What changed for the chip is given in the
+following table.
+
+==========================  ====================================================
+Item                        Change
+==========================  ====================================================
+Scan chains                 Same count, lengths and domains. The core_clk
+                            chains hold other flops in another order (section
+                            6), so patterns must be generated again.
+Timing models               Written again from the new layout and checked as in
+                            section 8.4. The arcs of single ports moved by tens
+                            of picoseconds where hold cells at the inputs were
+                            laid again (ing_data[105] at SS: setup -59.9 to
+                            -135.7 ps, hold 190.1 to 233.4 ps at the first
+                            table point), so the chip must be timed again.
+core_clk insertion delay    Mean nominal arrival 346.2 ps at SS and 238.2 ps at
+                            FF, 4.7 and 3.2 ps earlier (section 2.1).
+LEF abstract                Unchanged.
+==========================  ====================================================

@@ -44,3 +44,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021e,b141182,eco,19.2,0.0,13.0,0,0,,D without the SRAM lead: 1533 hold cells (359 before macros) 17543 um2
 021f,b141182,eco,19.0,0.0,20.0,0,0,,D with ECO hold margin 20 ps: repair laid 14463 hold cells; stopped
 021g,5bbfed4,eco,19.0,0.0,13.0,0,0,,D with 15 ps hold uncertainty at the ingress and packer gates' flops in the ECO: 1846 hold cells 102588 cells 17301 um2
+022,10ea11f,signoff,26.7,0.0,10.2,0,0,56626,release 1.1 from a clean checkout: build steps of make signoff then signoff run --release; SIGNOFF PASS 30 checks; 1846 hold cells 102588 cells; DEF equal to run 021 trial G

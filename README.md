@@ -15,18 +15,26 @@ gates. Its timing is therefore flat as well.
 
 ## Status
 
-Release 1.0 is commit `3a1f5ce`. Its routed database is signed off. A clean
-checkout of that commit ran `make signoff THREADS=8 CPUS=0-7 SIGNOFF_JOBS=6`,
-which built every stage from synthesis to GDS, the hand-off views, the
-project's own checks and the equivalence proofs, and then the whole `signoff
-run signoff/foyer_ftu.toml --release` in both modes (`func`, `shift`) at SS and
-FF ended SIGNOFF PASS with nothing open (run 018). Nothing stands in
-`signoff/pending`. Later commits add only records, documents and two make
-targets that change no build result.
+Release 1.1 is commit `10ea11f`. Its routed database is signed off. A clean
+checkout ran the steps of `make signoff THREADS=8 CPUS=0-7 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--release`: every stage from synthesis to GDS, the hand-off
+views, the project's own checks and the equivalence proofs, and then the whole
+`signoff run signoff/foyer_ftu.toml --release` in both modes (`func`, `shift`)
+at SS and FF, which ended SIGNOFF PASS with nothing open (run 022). The build
+steps started one commit earlier, while runs/signoff.csv was being renewed, and
+the checkout was fast-forwarded to `10ea11f`, which adds only files under
+runs/, before the sign-off step. Nothing
+stands in `signoff/pending`. Release 1.1 takes back the area and power that
+hold repair spent in release 1.0: the scan chains are stitched by clock region
+and regrouped by leaf clock buffer, hold is repaired after the clock trim on
+extracted values, and the SRAM clock taps lead their registers by 30 ps
+([runs/021-hold-recovery.rst](runs/021-hold-recovery.rst)). Release 1.0 stays
+buildable from its commit (below).
 
 The RTL is frozen: `rtl/` has not changed since commit `ebdc435`, and
-`design.json` since `d3e4067`. The outline, 427.14 x 213.57 um, is fixed with
-it, and the locked limits bound the die area to 91,225 um2.
+`design.json` since `d3e4067`, and the testbench is held equal to release 1.0's
+by the locked files. The outline, 427.14 x 213.57 um, is fixed with it, and the
+locked limits bound the die area to 91,225 um2.
 
 The project's own checks of what sign-off does not measure all pass on the
 same database: the clock report (insertion delay, skew, gated share, enable
@@ -37,15 +45,16 @@ netlist against the RTL.
 
 Open or weak points:
 
-- Setup at SS in `func` passes by 13.8 ps, on ingress inputs, 0.2 ps
-  short of the 14 ps (2% of the period) aimed at. The ingress capture edge
-  arrives about 61 ps before the derated reference of the port budget
-  (run 014).
 - Power, the static drop and every path through a macro rest on the kit's
-  typical-only SRAM model, so they are estimates. Sign-off adds the
-  specification's 3.5 mW per macro to the 3.96 mW that the model gives, so the
-  drop is computed at about twice the macro power of the specification's
-  estimate.
+  typical-only SRAM model, so they are estimates. The worst hold slack (+10.2
+  ps, on an inset macro's write data) and the hold cells before the macro
+  inputs are among them. Sign-off adds the specification's 3.5 mW per macro to
+  the 3.96 mW that the model gives, so the drop is computed at about twice the
+  macro power of the specification's estimate.
+- Hold is repaired on the flow's extraction, which puts the flops at the two
+  ends of the trunk up to 6 ps earlier at FF than sign-off's does. The ECO
+  repairs hold behind the ingress and packer gates with a fixed allowance of
+  7 ps for it (run 021).
 - Sign-off's DRC deck ran on a sample of the die's windows, which it draws, and
   judges no marker of the rules that stock blocks also break. The kit has no
   LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and
@@ -55,12 +64,15 @@ Open or weak points:
   in the ingress). No legal port sequence tells them apart from the design, and
   the testbench document ([tb/README.rst](tb/README.rst), section 3) gives the
   argument for each (run 017).
-- About 9,700 hold cells remain, 59% of them on scan inputs where a chain
-  crosses clock regions and 1,293 at the macro inputs (run 015). Stitching the
-  chains by clock region is a later area and power job.
-- The cell count is 91,266 at synthesis and 110,619 as routed, against about
-  80,000 planned, mostly from the lanes' flops and about 15,000 tree, hold and
-  repair buffers (runs 001 and 015). The design was neither padded nor cut.
+- The cell count is 91,266 at synthesis and 102,588 as routed, against about
+  80,000 planned, mostly from the lanes' flops and about 25,000 tree, hold and
+  repair buffers (runs 001 and 021). The design was neither padded nor cut.
+- The clock tree has 1,841 cells against 1,559 in release 1.0: the tree
+  builder fills its leaves less on the new placement (run 021). The flops'
+  clock pins and the tree take 60.8 mW of the 76.4 mW outside the macros, and
+  are set by the RTL's flop count and gating.
+- Capture (scan_en at 0 in test) is not timed at block level and is left to
+  chip test (design review S3).
 - Sign-off's rtl check leaves 42 register next states of the packer to random
   cycles: all 32 bits of `u_packer.term` and bits 0, 10, 14, 15, 20, 22, 23, 27,
   30 and 31 of `u_packer.crc`. `make equivalence` proves these, with the other
@@ -68,6 +80,58 @@ Open or weak points:
   016). The equivalence proofs hold `scan_mode` and `scan_en` at 0, and
   glitches on clocks and resets and the crossings are outside them. Scan is
   covered by the scan shift simulation instead.
+
+## Release 1.1
+
+| Item | Value |
+|---|---|
+| Commit | `10ea11f` |
+| Sign-off | `signoff run signoff/foyer_ftu.toml --release`, SIGNOFF PASS, 30 checks passed (run 022, 94 min) |
+| Build | clean checkout, the steps of `make signoff THREADS=8 CPUS=0-7 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` |
+| Final DEF, sha256 | `1af9f0c1dc4d76cf8ccc696d2214eedf5225702f09f58d618f96163f3017703b` |
+| Final GDS, sha256 | `452032a7a8c5f68a9bc8a7922cf1bf006b7352c160057413eb3c555ad03efc5d` (write dates cleared, `make digests`) |
+| Committed views | `views/`: Liberty models at SS, TT and FF and the LEF abstract of release 1.1 |
+
+To rebuild and check the release, check out the commit, make `build/` a link
+to an empty scratch folder and run the build line above. The DEF and GDS must
+come out with the digests above, and sign-off compares its figures with
+[runs/signoff.csv](runs/signoff.csv). The record of the run is
+[runs/022-release.rst](runs/022-release.rst).
+
+The following table compares release 1.1 with release 1.0. Sign-off figures
+come from runs 022 and 018, the others from the project's scripts on the same
+databases (runs 019 and 022). Power is at TT on the workload run.
+
+| Figure | Release 1.0 (run 018) | Release 1.1 (run 022) |
+|---|---|---|
+| Hold cells (HB masters) | 9,686 | 1,846 |
+| Standard cells | 110,619 | 102,588 |
+| Cell area | 18,136.6 um2 | 17,301.0 um2 |
+| Power outside the macros | 78.3 mW | 76.4 mW |
+| Power, total (estimate) | 287.0 mW | 285.2 mW |
+| Wire length | 1.401 m | 1.323 m |
+| Setup slack, func, SS | +13.8 ps | +26.7 ps |
+| Hold slack, worst scene | +10.8 ps | +10.2 ps |
+| core_clk insertion delay, SS, nominal | 334.1 to 364.3 ps | 332.6 to 357.7 ps |
+| core_clk skew, SS / FF | 30.2 / 44.0 ps | 25.1 / 43.5 ps |
+| Scan region crossings along the chains | 2,377 | 7 |
+| SLVT share | 9.0% | 8.2% |
+
+The breakdown by kind of release 1.1 is given in the following table
+(`flow/cell_counts.py` on the final netlist, power from sign-off's
+per-instance report of run 022).
+
+| Kind | Cells | Area (um2) | Power (mW) | Release 1.0 cells |
+|---|---|---|---|---|
+| Hold cells | 1,846 | 124.6 | 0.22 | 9,686 |
+| Data buffers and inverters | 23,759 | 1,357.3 | 7.12 | 24,294 |
+| Clock tree | 1,841 | 332.6 | 20.85 | 1,559 |
+| Flops | 24,287 | 8,889.1 | 39.92 | 24,287 |
+| Clock gates | 7 | 1.9 | 0.05 | 7 |
+| Logic | 50,624 | 6,585.7 | 8.27 | 50,562 |
+| Tie and physical | 224 | 9.8 | 0 | 224 |
+| Standard cells | 102,588 | 17,301.0 | 76.42 | 110,619 |
+| Macros (estimate) | 28 | 39,325.4 | 110.75 in the SRAM model, 208.75 with the specification's 3.5 mW each | 28 |
 
 ## Release 1.0
 
@@ -77,7 +141,7 @@ Open or weak points:
 | Sign-off | `signoff run signoff/foyer_ftu.toml --release`, SIGNOFF PASS, 30 checks passed (run 018, 113 min) |
 | Build | clean checkout, `make signoff THREADS=8 CPUS=0-7 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` |
 | Final DEF, sha256 | `7766ca6652f0d3c13e8b9155e89537c5cc7408d3988c11a4e71cd853529c361d` |
-| Final GDS, sha256 | `26743661042083dd2b038b26dd63f9a57c95714146e619853f5ab36289e43958 (write dates cleared, `make digests`)` |
+| Final GDS, sha256 | `26743661042083dd2b038b26dd63f9a57c95714146e619853f5ab36289e43958` (write dates cleared, `make digests`) |
 | Committed views | `views/`: Liberty models at SS, TT and FF and the LEF abstract, held equal to the rebuilt ones by sign-off |
 | Hand-off | `make handoff` writes every view with a manifest into `build/handoff` ([doc/integration.rst](doc/integration.rst), section 8) |
 
@@ -86,18 +150,18 @@ to an empty scratch folder and run the build line above. In run 018 the
 release sign-off ran as the same command from `make signoff-full`, because the
 first call also asked for `--record`, which sign-off refuses under
 `--release`. The flow is deterministic at a pinned thread count: the DEF and GDS must come out with the
-digests above, and sign-off compares its figures with
-[runs/signoff.csv](runs/signoff.csv). The record of the run is
+digests above, and sign-off compares its figures with the
+`runs/signoff.csv` of that commit. The record of the run is
 [runs/018-release.rst](runs/018-release.rst).
 
 ## Targets and results
 
-The figures below come from run 018, the clean build of release 1.0 and its
+The figures below come from run 022, the clean build of release 1.1 and its
 whole sign-off (`build/signoff/full/report.json` of that build), and from the
-project's own checks on the same database. The slack figures in
-[runs/signoff.csv](runs/signoff.csv) were renewed from the same build with
-`signoff run --record --only slack,size`. Figures that involve
-the SRAMs rest on the kit's typical-only macro model and are estimates.
+project's own checks on the same database. The figures in
+[runs/signoff.csv](runs/signoff.csv) were renewed from the same database before
+the release (run 021, trial G). Figures that involve the SRAMs rest on the
+kit's typical-only macro model and are estimates.
 
 The following table compares the specification's targets with the measured
 figures. "Sign-off" marks figures of the sign-off command, "own" those of the
@@ -106,29 +170,30 @@ project's scripts.
 | Target | Limit | Measured | By |
 |---|---|---|---|
 | Clock period, core_clk | 709 ps | met in both modes at SS, TT and FF | sign-off |
-| Setup slack, func, SS | at least 0 | +13.8 ps | sign-off |
-| Hold slack, worst scene | at least 0 | +10.8 ps | sign-off |
-| core_clk port-register skew, SS / FF | 35.45 ps | 13.6 / 24.2 ps | sign-off |
+| Setup slack, func, SS | at least 0 | +26.7 ps | sign-off |
+| Hold slack, worst scene | at least 0 | +10.2 ps | sign-off |
+| core_clk port-register skew, SS / FF | 35.45 ps | 8.9 / 21.4 ps | sign-off |
 | Throughput, `FIGURE pixels_per_cycle` | at least 3.59 | 3.8494 | sign-off |
-| Static drop, VDD / VSS (estimate) | at most 3% | 1.92% / 1.79% | sign-off |
-| Power at TT (estimate) | | 287.0 mW, 208.8 mW of it in macros | sign-off |
+| Static drop, VDD / VSS (estimate) | at most 3% | 2.02% / 1.86% | sign-off |
+| Power at TT (estimate) | | 285.2 mW, 208.8 mW of it in macros | sign-off |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off |
 | Line and branch coverage | at least 90% | 99.54% / 98.92% | sign-off |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | sign-off |
 | Die area, outline at 2:1 | at most 91,225 um2 | 91,224.3 um2 (427.14 x 213.57 um) | sign-off |
-| Utilization | outline at 62% of the synthesized area | 62.1% synthesized, 63.4% routed | own, sign-off |
-| core_clk insertion delay, SS | at most 380 ps nominal | 334.1 to 364.3 ps (late with derate 391.2 ps) | own |
-| core_clk skew, SS / FF | at most 60 ps | 30.2 / 44.0 ps | own |
+| Utilization | outline at 62% of the synthesized area | 62.1% synthesized, 62.5% routed | own, sign-off |
+| core_clk insertion delay, SS | at most 380 ps nominal | 332.6 to 357.7 ps (late with derate 383.2 ps) | own |
+| core_clk skew, SS / FF | at most 60 ps | 25.1 / 43.5 ps | own |
 | Flops behind a regional gate | at least 85% | 93.7% (22,580 of 24,088) | own |
-| Enable register to its gate | within 15 um | 1.26 to 1.61 um | own |
-| SLVT share of cells | at most 25% | 9.0% | own |
+| Enable register to its gate | within 15 um | 1.26 to 1.80 um | own |
+| SLVT share of cells | at most 25% | 8.2% | own |
 | Scan chains shifted | 16 | 16, 24,287 flops | own |
 | Control outputs known after reset | all | all | own |
-| Liberty models against the block, SS and FF | within 1% or 2 ps | within 0.74 ps | own |
-| Cells as placed | about 80,000 | 91,266 synthesized, 110,619 routed | own |
+| Liberty models against the block, SS and FF | within 1% or 2 ps | within 0.75 ps | own |
+| Cells as placed | about 80,000 | 91,266 synthesized, 102,588 routed | own |
 
 The clock report of this database is committed as
-[runs/018-clock-report.txt](runs/018-clock-report.txt).
+[runs/022-clock-report.txt](runs/022-clock-report.txt), and that of release 1.0
+as [runs/018-clock-report.txt](runs/018-clock-report.txt).
 
 ## Documents
 
