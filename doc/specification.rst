@@ -431,10 +431,10 @@ synchronizer, its last other flop is moved to the end. Once the clock tree is
 built, each chain is regrouped so that the flops of one leaf buffer follow each
 other, leaves in the order in which the chain first reaches them. A chain keeps
 its flops, its first and last flop and its region order. Neighbours on one leaf
-see nearly the same clock, so their scan paths need no hold cells. A chain of odd length
-delivers its input inverted at its scan output (every chain but the reg_clk
-chain of 142 flops). The chains of the
-release database are listed in *FOYER-FTU integration notes*, section 6.
+see nearly the same clock, so their scan paths seldom need hold cells. A chain
+of odd length delivers its input inverted at its scan output (every chain but
+the reg_clk chain of 142 flops). The chains of the release database are listed
+in *FOYER-FTU integration notes*, section 6.
 
 9 Resets
 ========
