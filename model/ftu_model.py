@@ -16,7 +16,8 @@ COPY = (0, 16, 0, 0)
 KIND_PERIPHERY = 1
 KIND_INSET = 2
 
-UNDERRUN, EARLY_STROBE, MALFORMED, LATE = range(4)
+UNDERRUN, EARLY_STROBE, MALFORMED, LATE, FRAME = range(5)
+STATUS_BITS = 0x1F
 
 RESET_CONFIG = {"enable": 0, "fa": 8, "ar": 3840, "pf": 4, "lp": 1920}
 
@@ -329,9 +330,14 @@ def beat_words(beats):
 class Ftu:
 
     def __init__(self):
+        self.reg_reset()
         self.reset()
 
-    # core reset
+    # register file reset
+    def reg_reset(self):
+        self.status = 0
+
+    # Core reset. STATUS lives in the register file and keeps its bits.
     def reset(self):
         self.config = dict(RESET_CONFIG)
         self.pending_config = None
@@ -346,7 +352,6 @@ class Ftu:
         self.active = [dict(DISABLED), dict(DISABLED)]
         self.counters = {"underrun": 0, "early": 0, "malformed": 0, "late": 0}
         self.rows_sent = 0
-        self.status = 0
         self._clear_buffers()
 
     def _clear_buffers(self):
@@ -364,10 +369,10 @@ class Ftu:
                                "pf": pf & 0xF, "lp": lp & 0x7FF}
 
     def clear_status(self, mask):
-        self.status &= ~mask & 0xF
+        self.status &= ~mask & STATUS_BITS
 
     def irq(self, enable_mask):
-        return int(self.status & enable_mask != 0)
+        return int(self.status & enable_mask & STATUS_BITS != 0)
 
     def core_registers(self):
         return {
@@ -413,6 +418,7 @@ class Ftu:
             self.frame_number += 1
         self.frame_started = True
         self.frame_start_pending = False
+        self.status |= 1 << FRAME
         self._clear_buffers()
         if self.pending_config is not None:
             self.config = self.pending_config

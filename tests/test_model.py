@@ -212,6 +212,57 @@ def test_descriptors():
 
 
 # ---------------------------------------------------------------------------
+# STATUS and the interrupt
+# ---------------------------------------------------------------------------
+
+def frame_bit(block):
+    return block.status >> model.FRAME & 1
+
+
+def test_status():
+    block = model.Ftu()
+    check("STATUS after reset", block.status, 0)
+    block.strobe(0)
+    check("strobe without frame start", frame_bit(block), 0)
+    block.strobe(2000, True)
+    check("applied frame start", frame_bit(block), 1)
+
+    frame = 1 << model.FRAME
+    check("FRAME enabled", block.irq(frame), 1)
+    check("FRAME masked", block.irq(0xF), 0)
+    check("enable above bit 4", block.irq(0x20), 0)
+    block.clear_status(0xF)
+    check("clear of bits 0 to 3", frame_bit(block), 1)
+    block.clear_status(frame)
+    check("clear of FRAME", (block.status, block.irq(0x1F)), (0, 0))
+
+    # early frame start: recorded, applied and reported once at the accepted strobe
+    block.strobe(3000, True)
+    check("early frame start", frame_bit(block), 0)
+    block.clear_status(1 << model.EARLY_STROBE)
+    block.strobe(4000)
+    check("frame start applied late", (frame_bit(block), block.frame_number), (1, 1))
+    block.clear_status(frame)
+    block.strobe(6000)
+    check("no second FRAME", block.status, 0)
+
+    # a core reset keeps STATUS, a register reset clears it
+    block.strobe(8000, True)
+    block.reset()
+    check("core reset keeps FRAME", frame_bit(block), 1)
+    block.strobe(9000)
+    check("first strobe after a core reset", frame_bit(block), 1)
+    block.reg_reset()
+    check("register reset", block.status, 0)
+    block.strobe(11000)
+    check("strobe without frame start after resets", block.status, 0)
+    block.strobe(13000, True)
+    check("frame start after resets", block.status, frame)
+
+    check("wrong STATUS rejected", same(block.status, 0), False)
+
+
+# ---------------------------------------------------------------------------
 # Frames through the event model
 # ---------------------------------------------------------------------------
 
@@ -341,6 +392,7 @@ def main():
     test_crc()
     test_strobes()
     test_descriptors()
+    test_status()
     test_frame()
     test_case_files()
     print("%d checks, %d failed" % (results["checks"], results["failed"]))
