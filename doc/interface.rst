@@ -435,8 +435,8 @@ Offset   Name                Type   Reset        Bits
 0x00C    ACTIVE_ROWS         RW     3840         [11:0] AR
 0x010    PREFILL_ROWS        RW     4            [3:0] PF
 0x014    LANE_PIXELS         RW     1920         [10:0] LP
-0x018    IRQ_ENABLE          RW     0            [3:0] one bit per STATUS bit
-0x01C    STATUS              W1C    0            [0] UNDERRUN [1] EARLY_STROBE [2] MALFORMED [3] LATE
+0x018    IRQ_ENABLE          RW     0            [4:0] one bit per STATUS bit
+0x01C    STATUS              W1C    0            [0] UNDERRUN [1] EARLY_STROBE [2] MALFORMED [3] LATE [4] FRAME
 0x020    UNDERRUN_COUNT      core   0            [15:0] rows sent with an underrun
 0x024    EARLY_STROBE_COUNT  core   0            [15:0] early strobes
 0x028    MALFORMED_COUNT     core   0            [15:0] malformed packets
@@ -450,10 +450,11 @@ Offset   Name                Type   Reset        Bits
 =======  ==================  =====  ===========  ======================================
 
 A STATUS bit is set by its event in the core (a row with an underrun, an early
-strobe, a malformed packet, a late packet) and cleared by writing 1 to it. An
-event in the same cycle as the clearing write leaves the bit set. ``reg_irq``
-is 1 while any STATUS bit with its IRQ_ENABLE bit is 1. Status events reach
-STATUS a few reg_clk cycles after they happen.
+strobe, a malformed packet, a late packet, an applied frame start) and cleared
+by writing 1 to it. An event in the same cycle as the clearing write leaves the
+bit set. ``reg_irq`` is 1 while any STATUS bit with its IRQ_ENABLE bit is 1.
+Status events reach STATUS a few reg_clk cycles after they happen. Section 8.4
+gives the timing of FRAME.
 
 8.3 Configuration transfer
 --------------------------
@@ -465,6 +466,53 @@ applies it as described in section 3.3. A write made while a copy is in
 flight starts another copy when the first is done, so the core always ends up
 with the last values written. After a core reset the applied values are the
 reset values until the first frame start, so ``CONTROL.ENABLE`` is 0.
+
+8.4 Frame-start event
+---------------------
+
+``STATUS.FRAME`` (bit 4) is set at each applied frame start, that is at each
+accepted strobe at which the frame number counts (section 3.3): an accepted
+strobe with ``egr_frame_start``, or the first accepted strobe after an early
+strobe that carried one. An early strobe sets nothing, so an early strobe with
+frame start followed by the accepted strobe that applies it sets FRAME once.
+Software that writes configuration, or reads the per-frame counters, can wait
+for FRAME in place of polling ``ROW_STATE``.
+
+If the strobe is sampled on core_clk edge k, the core raises a frame request at
+edge k+3 and holds it until the register side acknowledges it. The request
+crosses to reg_clk through a two-flop synchronizer, and FRAME and ``reg_irq``
+change at the same reg_clk edge, the third or fourth rising edge of reg_clk
+after core_clk edge k+3. A read whose ``reg_ack`` rises at a later edge returns
+FRAME as 1, and one whose ``reg_ack`` rises at that edge returns it as 0.
+The acknowledge returns to core_clk through a two-flop synchronizer, and the
+request falls once the core sees it. The handshake takes fewer than ten reg_clk
+cycles at 100 MHz, while applied frame starts are at least 2,000 core_clk edges
+(141 reg_clk cycles) apart, so each applied frame start has a handshake of its
+own. Frame starts that meet a handshake in progress are gathered and set FRAME
+once when it ends.
+
+A write takes effect at the reg_clk edge at which its ``reg_ack`` rises. A write
+of 1 to bit 4 of STATUS clears FRAME, and if FRAME is set at that same edge it
+stays set (section 10). FRAME is cleared by writing 1 only: no read or other
+access changes it.
+
+Resets, each alone:
+
+- ``core_rst_n``: the core drops a frame request that is up and forgets a frame
+  start not yet sent. A frame start sampled on edge k sets FRAME if the core
+  reset takes effect (section 9.1) after edge k+18, when its request has been up
+  for a full reg_clk period, and may be lost if the reset comes earlier. The
+  register file keeps FRAME and its enable. The reset and its release raise no
+  request. The core starts no frame request while it settles after the reset
+  (63 core_clk cycles after it ends), which outlasts the reg_clk side of a
+  handshake that the reset cut. A frame start applied in that time, at the first
+  strobe after the reset for example, is held and sets FRAME after it.
+- ``reg_rst_n``: FRAME and its IRQ_ENABLE bit return to 0, and ``reg_irq`` is 0.
+  The register side gives no acknowledge during the reset, so a frame request
+  that is up when the reset ends sets FRAME at the first reg_clk edge after the
+  release. A frame start that set FRAME before the reset is not reported again:
+  its synchronized request falls within three reg_clk cycles of the acknowledge,
+  inside the shortest reset (section 9.1).
 
 9 Resets
 ========
@@ -518,6 +566,8 @@ Two descriptors for one eye within 64 cycles   The second waits in the crossing;
 Register write and configuration copy in       The copy in flight carries the old values; a
 flight                                         second copy follows with the new ones.
 Clearing write and STATUS event, same cycle    The bit stays set.
+Clearing write of FRAME and a frame request    FRAME stays set.
+seen in the same reg_clk cycle
 Reset and a transfer on the same edge          The ready output is already 0 when the logic
                                                resets, so no beat is taken into reset logic.
 Early strobe with frame start                  Recorded; applied at the next accepted strobe.

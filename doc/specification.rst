@@ -447,8 +447,12 @@ before the logic behind it enters reset, so no beat is taken into logic in reset
 and no ready changes on another clock. Every regional gate is open during reset,
 so that the control flops behind it see the reset.
 
-The handshake state of a crossing is cleared by the reset of either side, and
-the other side's reset is synchronized across for this. Configuration held in
+The configuration copy and the core register reads are cleared by the reset of
+either side, the core reset reaching the register side as the synchronized
+settling flag. The status and frame-start handshakes reset each side with its
+own reset only. The core starts a new one only after the synchronized
+acknowledge has fallen, and the frame-start handshake also waits out the
+settling time after a core reset. Configuration held in
 the core is reset by ``core_rst_n`` only, reloaded from the register file once
 both sides are out of reset, and applied at the next frame start. A reset of
 reg_clk alone therefore leaves the current frame running. What each reset does
