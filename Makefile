@@ -12,6 +12,7 @@ DESIGN_JSON  ?= design.json
 BUILD_DIR    ?= build/flow
 BACKEND_DIR  ?= build/backend
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLACED_DIR   ?= $(BUILD_DIR)
 
 TOP       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -100,7 +101,7 @@ doc/layout_placed.png: $(BUILD_DIR)/placed.def flow/picture.py
 	$(PYTHON) flow/picture.py $< $@
 	@ls -l $@
 
-check-floorplan: $(BUILD_DIR)/placed.def
+check-floorplan: $(PLACED_DIR)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
 check-floorplan-test:
@@ -108,12 +109,12 @@ check-floorplan-test:
 
 # The bump sites in the sign-off configuration must be those that the power grid
 # step wrote for this outline
-check-bumps: $(BUILD_DIR)/pdn.odb
-	@test -s $(BUILD_DIR)/power_sources.toml || { echo "missing $(BUILD_DIR)/power_sources.toml"; exit 1; }
-	sed -n '/^\[power\]/,$$p' signoff/foyer_ftu.toml | diff - $(BUILD_DIR)/power_sources.toml
+check-bumps: $(PLACED_DIR)/pdn.odb
+	@test -s $(PLACED_DIR)/power_sources.toml || { echo "missing $(PLACED_DIR)/power_sources.toml"; exit 1; }
+	sed -n '/^\[power\]/,$$p' signoff/foyer_ftu.toml | diff - $(PLACED_DIR)/power_sources.toml
 	@echo "bump sites match the power grid"
 
-early: $(BUILD_DIR)/placed.def
+early: $(PLACED_DIR)/placed.def
 	$(SIGNOFF) run signoff/foyer_ftu.toml --early $< --out $(BUILD_DIR)/early -j $(THREADS)
 
 # ---------------------------------------------------------------------------
@@ -134,7 +135,7 @@ model-test:
 bench-run:
 	$(MAKE) -f tb/bench.mk bench
 
-signoff-function:
+signoff-function: eco-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_DIR)/function -j $(SIGNOFF_JOBS)
 
 # The project's own checks of what sign-off does not measure
@@ -149,24 +150,26 @@ own-checks: check-floorplan check-bumps clock-report scan-sim
 	$(PYTHON) tests/test_reset_sim.py $(BACKEND_DIR)/final.v
 	$(MAKE) check-liberty
 
-# SIGNOFF_FLAGS takes --record or --release; sign-off refuses both in one run
-signoff-full: $(BACKEND_DIR)/$(TOP).gds
+# SIGNOFF_FLAGS takes --record or --release; sign-off refuses both in one run. The
+# configuration signs off the ECO database of release 1.2.
+signoff-full: eco-gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS)
 
-# Every stage from a clean build, then the whole sign-off and the own checks
+# Every stage from a clean build: the release 1.1 base, its digest, the ECO, the
+# whole sign-off and the own checks
 signoff: clean
-	$(MAKE) gds
-	$(MAKE) handoff
-	$(MAKE) own-checks
-	$(MAKE) equivalence
+	$(MAKE) base
+	$(MAKE) eco-own-checks
+	$(MAKE) eco-equivalence
 	$(MAKE) signoff-full
 
-# Continuous integration: function checks, the flow at full size through
-# detailed routing and the ECO, the flow's gates, equivalence, early sign-off
+# Continuous integration: function checks, the base flow at full size through
+# detailed routing with its digest, the flow's gates, early sign-off, the
+# functional ECO and its equivalence
 ci:
 	$(MAKE) model-test
 	$(MAKE) signoff-function
-	$(MAKE) finish
+	$(MAKE) base
 	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
@@ -174,16 +177,20 @@ ci:
 	$(PYTHON) tests/test_flow_gate.py
 	$(PYTHON) tests/test_gds_digest.py
 	$(MAKE) early
-	$(MAKE) equivalence
+	$(MAKE) eco-finish
+	$(PYTHON) scripts/flow_gate.py --reports $(ECO_DIR)/backend/reports --pending signoff/pending
+	$(MAKE) eco-equivalence
 
 # Digests that a rebuild of a release is compared with; the GDS's write dates are cleared
+# (make eco-digests for release 1.2)
 digests: $(BACKEND_DIR)/$(TOP).gds
 	sha256sum $(BACKEND_DIR)/final.def
 	$(PYTHON) scripts/gds_digest.py $(BACKEND_DIR)/$(TOP).gds
 
 clean:
-	rm -rf $(BUILD_DIR) $(BACKEND_DIR)
+	rm -rf $(BUILD_DIR) $(BACKEND_DIR) $(ECO_DIR)
 
 FORCE:
 
 include flow/backend.mk
+include eco/eco.mk

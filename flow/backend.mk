@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 BACKEND_DIR ?= build/backend
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 KLAYOUT     ?= klayout
 VIEWER      ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 export BACKEND_DIR
@@ -61,9 +62,27 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.sha
 	$(call backend_stage,route)
 	@cat $(BACKEND_DIR)/reports/groute.txt $(BACKEND_DIR)/reports/route.txt
 
+# A functional ECO takes the place of the finish stage: its script in eco/ starts
+# from the finished base database in ECO_BASE_BACKEND.
+ifeq ($(ECO_STAGE),)
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.sha
 	$(call backend_stage,finish)
 	@grep "^timing" $(BACKEND_DIR)/reports/final.txt
+else
+ECO_INPUTS := $(ECO_BASE_BACKEND)/final.odb $(ECO_BASE_FLOW)/scan_chains.txt $(BUILD_DIR)/synth.v \
+              eco/$(ECO_STAGE).tcl eco/$(ECO_STAGE).eco $(BACKEND_COMMON)
+export ECO_STAGE ECO_BASE_BACKEND ECO_BASE_FLOW
+
+$(BACKEND_DIR)/$(ECO_STAGE).sha: FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(BACKEND_DIR)/final.def: $(BACKEND_DIR)/$(ECO_STAGE).sha
+	@mkdir -p $(BACKEND_DIR)/reports
+	/usr/bin/time -f "$(ECO_STAGE) %e s" -o $(BACKEND_DIR)/$(ECO_STAGE).time \
+	  $(call layout_command,eco/$(ECO_STAGE).tcl,$(BACKEND_DIR)/$(ECO_STAGE).log) > /dev/null
+	@cat $(BACKEND_DIR)/$(ECO_STAGE).time
+	@grep "^timing" $(BACKEND_DIR)/reports/final.txt
+endif
 
 # ---------------------------------------------------------------------------
 # GDS and picture
@@ -110,7 +129,7 @@ $(BACKEND_DIR)/clock_figures.txt: $(BACKEND_DIR)/final.def scripts/clock_report.
 
 scan-sim: $(BACKEND_DIR)/final.def
 	/usr/bin/time -f "scan-sim %e s" -o $(BACKEND_DIR)/scan_sim.time \
-	  $(PIN) $(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt \
+	  $(PIN) $(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(SCAN_CHAINS) \
 	  --top $(TOP) --work $(BACKEND_DIR)/scan_sim | tee $(BACKEND_DIR)/scan_sim.txt
 	@cat $(BACKEND_DIR)/scan_sim.time
 
