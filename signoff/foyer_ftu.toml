@@ -2,13 +2,21 @@
 # foyer_ftu.toml : sign-off configuration of the FOYER-FTU block
 # ---------------------------------------------------------------------------
 
+# Release 1.2: the frame-start interrupt ECO on the release 1.1 database. The design
+# is rtl/ and tb/ with eco/frame_irq.patch applied (make eco-sources), and synth is
+# that RTL synthesized again.
 include = "signoff/foyer_ftu.limits.toml"
-design  = "design.json"
+design  = "eco/design.json"
 
 [files]
-synth = "build/flow/synth.v"
-def   = "build/backend/final.def"
-gds   = "build/backend/foyer_ftu.gds"
+synth = "build/eco/flow/synth.v"
+def   = "build/eco/backend/final.def"
+gds   = "build/eco/backend/foyer_ftu.gds"
+
+# The release 1.1 database that the ECO starts from (make base checks its digest)
+[frozen]
+start  = "build/backend/final.def"
+keep   = ["ports", "placement", "pins", "outline"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -97,6 +105,7 @@ from   = ["u_descriptor.request", "u_descriptor.acknowledge",
           "u_registers.config_request", "u_registers.config_acknowledge",
           "u_registers.read_request", "u_registers.read_acknowledge",
           "u_registers.status_request", "u_registers.status_acknowledge",
+          "u_registers.frame_request", "u_registers.frame_acknowledge",
           "u_registers.core_settling"]
 reason = "four-phase handshake levels and the core reset state, each through a two-flop synchronizer"
 
@@ -127,11 +136,11 @@ reason = "status events held stable during their handshake; the register side lo
 # The committed models and abstract are those of the last hand-off (make views)
 [[rebuilt]]
 committed = "views/foyer_ftu_*.lib"
-built     = "build/handoff/foyer_ftu_*.lib"
+built     = "build/eco/handoff/foyer_ftu_*.lib"
 
 [[rebuilt]]
 committed = "views/foyer_ftu.lef"
-built     = "build/handoff/foyer_ftu.lef"
+built     = "build/eco/handoff/foyer_ftu.lef"
 
 # ---------------------------------------------------------------------------
 # Power
