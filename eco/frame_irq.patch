@@ -169,6 +169,55 @@
 +  assign frame_event = apply_d1;
 +
  endmodule
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -35,6 +35,7 @@
+ ``ftu_video_runs``      runs on pixels and frames
+ ``ftu_control_runs``    runs on descriptors, strobes, late packets, registers
+ ``ftu_reset_runs``      runs on the reset of each clock domain
++``ftu_irq_runs``        frame-start interrupt cases, added to four runs
+ ======================  ======================================================
+ 
+ The functions of ``ftu_ref_pkg`` follow the reference model (model/ftu_model.py)
+@@ -66,15 +67,21 @@
+                   one eye 100 and 50 cycles before a strobe
+ ``strobe``        early strobes in blanking and in a frame, strobes at 1,999
+                   and 2,000 cycles, an early frame start, 13 early strobes
+-                  during prefill
++                  during prefill, FRAME set once by an early frame start and
++                  the accepted strobe after it
+ ``late``          late inset and periphery rows, packets of other frames,
+                   LATE_COUNT past 256
+ ``registers``     reset values, access rules, unmapped addresses, accesses
+-                  back to back, malformed packets, STATUS and reg_irq
++                  back to back, malformed packets, STATUS and reg_irq, the
++                  FRAME edge under back-to-back reads, its mask and clear,
++                  clearing writes on the edges around the one that sets it
+ ``reset_core``    core reset in an active row and in blanking, accesses in
+-                  the first cycle after it
++                  the first cycle after it, core reset with FRAME set and
++                  with a frame start 1 edge after to 24 edges before it
+ ``reset_desc``    desc_clk reset with a descriptor in the crossing
+-``reset_reg``     reg_clk reset in an active row
++``reset_reg``     reg_clk reset in an active row, with FRAME set, with a
++                  frame request up through it, and the shortest reset just
++                  after FRAME is set
+ ================  ============================================================
+ 
+ Every run but ``workload`` toggles scan_clk with scan_mode and scan_en at 0. A
+@@ -95,6 +102,12 @@
+ values in every cycle. At the end of every run, and after some of its frames,
+ the bench reads the counters, STATUS, ROW_STATE and STROBE_TIME and compares
+ them with the model.
++
++The FRAME cases watch ``reg_irq`` with IRQ_ENABLE bit 4 set. An edge number
++here is the reg_clk edge on which a flop output changes, and a read is
++acknowledged on the edge that raises ``reg_ack``. FRAME must rise on the third
++or fourth edge after the core_clk edge k+3 of its strobe, and reads
++acknowledged before that edge must return it as 0 and reads after it as 1.
+ 
+ The interface leaves some internal latencies open. The bench allows either
+ outcome inside the windows given in the following table.
 --- a/tb/ftu_bench_pkg.sv
 +++ b/tb/ftu_bench_pkg.sv
 @@ -59,6 +59,7 @@
@@ -261,7 +310,7 @@
    task automatic check_row_state(string what);
 --- /dev/null
 +++ b/tb/ftu_irq_runs.sv
-@@ -0,0 +1,597 @@
+@@ -0,0 +1,603 @@
 +// ---------------------------------------------------------------------------
 +// ftu_irq_runs.sv : frame-start interrupt cases of release 1.2
 +// ---------------------------------------------------------------------------
@@ -308,10 +357,13 @@
 +  // Common steps
 +  // ---------------------------------------------------------------------------
 +
++  // The edge count is updated after the edge wakes this process, so it is
++  // read 1 ns later.
 +  task automatic reg_edge_wait(longint n);
-+    while (ftu_tb.u_regs.cycle < n)
++    while (ftu_tb.u_regs.cycle < n) begin
 +      @(posedge ftu_tb.reg_clk);
-+    #1.0;
++      #1.0;
++    end
 +  endtask
 +
 +  // returns 1 ns after reg_clk edge n - 1, so that an access queued then is
@@ -712,8 +764,11 @@
 +  // test=reset_reg: reg_clk reset with FRAME set and with a request up
 +  // ---------------------------------------------------------------------------
 +
-+  // reset held low for cycles reg_clk cycles; returns the edge before the release
-+  task automatic reg_reset_for(int cycles, output longint release_edge);
++  // Reset held low for cycles reg_clk cycles. release_edge is the edge before
++  // the release, kept in the module so that other branches of a fork see it.
++  longint release_edge;
++
++  task automatic reg_reset_for(int cycles);
 +    ftu_tb.reg_reset_assert();
 +    repeat (cycles - 1)
 +      @(posedge ftu_tb.reg_clk);
@@ -734,7 +789,6 @@
 +  task automatic run_reset_reg_frame();
 +    longint      k;
 +    longint      first_after;
-+    longint      release_edge;
 +    longint      acknowledged;
 +    int          rises;
 +    logic [31:0] value;
@@ -760,7 +814,7 @@
 +    k = ftu_tb.u_sink.last_strobe_edge;
 +    ftu_tb.wait_edge(k + D_ROW + 6);
 +    fork
-+      reg_reset_for(5, release_edge);
++      reg_reset_for(5);
 +      begin
 +        @(negedge ftu_tb.reg_rst_n);
 +        reg_edge_wait(ftu_tb.u_regs.cycle + RESET_GUARD);
@@ -791,14 +845,15 @@
 +
 +    // Frame start while the register side is in reset: the request waits and
 +    // sets FRAME on the first edge after the release. A read is held on the
-+    // port through the reset.
++    // port from the edge after the reset has acted.
 +    k = next_accept(200);
 +    ftu_tb.wait_edge(k - 80);
 +    fork
-+      reg_reset_for(8, release_edge);
++      reg_reset_for(8);
 +      ftu_tb.u_sink.strobe_at(k, 1'b1);
 +      begin
 +        @(negedge ftu_tb.reg_rst_n);
++        reg_edge_wait(ftu_tb.u_regs.cycle + RESET_GUARD);
 +        ftu_tb.u_regs.access_now(1'b0, REG_STATUS, 32'd0, value);
 +        if (value[3:0] != 4'd0)
 +          ftu_tb.fail($sformatf("STATUS 0x%08x in the read held through a reg_clk reset", value));
@@ -843,7 +898,7 @@
 +        reg_edge_wait(first_after);
 +      end
 +      fork
-+        reg_reset_for(3, release_edge);
++        reg_reset_for(3);
 +        begin
 +          @(posedge ftu_tb.reg_rst_n);
 +          expect_reset_status("first access after the shortest reg_clk reset");
