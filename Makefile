@@ -17,7 +17,7 @@ PLACED_DIR   ?= $(BUILD_DIR)
 TOP       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-export TOP RTL_FILES BUILD_DIR PLATFORM_DIR THREADS
+export TOP RTL_FILES BUILD_DIR PLACED_DIR PLATFORM_DIR THREADS
 
 .PHONY: all synth floorplan pdn place early picture check-floorplan check-floorplan-test check-bumps clean FORCE
 all: place

@@ -90,10 +90,11 @@ moved or removed.
 4.2 Clock
 ---------
 
-Each new flop hangs on the leaf clock net of the base flops that it joins: the
-core_clk flops on the ungated leaf of the existing status handshake, and the
-reg_clk flops on the leaf of ``status`` and ``irq_enable``. The tree is not
-rebuilt. The four core_clk flops add about 4 fF to one leaf of some 20 sinks.
+Each new flop hangs on a leaf clock net of its domain next to the base flops
+that it joins. The four core_clk flops go on four ungated leaves beside the
+register block, one each, so that no leaf's latency rises by more than a
+fraction of a ps. The reg_clk flops go on the leaves of the existing status
+handshake, ``status`` and ``irq_enable``. The tree is not rebuilt.
 
 4.3 Scan
 --------

@@ -278,9 +278,13 @@ data-flow order from west to east, as the following table gives.
 
 Ungated taps serve the row control, the descriptor unit, the register
 crossings, the enable registers, the write register at the inset macros and the
-macro clock pins. 1,508 of the 24,088 core_clk flops are on ungated taps, which
-puts 93.7% behind a gate against the target of at least 85% (clock report, run
-018). The other 199 flops are clocked by desc_clk and reg_clk.
+macro clock pins. In release 1.1, 1,508 of the 24,088 core_clk flops are on
+ungated taps, which puts 93.7% behind a gate against the target of at least 85%
+(clock report, run 018), and the other 199 flops are clocked by desc_clk and
+reg_clk. The frame-start ECO of release 1.2 adds four ungated core_clk flops and
+five reg_clk flops, so that 1,512 of 24,092 core_clk flops are ungated (93.7%
+gated) and 204 flops are on desc_clk and reg_clk (*FOYER-FTU frame-start
+interrupt ECO*).
 
 Each gate drives a buffered spine through its region, with a tap for every
 50 um of flops, and the ungated flops get taps on the trunk in the same way.
@@ -389,7 +393,10 @@ every stage. ``scan_en`` is driven through a buffer tree.
 Each chain stays within one clock domain: 14 chains take the 24,088 core_clk
 flops, one the 57 desc_clk flops and one the 142 reg_clk flops. The core_clk
 chains are of equal length, 1,721 flops (the last one 1,715), which is the
-longest chain and sets the shift time.
+longest chain and sets the shift time. The chain plan below is that of release
+1.1. Release 1.2 stitches its four new core_clk flops into chain 13 (1,719
+flops) and its five new reg_clk flops into chain 15 (147 flops), each after a
+flop of its own leaf, and leaves the rest of every chain as it was.
 
 Inside the core_clk domain a clock region is the set of flops behind one
 regional gate, or behind the ungated taps. The domain is laid out as one
@@ -432,8 +439,9 @@ built, each chain is regrouped so that the flops of one leaf buffer follow each
 other, leaves in the order in which the chain first reaches them. A chain keeps
 its flops, its first and last flop and its region order. Neighbours on one leaf
 see nearly the same clock, so their scan paths seldom need hold cells. A chain
-of odd length delivers its input inverted at its scan output (every chain but
-the reg_clk chain of 142 flops). The chains of the release database are listed
+of odd length delivers its input inverted at its scan output: every chain but
+the reg_clk chain of 142 flops in release 1.1, and all 16 chains in release 1.2.
+The chains of the release database are listed
 in *FOYER-FTU integration notes*, section 6.
 
 9 Resets

@@ -12,7 +12,8 @@ ECO_CPUS        := 0-7
 BASE_DEF_SHA256 := 1af9f0c1dc4d76cf8ccc696d2214eedf5225702f09f58d618f96163f3017703b
 
 ECO_MAKE = $(MAKE) DESIGN_JSON=eco/design.json BUILD_DIR=$(ECO_DIR)/flow BACKEND_DIR=$(ECO_DIR)/backend \
-           HANDOFF_DIR=$(ECO_DIR)/handoff ECO_STAGE=$(ECO_NAME) ECO_BASE_BACKEND=$(BACKEND_DIR) \
+           HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff/work ECO_STAGE=$(ECO_NAME) \
+           ECO_BASE_BACKEND=$(BACKEND_DIR) \
            ECO_BASE_FLOW=$(BUILD_DIR) PLACED_DIR=$(BUILD_DIR) SCAN_CHAINS=$(ECO_DIR)/backend/scan_chains.txt \
            THREADS=$(ECO_THREADS) CPUS=$(ECO_CPUS)
 

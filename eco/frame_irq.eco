@@ -21,24 +21,25 @@
 #   net114*                     scan enable leaves of those flops
 
 # ---------------------------------------------------------------------------
-# Core side, on the leaf of u_registers.status_hold[0]
+# Core side, one flop on each of four ungated leaves beside the register block,
+# so that no leaf comes later by more than a fraction of a ps
 # ---------------------------------------------------------------------------
 
 # gathered frame start
-cell u_registers.frame_gathered$_DFF_P_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_28_clk_tap_free_3_net SE=net11413 D=frame_gathered_next QN=frame_gathered_n
+cell u_registers.frame_gathered$_DFF_P_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_30_clk_tap_free_3_net SE=net11430 D=frame_gathered_next QN=frame_gathered_n
 cell eco_frame_busy NAND3x1_ASAP7_75t_R A=frame_request_n B=frame_acknowledge_sync_n C=_024268_ Y=frame_busy    # request, acknowledge or settling
 cell eco_frame_idle INVx1_ASAP7_75t_R A=frame_busy Y=frame_idle
 cell eco_frame_gather OAI21x1_ASAP7_75t_R A1=frame_gathered_n A2=frame_idle B=_024279_ Y=frame_gather    # event, or kept while busy
 cell eco_frame_gathered_reset AND2x2_ASAP7_75t_R A=net7368 B=frame_gather Y=frame_gathered_next
 
 # frame request
-cell u_registers.frame_request$_DFFE_PP_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_28_clk_tap_free_3_net SE=net11413 D=frame_request_next QN=frame_request_n
+cell u_registers.frame_request$_DFFE_PP_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_36_clk_tap_free_3_net SE=net11446 D=frame_request_next QN=frame_request_n
 cell eco_frame_pending OAI21x1_ASAP7_75t_R A1=frame_gathered_n A2=frame_busy B=frame_request_n Y=frame_pending    # requesting, or gathered and idle
 cell eco_frame_request_set AND3x1_ASAP7_75t_R A=net7368 B=frame_acknowledge_sync_n C=frame_pending Y=frame_request_next
 
 # acknowledge synchronizer
-cell u_registers.u_sync_frame_acknowledge.stage$_DFF_P_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_28_clk_tap_free_3_net SE=net11413 D=frame_acknowledge QN=frame_acknowledge_stage_n
-cell u_registers.u_sync_frame_acknowledge.q$_DFF_P_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_28_clk_tap_free_3_net SE=net11413 D=frame_acknowledge_stage QN=frame_acknowledge_sync_n
+cell u_registers.u_sync_frame_acknowledge.stage$_DFF_P_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_32_clk_tap_free_3_net SE=net11445 D=frame_acknowledge QN=frame_acknowledge_stage_n
+cell u_registers.u_sync_frame_acknowledge.q$_DFF_P_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_34_clk_tap_free_3_net SE=net11449 D=frame_acknowledge_stage QN=frame_acknowledge_sync_n
 cell eco_frame_acknowledge_in INVx1_ASAP7_75t_R A=frame_acknowledge_n Y=frame_acknowledge    # from reg_clk
 cell eco_frame_acknowledge_stage_out INVx1_ASAP7_75t_R A=frame_acknowledge_stage_n Y=frame_acknowledge_stage
 
@@ -84,11 +85,11 @@ pin  u_registers.reg_rdata[4]$_SDFF_PP0_/D frame_rdata_next
 # Scan
 # ---------------------------------------------------------------------------
 
-# chain 13, leaf of status_hold[0]
-scan u_registers.frame_gathered$_DFF_P_ after u_registers.status_hold[3]$_DFFE_PP_
-scan u_registers.frame_request$_DFFE_PP_ after u_registers.status_hold[2]$_DFFE_PP_
-scan u_registers.u_sync_frame_acknowledge.stage$_DFF_P_ after u_registers.status_hold[1]$_DFFE_PP_
-scan u_registers.u_sync_frame_acknowledge.q$_DFF_P_ after u_registers.status_gathered[2]$_DFF_P_
+# chain 13, each after a flop of its own leaf
+scan u_registers.frame_gathered$_DFF_P_ after u_row_control.strobe_time[3]$_DFFE_PP_
+scan u_registers.frame_request$_DFFE_PP_ after u_registers.read_acknowledge$_DFFE_PP_
+scan u_registers.u_sync_frame_acknowledge.stage$_DFF_P_ after u_registers.read_hold[4]$_DFFE_PP_
+scan u_registers.u_sync_frame_acknowledge.q$_DFF_P_ after u_registers.read_hold[8]$_DFFE_PP_
 
 # chain 15, each after a flop of its own leaf
 scan u_registers.u_sync_frame_request.stage$_DFF_P_ after u_registers.lane_pixels[6]$_DFFE_PP_

@@ -310,7 +310,7 @@
    task automatic check_row_state(string what);
 --- /dev/null
 +++ b/tb/ftu_irq_runs.sv
-@@ -0,0 +1,603 @@
+@@ -0,0 +1,623 @@
 +// ---------------------------------------------------------------------------
 +// ftu_irq_runs.sv : frame-start interrupt cases of release 1.2
 +// ---------------------------------------------------------------------------
@@ -411,6 +411,14 @@
 +        first_after = ftu_tb.u_regs.cycle + ((reg_edge_ns > request_ns) ? 0 : 1);
 +      end
 +    join
++  endtask
++
++  // First reg_clk edge after core_clk edge n
++  task automatic request_edge(longint n, output longint first_after);
++    real request_ns;
++    ftu_tb.wait_edge(n);
++    request_ns  = ftu_tb.drive_ns - ftu_tb.core_quarter_ns;
++    first_after = ftu_tb.u_regs.cycle + ((reg_edge_ns > request_ns) ? 0 : 1);
 +  endtask
 +
 +  // FRAME and reg_irq must rise on the third or fourth reg_clk edge after the
@@ -747,14 +755,26 @@
 +
 +    // A frame start before the configuration copy that follows the reset
 +    // counts as applied, as the frame number does. The register values are the
-+    // reset values, so the copy changes nothing.
++    // reset values, so the copy changes nothing. Its request waits while the
++    // core settles, and rises on the 67th or 68th edge after the first edge
++    // that sees core_rst_n high.
 +    ftu_tb.u_host.configure(1'b0, 8, 3840, 4, 1920);
 +    ftu_tb.core_cycles(CONFIG_LATENCY);
 +    clear_frame();
 +    ftu_tb.core_reset_pulse(8);
 +    rises = irq_rises;
 +    frame_start_at(ftu_tb.edge_count + 20, 1'b1, first_after);
-+    expect_frame_edge(first_after, rises, "frame start 20 edges after a core reset");
++    begin
++      longint first_late;
++      request_edge(ftu_tb.core_release_edge + 1 + 67, first_after);
++      request_edge(ftu_tb.core_release_edge + 1 + 68, first_late);
++      reg_edge_wait(first_late + 8);
++      if (irq_rises != rises + 1)
++        ftu_tb.fail($sformatf("frame start 20 edges after a core reset: reg_irq rose %0d times", irq_rises - rises));
++      if (irq_rise_edge < first_after + 2 || irq_rise_edge > first_late + 3)
++        ftu_tb.fail($sformatf("frame start 20 edges after a core reset: FRAME rose on reg_clk edge %0d, outside %0d to %0d",
++                              irq_rise_edge, first_after + 2, first_late + 3));
++    end
 +    ftu_tb.core_cycles(CONFIG_LATENCY);
 +    ftu_tb.u_host.check_status("frame start 20 edges after a core reset");
 +    ftu_tb.u_host.check_row_state("frame start 20 edges after a core reset");

@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-BUILD = os.environ.get("BUILD_DIR", "build/flow")
+BUILD = os.environ.get("PLACED_DIR") or os.environ.get("BUILD_DIR", "build/flow")
 PLACED = f"{BUILD}/placed.def"
 ROTATED = f"{BUILD}/test_rotated_macro.def"
 
