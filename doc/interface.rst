@@ -503,10 +503,11 @@ Resets, each alone:
   reset takes effect (section 9.1) after edge k+18, when its request has been up
   for a full reg_clk period, and may be lost if the reset comes earlier. The
   register file keeps FRAME and its enable. The reset and its release raise no
-  request. The core starts no frame request while it settles after the reset
-  (63 core_clk cycles after it ends), which outlasts the reg_clk side of a
-  handshake that the reset cut. A frame start applied in that time, at the first
-  strobe after the reset for example, is held and sets FRAME after it.
+  request. The core starts no frame request while it settles after the reset,
+  which outlasts the reg_clk side of a handshake that the reset cut. A frame
+  start applied in that time, at the first strobe after the reset for example,
+  is held, and its request rises on the 67th or 68th core_clk edge after the
+  first edge that samples ``core_rst_n`` high. FRAME follows as above.
 - ``reg_rst_n``: FRAME and its IRQ_ENABLE bit return to 0, and ``reg_irq`` is 0.
   The register side gives no acknowledge during the reset, so a frame request
   that is up when the reset ends sets FRAME at the first reg_clk edge after the
