@@ -197,3 +197,58 @@ following table.
 |      | subset of the regions comes within six flops   |          |                                                |                                |
 |      | below a multiple of 1,721.                     |          |                                                |                                |
 +------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+4 Frame-start interrupt review
+==============================
+
+Release 1.2 adds STATUS.FRAME and IRQ_ENABLE bit 4 as a functional ECO
+(*FOYER-FTU interface*, section 8.4, and *FOYER-FTU frame-start interrupt
+ECO*). Before the ECO, the interface text and the ECO plan were reviewed against
+the specification alone, by working cases through them edge by edge: a frame
+start in the cycle of a clearing write, each reset alone with a frame start in
+flight, an early strobe with frame start, the fastest legal frame-start rate,
+the first access after each reset, and the new flops in scan shift. The findings
+are given in the following table. A bench run is named by its test argument.
+
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                     |
++======+================================================+==========+================================================+================================+
+| E1   | A core reset cuts a handshake whose request    | medium   | The core starts no frame request while it      | bench run test=reset_core,     |
+|      | the reg_clk side has seen. The reg_clk side    |          | settles after a reset (63 cycles), which       | frame start 20 edges after a   |
+|      | finishes it, and a frame start applied just    |          | outlasts the reg_clk side of the cut           | core reset, FRAME on the edge  |
+|      | after the reset raises a new request that the  |          | handshake. A frame start in that time is held  | window that the interface      |
+|      | old acknowledge then drops within two core     |          | and reported after it. Patched netlist proved  | gives                          |
+|      | cycles, so no reg_clk edge samples it.         |          | equal to the RTL (make eco-precheck).          |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| E2   | The text said that no frame start is applied   | low      | Removed. A frame start right after a core      | bench run test=reset_core      |
+|      | before the configuration copy after a core     |          | reset is applied, as section 3.3 says, and     |                                |
+|      | reset, against section 3.3.                    |          | its FRAME waits for the settling time.         |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| E3   | "The last few core_clk cycles" before a core   | low      | The interface gives the bound: reported if the | bench run test=reset_core,     |
+|      | reset hid a window of about 18 cycles in which |          | reset takes effect after edge k+18, and may be | reset 1 to 24 edges after the  |
+|      | a frame start may be lost.                     |          | lost before.                                   | strobe, at most one event      |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| E4   | "A read acknowledged at a later edge" left     | low      | The interface names the edge at which          | bench run test=registers, read |
+|      | open whether a read at the edge that sets      |          | ``reg_ack`` rises: a read there returns 0, a   | sweep across the FRAME edge    |
+|      | FRAME returns 0 or 1.                          |          | later one 1.                                   |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| E5   | The clearing write and a frame start meeting   | low      | A write takes effect at the edge at which its  | bench run test=registers,      |
+|      | were given in terms of an internal request.    |          | ``reg_ack`` rises. If FRAME sets at that edge, | clearing write on the edge     |
+|      |                                                |          | it stays set.                                  | that sets FRAME                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| E6   | The specification said that every crossing's   | low      | Section 9 now says which crossings the other   | bench runs test=reset_core and |
+|      | handshake is cleared by either side's reset.   |          | side's reset clears, and that the status and   | test=reset_reg                 |
+|      | The status and frame handshakes reset each     |          | frame handshakes reset each side alone.        |                                |
+|      | side with its own reset only.                  |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| E7   | Flop counts and chain lengths in sections 7.2  | low      | Both sections give the release 1.2 figures:    | scan shift simulation of the   |
+|      | and 8.1 were those of release 1.1. Chain 15    |          | chain 13 of 1,719 and chain 15 of 147 flops,   | ECO netlist, which follows     |
+|      | becomes odd (147 flops) and inverts.           |          | all 16 chains inverting.                       | each chain's length            |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+The cases that showed no fault were the clearing write in the cycle of a frame
+request, a reg reset with a request up or acknowledged, a core reset with a
+request acknowledged, the early strobe with frame start, the fastest legal
+frame-start rate (at most about 7.3 reg_clk cycles a handshake against 141.8
+between applied frame starts), the first access after each reset, the flop
+counts and chain ends of the scan plan, and the FRAME edge against the strobe.
