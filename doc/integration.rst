@@ -214,7 +214,7 @@ length. Each chain stays within one functional clock domain. Within core_clk
 the chains pass the clock regions in a fixed order and cross from one region to
 the next seven times in all, and within a region the flops of one leaf clock
 buffer follow each other (*FOYER-FTU specification*, section 8.1). The order
-of the flops can be read from the hand-off netlist. The chains of release 1.1
+of the flops can be read from the hand-off netlist. The chains of release 1.2
 are given in the following table, with the flops of each region in the order
 in which the chain passes them.
 
@@ -234,15 +234,16 @@ Chain  Domain      Flops   Regions, scan_in to scan_out
 10     core_clk    1,721   lane 1 526, lane 3 1,195
 11     core_clk    1,721   lane 3
 12     core_clk    1,721   lane 3
-13     core_clk    1,715   lane 3 207, ungated 1,508
+13     core_clk    1,719   lane 3 207, ungated 1,512
 14     desc_clk    57      desc_clk
-15     reg_clk     142     reg_clk
+15     reg_clk     147     reg_clk
 =====  ==========  ======  ==========================================
 
-The count, the lengths and the domains are those of release 1.0, and so are
-the desc_clk and reg_clk chains. The core_clk chains hold other flops in
-another order, so patterns of release 1.0 don't apply.
-The 24,287 flops shift in at most 1,721 cycles, 17.2 us at 100 MHz. In shift the
+Release 1.2 adds four flops to chain 13 and five to chain 15, each directly
+after a flop of its own leaf, and leaves the order of every other flop as in
+release 1.1. Every chain now has an odd length and inverts. Patterns of
+release 1.1 don't apply to chains 13 and 15.
+The 24,296 flops shift in at most 1,721 cycles, 17.2 us at 100 MHz. In shift the
 trees of desc_clk and reg_clk carry delay buffers behind their test clock muxes,
 so that at SS their registers see scan_clk within one balance step of the
 core_clk registers. At FF they see it about 50 ps earlier on the mean (run
@@ -499,3 +500,38 @@ core_clk insertion delay    Mean nominal arrival 346.2 ps at SS and 238.2 ps at
                             FF, 4.7 and 3.2 ps earlier (section 2.1).
 LEF abstract                Unchanged.
 ==========================  ====================================================
+
+11 Changes in release 1.2
+=========================
+
+Release 1.2 adds the frame-start interrupt, STATUS bit 4 (FRAME) and IRQ_ENABLE
+bit 4, as a functional ECO on the release 1.1 layout (*FOYER-FTU interface*,
+section 8.4). Ports, pins, outline and placement of release 1.1 are kept, and
+34 cells are added. What changed for the chip is given in the following table.
+
+==========================  ====================================================
+Item                        Change
+==========================  ====================================================
+Register map                STATUS bit 4 FRAME (W1C), set at each applied frame
+                            start. IRQ_ENABLE is 5 bits wide. Bits 0 to 3 are
+                            unchanged.
+reg_irq                     Also 1 while FRAME and IRQ_ENABLE bit 4 are 1. It
+                            rises on the third or fourth reg_clk edge after the
+                            frame request, some 20 to 40 ns after the strobe.
+Scan chains                 Chain 13 has 1,719 flops and chain 15 has 147
+                            (section 6), so patterns must be generated again.
+                            The longest chain stays at 1,721 flops.
+Timing models               Written again from the ECO database and checked as
+                            in section 8.4. The inputs that now reach FRAME,
+                            its enable and reg_irq through the new logic moved
+                            most: reg_wdata[4] by up to 98.3 ps at SS and 45.4
+                            ps at FF, reg_addr[2] and reg_wdata[0] to [3] by up
+                            to 40.9 ps at SS, reg_req by 3.9 ps. No other arc
+                            moved by more than 2.3 ps. The register port has
+                            4 ns of its 10 ns period outside the block, so the
+                            chip is timed again but keeps its budget.
+core_clk insertion delay    Unchanged in every region to within 0.1 ps (clock
+                            report of the ECO database).
+LEF abstract                Unchanged.
+==========================  ====================================================
+
