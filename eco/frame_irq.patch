@@ -205,19 +205,61 @@
  ================  ============================================================
  
  Every run but ``workload`` toggles scan_clk with scan_mode and scan_en at 0. A
-@@ -95,6 +102,12 @@
- values in every cycle. At the end of every run, and after some of its frames,
+@@ -96,6 +103,12 @@
  the bench reads the counters, STATUS, ROW_STATE and STROBE_TIME and compares
  them with the model.
-+
+ 
 +The FRAME cases watch ``reg_irq`` with IRQ_ENABLE bit 4 set. An edge number
 +here is the reg_clk edge on which a flop output changes, and a read is
 +acknowledged on the edge that raises ``reg_ack``. FRAME must rise on the third
 +or fourth edge after the core_clk edge k+3 of its strobe, and reads
 +acknowledged before that edge must return it as 0 and reads after it as 1.
- 
++
  The interface leaves some internal latencies open. The bench allows either
  outcome inside the windows given in the following table.
+ 
+@@ -114,7 +127,10 @@
+ 
+ Sign-off draws mutants from the RTL and requires each to fail or hang some run.
+ Three survive in run 013, and no legal port sequence tells any of them apart
+-from the design. The argument for each is given below. A tick is a core_clk
++from the design. The same three survive on the release 1.2 RTL, where the draw
++numbers two of them 91 and 102 (92 and 103 before). None of its 30 mutants fell
++in the frame-start logic, which three changes made by hand test instead (run
++record 023). The argument for each survivor is given below. A tick is a core_clk
+ edge counted in the row control from the start of a row, as in the RTL's
+ comments (pixel n leaves the inset buffer at tick 18+n). An edge r+n is the
+ n-th core_clk edge after the edge r that first samples core_rst_n low.
+@@ -125,9 +141,9 @@
+ Number  Draw     Place                               Change
+ ======  =======  ==================================  ============================================
+ 4       all      ``ftu_packer``, ``term_valid``      reset lost
+-92      control  ``ftu_inset_buffer``, eye 0,        ``groups_left != 0`` stuck at 0 in the
++91      control  ``ftu_inset_buffer``, eye 0,        ``groups_left != 0`` stuck at 0 in the
+                  lane A, ``groups_left``             decrement, so the count never falls
+-103     control  ``ftu_ingress``, ``write_half_b``   set to 1 instead of 0 on inset packets
++102     control  ``ftu_ingress``, ``write_half_b``   set to 1 instead of 0 on inset packets
+ ======  =======  ==================================  ============================================
+ 
+ 3.1 Mutant 4, packer term_valid
+@@ -158,7 +174,7 @@
+ r+3 to r+5 at least. Only a one-cycle pulse on core_rst_n would leave edge r+4
+ out of reset and send the stale flag as a beat.
+ 
+-3.2 Mutant 92, inset lane A group count
++3.2 Mutant 91, inset lane A group count
+ ---------------------------------------
+ 
+ ``groups_left`` counts the words that one lane reads from the inset banks in a
+@@ -194,7 +210,7 @@
+ output uses. On this design that analysis did not finish, so the mutant stays
+ a survivor.
+ 
+-3.3 Mutant 103, ingress write_half_b
++3.3 Mutant 102, ingress write_half_b
+ ------------------------------------
+ 
+ ``write_half_b`` tells the line buffer of each eye to write lane B's half of a
 --- a/tb/ftu_bench_pkg.sv
 +++ b/tb/ftu_bench_pkg.sv
 @@ -59,6 +59,7 @@
