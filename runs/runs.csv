@@ -45,3 +45,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021f,b141182,eco,19.0,0.0,20.0,0,0,,D with ECO hold margin 20 ps: repair laid 14463 hold cells; stopped
 021g,5bbfed4,eco,19.0,0.0,13.0,0,0,,D with 15 ps hold uncertainty at the ingress and packer gates' flops in the ECO: 1846 hold cells 102588 cells 17301 um2
 022,10ea11f,signoff,26.7,0.0,10.2,0,0,56626,release 1.1 from a clean checkout: build steps of make signoff then signoff run --release; SIGNOFF PASS 30 checks; 1846 hold cells 102588 cells; DEF equal to run 021 trial G
+023a,fef17ce,eco,19.0,0.0,13.0,0,0,,frame-start ECO run 1: 34 cells; new cells legalized in windows of fill; four core_clk flops on one leaf; frozen stopped on a cell and a net of one name
+023b,d2ae03c,eco,19.0,0.0,13.0,0,0,,ECO run 2: nets renamed; fill out and back; frozen 34 added 0 moved removed resized; ungated skew SS 14.3 -> 15.5 ps
+023c,4daa8da,signoff,26.8,0.0,10.2,0,0,56632,ECO run 3: one new core_clk flop a leaf; clock report equal to release 1.1; record run of ten checks passed; 102622 cells 17306.5 um2 cell area
