@@ -48,3 +48,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023a,fef17ce,eco,19.0,0.0,13.0,0,0,,frame-start ECO run 1: 34 cells; new cells legalized in windows of fill; four core_clk flops on one leaf; frozen stopped on a cell and a net of one name
 023b,d2ae03c,eco,19.0,0.0,13.0,0,0,,ECO run 2: nets renamed; fill out and back; frozen 34 added 0 moved removed resized; ungated skew SS 14.3 -> 15.5 ps
 023c,4daa8da,signoff,26.8,0.0,10.2,0,0,56632,ECO run 3: one new core_clk flop a leaf; clock report equal to release 1.1; record run of ten checks passed; 102622 cells 17306.5 um2 cell area
+024,6c4bbff,signoff,26.8,0.0,10.2,0,0,56632,release 1.2 from a clean checkout: base digest checked then ECO then signoff run --release; SIGNOFF PASS 31 checks; frozen 34 added 0 moved removed resized
