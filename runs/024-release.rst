@@ -29,7 +29,7 @@ d2ae03c     ``make base``: release 1.1 from synthesis to     about 20 min  final
 ac09a59     ``make eco-own-checks eco-equivalence``: the     about 25 min  ECO DEF equal to the working one; own checks
             release 1.2 sources, their synthesis, the ECO                  pass; equivalence of the ECO netlist with the
             stage, GDS, hand-off, own checks, proofs                       release 1.2 RTL: EQUIVALENT, packer EQUIVALENT
-6c4bbff     ``make signoff-full SIGNOFF_FLAGS=--release      about 93 min SIGNOFF PASS, 31 checks passed, nothing open
+6c4bbff     ``make signoff-full SIGNOFF_FLAGS=--release      about 93 min  SIGNOFF PASS, 31 checks passed, nothing open
             SIGNOFF_JOBS=6``
 ==========  ===============================================  ============  ===============================================
 
