@@ -17,7 +17,11 @@ PLACED_DIR   ?= $(BUILD_DIR)
 TOP       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-export TOP RTL_FILES BUILD_DIR PLACED_DIR PLATFORM_DIR THREADS
+# The layout is closed at the fast grade; the mission grade is signed off on the same
+# database.
+SPEED_GRADE := 1500
+
+export TOP RTL_FILES BUILD_DIR PLACED_DIR PLATFORM_DIR THREADS SPEED_GRADE
 
 .PHONY: all synth floorplan pdn place early picture check-floorplan check-floorplan-test check-bumps clean FORCE
 all: place
@@ -111,17 +115,20 @@ check-floorplan-test:
 # step wrote for this outline
 check-bumps: $(PLACED_DIR)/pdn.odb
 	@test -s $(PLACED_DIR)/power_sources.toml || { echo "missing $(PLACED_DIR)/power_sources.toml"; exit 1; }
-	sed -n '/^\[power\]/,$$p' signoff/foyer_ftu.toml | diff - $(PLACED_DIR)/power_sources.toml
+	sed -n '/^\[power\]/,$$p' signoff/foyer_ftu.layout.toml | diff - $(PLACED_DIR)/power_sources.toml
 	@echo "bump sites match the power grid"
 
+# Both grades, on the one placement
 early: $(PLACED_DIR)/placed.def
-	$(SIGNOFF) run signoff/foyer_ftu.toml --early $< --out $(BUILD_DIR)/early -j $(THREADS)
+	$(SIGNOFF) run signoff/foyer_ftu.toml --early $< --out $(BUILD_DIR)/early_1410 -j $(THREADS)
+	$(SIGNOFF) run signoff/foyer_ftu_1500.toml --early $< --out $(BUILD_DIR)/early_1500 -j $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CONFIG ?= signoff/foyer_ftu.toml
+SIGNOFF_CONFIG  ?= signoff/foyer_ftu.toml
+SIGNOFF_CONFIGS := signoff/foyer_ftu.toml signoff/foyer_ftu_1500.toml
 SIGNOFF_DIR    ?= build/signoff
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
@@ -135,7 +142,7 @@ model-test:
 bench-run:
 	$(MAKE) -f tb/bench.mk bench
 
-signoff-function: eco-sources
+signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(SIGNOFF_DIR)/function -j $(SIGNOFF_JOBS)
 
 # The project's own checks of what sign-off does not measure
@@ -150,26 +157,31 @@ own-checks: check-floorplan check-bumps clock-report scan-sim
 	$(PYTHON) tests/test_reset_sim.py $(BACKEND_DIR)/final.v
 	$(MAKE) check-liberty
 
-# SIGNOFF_FLAGS takes --record or --release; sign-off refuses both in one run. The
-# configuration signs off the ECO database of release 1.2.
-signoff-full: eco-gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_JOBS)
+# SIGNOFF_FLAGS takes --record or --release; sign-off refuses both in one run. Both
+# grades are signed off on the same database, one after the other, since one run
+# takes most of the machine's memory.
+signoff-full: gds
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full_$$(basename $$config .toml) -j $(SIGNOFF_JOBS) \
+	    || exit 1; \
+	done
 
-# Every stage from a clean build: the release 1.1 base, its digest, the ECO, the
-# whole sign-off and the own checks
+# Every stage from a clean build at the pinned thread count: layout, hand-off, the own
+# checks, the equivalence proof and sign-off of both grades
+SIGNOFF_THREADS := 8
+SIGNOFF_CPUS    := 0-7
 signoff: clean
-	$(MAKE) base
-	$(MAKE) eco-own-checks
-	$(MAKE) eco-equivalence
+	$(MAKE) finish gds clock-report handoff THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
+	$(MAKE) own-checks THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
+	$(MAKE) equivalence THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 	$(MAKE) signoff-full
 
-# Continuous integration: function checks, the base flow at full size through
-# detailed routing with its digest, the flow's gates, early sign-off, the
-# functional ECO and its equivalence
+# Continuous integration: function checks, the flow at full size through detailed
+# routing, the flow's gates, early sign-off of both grades and the equivalence proof
 ci:
 	$(MAKE) model-test
 	$(MAKE) signoff-function
-	$(MAKE) base
+	$(MAKE) finish THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-test
@@ -177,18 +189,15 @@ ci:
 	$(PYTHON) tests/test_flow_gate.py
 	$(PYTHON) tests/test_gds_digest.py
 	$(MAKE) early
-	$(MAKE) eco-finish
-	$(PYTHON) scripts/flow_gate.py --reports $(ECO_DIR)/backend/reports --pending signoff/pending
-	$(MAKE) eco-equivalence
+	$(MAKE) equivalence THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 
 # Digests that a rebuild of a release is compared with; the GDS's write dates are cleared
-# (make eco-digests for release 1.2)
 digests: $(BACKEND_DIR)/$(TOP).gds
 	sha256sum $(BACKEND_DIR)/final.def
 	$(PYTHON) scripts/gds_digest.py $(BACKEND_DIR)/$(TOP).gds
 
 clean:
-	rm -rf $(BUILD_DIR) $(BACKEND_DIR) $(ECO_DIR)
+	rm -rf $(BUILD_DIR) $(BACKEND_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 
 FORCE:
 

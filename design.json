@@ -72,6 +72,7 @@
       "tb/ftu_video_runs.sv",
       "tb/ftu_control_runs.sv",
       "tb/ftu_reset_runs.sv",
+      "tb/ftu_irq_runs.sv",
       "tb/ftu_tb.sv"
     ],
     "inc": [],

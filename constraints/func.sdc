@@ -2,7 +2,16 @@
 # func.sdc : functional-mode constraints of foyer_ftu
 # ---------------------------------------------------------------------------
 
-set core_period 709.0
+# Speed grade
+# One layout serves both grades: 1410 (mission, 1.41 GHz) and 1500 (fast, 1.5 GHz). The
+# grade comes from SPEED_GRADE, a Tcl variable in sign-off and an environment variable
+# in the flow, and an unknown or missing grade stops the read.
+if {[info exists ::SPEED_GRADE]} {
+    set speed_grade $::SPEED_GRADE
+} else {
+    set speed_grade $::env(SPEED_GRADE)
+}
+set core_period [dict get {1410 709.0 1500 667.0} $speed_grade]
 set desc_period 4000.0
 set reg_period  10000.0
 

@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--patch", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--new-prefix", required=True)
     args = parser.parse_args()
     netlist = Netlist(open(args.netlist).read())
     cells, moves, scans = read_patch(args.patch)
@@ -116,8 +117,8 @@ def main():
     declared |= set(re.findall(r"^\s*(?:input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", netlist.text, re.M))
     new_nets = sorted(net for net in known if net.split("[")[0] not in declared)
     for net in known:
-        if net.startswith("frame_") != (net in new_nets):
-            raise SystemExit(f"net {net}: a new net must be named frame_*, and a base net must exist")
+        if net.startswith(args.new_prefix) != (net in new_nets):
+            raise SystemExit(f"net {net}: a new net must be named {args.new_prefix}*, and a base net must exist")
     body = []
     position = 0
     for match in INSTANCE.finditer(netlist.text):

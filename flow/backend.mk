@@ -62,16 +62,16 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.sha
 	$(call backend_stage,route)
 	@cat $(BACKEND_DIR)/reports/groute.txt $(BACKEND_DIR)/reports/route.txt
 
-# A functional ECO takes the place of the finish stage: its script in eco/ starts
-# from the finished base database in ECO_BASE_BACKEND.
+# A functional ECO takes the place of the finish stage: eco/functional_eco.tcl applies
+# the cell list eco/ECO_STAGE.eco to the finished base database in ECO_BASE_BACKEND.
 ifeq ($(ECO_STAGE),)
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/finish.sha
 	$(call backend_stage,finish)
 	@grep "^timing" $(BACKEND_DIR)/reports/final.txt
 else
 ECO_INPUTS := $(ECO_BASE_BACKEND)/final.odb $(ECO_BASE_FLOW)/scan_chains.txt $(BUILD_DIR)/synth.v \
-              eco/$(ECO_STAGE).tcl eco/$(ECO_STAGE).eco $(BACKEND_COMMON)
-export ECO_STAGE ECO_BASE_BACKEND ECO_BASE_FLOW
+              eco/functional_eco.tcl eco/$(ECO_STAGE).eco $(BACKEND_COMMON)
+export ECO_STAGE ECO_BASE_BACKEND ECO_BASE_FLOW ECO_NET_PREFIX
 
 $(BACKEND_DIR)/$(ECO_STAGE).sha: FORCE
 	$(call stamp,$(ECO_INPUTS))
@@ -79,7 +79,7 @@ $(BACKEND_DIR)/$(ECO_STAGE).sha: FORCE
 $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/$(ECO_STAGE).sha
 	@mkdir -p $(BACKEND_DIR)/reports
 	/usr/bin/time -f "$(ECO_STAGE) %e s" -o $(BACKEND_DIR)/$(ECO_STAGE).time \
-	  $(call layout_command,eco/$(ECO_STAGE).tcl,$(BACKEND_DIR)/$(ECO_STAGE).log) > /dev/null
+	  $(call layout_command,eco/functional_eco.tcl,$(BACKEND_DIR)/$(ECO_STAGE).log) > /dev/null
 	@cat $(BACKEND_DIR)/$(ECO_STAGE).time
 	@grep "^timing" $(BACKEND_DIR)/reports/final.txt
 endif
@@ -148,7 +148,9 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.sha
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Each corner's timing view and parasitics come from a session of their own. Logs, the
+# Each corner's timing view and parasitics come from a session of their own, with the
+# constraints of the fast grade; every port budget is in ps, so the views serve both
+# grades. Logs, the
 # constraints that the views were written from and the check's figures stay in work/.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)/work
@@ -191,8 +193,9 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/handoff.sha
 	cp $(BACKEND_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(BACKEND_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
 	cp $(BACKEND_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
-	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	for grade in 1410 1500; do for mode in func shift; do \
+	  { echo "set ::SPEED_GRADE $$grade"; cat constraints/$$mode.sdc; } > $(HANDOFF_DIR)/$(TOP)_$${mode}_$$grade.sdc; \
+	done; done
 	$(PYTHON) scripts/clock_report.py $(BACKEND_DIR)/clock_figures.txt > $(HANDOFF_DIR)/$(TOP)_clock.rpt || true
 	@tail -n 1 $(HANDOFF_DIR)/$(TOP)_clock.rpt
 	$(PYTHON) scripts/handoff_manifest.py --top $(TOP) $(HANDOFF_DIR) > $@.new

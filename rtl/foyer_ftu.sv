@@ -180,6 +180,7 @@ module foyer_ftu #(
   logic         early_event;
   logic         underrun_event;
   logic         row_sent_event;
+  logic         frame_event;
   logic [16:0]  row_state;
   logic [31:0]  timestamp;
   logic [31:0]  timestamp_next;
@@ -269,6 +270,7 @@ module foyer_ftu #(
     .early_event          (early_event),
     .underrun_event       (underrun_event),
     .row_sent_event       (row_sent_event),
+    .frame_event          (frame_event),
     .row_state            (row_state),
     .timestamp            (timestamp),
     .timestamp_next       (timestamp_next),
@@ -318,6 +320,7 @@ module foyer_ftu #(
     .malformed_event      (malformed_event),
     .late_event           (late_event),
     .row_sent_event       (row_sent_event),
+    .frame_event          (frame_event),
     .row_state            (row_state),
     .timestamp            (timestamp),
     .strobe_time          (strobe_time),

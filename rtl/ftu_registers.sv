@@ -33,6 +33,7 @@ module ftu_registers (
   input  logic         malformed_event,
   input  logic         late_event,
   input  logic         row_sent_event,
+  input  logic         frame_event,
 
   // core registers
   input  logic [16:0]  row_state,
@@ -137,6 +138,36 @@ module ftu_registers (
     end
   end
 
+  // Frame starts, sent by a handshake of their own: a gathered start raises
+  // frame_request, which stays up until the register side acknowledges it.
+  // No request starts while the core settles, so that a handshake cut by a
+  // core reset has drained on the reg_clk side first.
+  logic frame_gathered;
+  logic frame_request;
+  logic frame_acknowledge;
+  logic frame_acknowledge_sync;
+
+  ftu_sync u_sync_frame_acknowledge (
+    .clk (core_clk),
+    .d   (frame_acknowledge),
+    .q   (frame_acknowledge_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      frame_gathered <= 1'b0;
+      frame_request  <= 1'b0;
+    end else if (!frame_request && !frame_acknowledge_sync && !core_settling && frame_gathered) begin
+      frame_gathered <= frame_event;
+      frame_request  <= 1'b1;
+    end else begin
+      frame_gathered <= frame_gathered | frame_event;
+      if (frame_request && frame_acknowledge_sync) begin
+        frame_request <= 1'b0;
+      end
+    end
+  end
+
   // configuration copy
   logic        config_request;
   logic        config_request_sync;
@@ -222,6 +253,7 @@ module ftu_registers (
   logic config_acknowledge_sync;
   logic read_acknowledge_sync;
   logic status_request_sync;
+  logic frame_request_sync;
 
   ftu_sync u_sync_settling (
     .clk (reg_clk),
@@ -247,6 +279,12 @@ module ftu_registers (
     .q   (status_request_sync)
   );
 
+  ftu_sync u_sync_frame_request (
+    .clk (reg_clk),
+    .d   (frame_request),
+    .q   (frame_request_sync)
+  );
+
   // -------------------------------------------------------------------------
   // Register file
   // -------------------------------------------------------------------------
@@ -255,12 +293,12 @@ module ftu_registers (
   logic [11:0] active_rows;
   logic [3:0]  prefill_rows;
   logic [10:0] lane_pixels;
-  logic [3:0]  irq_enable;
-  logic [3:0]  status;
-  logic [3:0]  status_set;
-  logic [3:0]  status_clear;
-  logic [3:0]  status_next;
-  logic [3:0]  irq_enable_next;
+  logic [4:0]  irq_enable;
+  logic [4:0]  status;
+  logic [4:0]  status_set;
+  logic [4:0]  status_clear;
+  logic [4:0]  status_next;
+  logic [4:0]  irq_enable_next;
 
   logic        access;
   logic        write_access;
@@ -289,17 +327,18 @@ module ftu_registers (
       5'd3:    local_value = {20'd0, active_rows};
       5'd4:    local_value = {28'd0, prefill_rows};
       5'd5:    local_value = {21'd0, lane_pixels};
-      5'd6:    local_value = {28'd0, irq_enable};
-      5'd7:    local_value = {28'd0, status};
+      5'd6:    local_value = {27'd0, irq_enable};
+      5'd7:    local_value = {27'd0, status};
       default: local_value = 32'd0;
     endcase
   end
 
   // a status event in the cycle of a clearing write leaves its bit set
-  assign status_set      = (status_request_sync && !status_acknowledge) ? status_hold : 4'd0;
-  assign status_clear    = (write_access && mapped && word == 5'd7) ? reg_wdata[3:0] : 4'd0;
+  assign status_set[3:0] = (status_request_sync && !status_acknowledge) ? status_hold : 4'd0;
+  assign status_set[4]   = frame_request_sync && !frame_acknowledge;
+  assign status_clear    = (write_access && mapped && word == 5'd7) ? reg_wdata[4:0] : 5'd0;
   assign status_next     = (status & ~status_clear) | status_set;
-  assign irq_enable_next = (write_access && mapped && word == 5'd6) ? reg_wdata[3:0] : irq_enable;
+  assign irq_enable_next = (write_access && mapped && word == 5'd6) ? reg_wdata[4:0] : irq_enable;
 
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
@@ -345,12 +384,14 @@ module ftu_registers (
     end
   end
 
-  // status acknowledge
+  // status and frame acknowledges
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       status_acknowledge <= 1'b0;
+      frame_acknowledge  <= 1'b0;
     end else begin
       status_acknowledge <= status_request_sync;
+      frame_acknowledge  <= frame_request_sync;
     end
   end
 

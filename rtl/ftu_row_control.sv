@@ -76,6 +76,7 @@ module ftu_row_control #(
   output logic         early_event,
   output logic         underrun_event,
   output logic         row_sent_event,
+  output logic         frame_event,
   output logic [16:0]  row_state,
   output logic [31:0]  timestamp,
   output logic [31:0]  timestamp_next,
@@ -539,5 +540,8 @@ module ftu_row_control #(
   end
 
   assign row_state = {frame_started, frame_tag, row_number[11:0]};
+
+  // one cycle after each applied frame start, for STATUS.FRAME
+  assign frame_event = apply_d1;
 
 endmodule

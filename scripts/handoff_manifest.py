@@ -8,22 +8,26 @@ import os
 import subprocess
 import sys
 
-# File name after the top's name, the step or source that made it, its corner and mode
+# File name after the top's name, the step or source that made it, its corner, mode and
+# speed grade. The layout, the netlist and the views serve both grades, and the
+# constraints come one file a grade and mode.
 VIEWS = [
-    (".odb",       "make finish",           "-",      "-"),
-    (".def",       "make finish",           "-",      "-"),
-    (".v",         "make finish",           "-",      "-"),
-    (".gds",       "make gds",              "-",      "-"),
-    (".lef",       "make handoff",          "SS",     "-"),
-    ("_ss.lib",    "make handoff",          "SS",     "func"),
-    ("_tt.lib",    "make handoff",          "TT",     "func"),
-    ("_ff.lib",    "make handoff",          "FF",     "func"),
-    ("_ss.spef",   "make handoff",          "SS",     "-"),
-    ("_tt.spef",   "make handoff",          "TT",     "-"),
-    ("_ff.spef",   "make handoff",          "FF",     "-"),
-    ("_func.sdc",  "constraints/func.sdc",  "-",      "func"),
-    ("_shift.sdc", "constraints/shift.sdc", "-",      "shift"),
-    ("_clock.rpt", "make clock-report",     "SS, FF", "func"),
+    (".odb",            "make finish",           "-",      "-",     "both"),
+    (".def",            "make finish",           "-",      "-",     "both"),
+    (".v",              "make finish",           "-",      "-",     "both"),
+    (".gds",            "make gds",              "-",      "-",     "both"),
+    (".lef",            "make handoff",          "SS",     "-",     "both"),
+    ("_ss.lib",         "make handoff",          "SS",     "func",  "both"),
+    ("_tt.lib",         "make handoff",          "TT",     "func",  "both"),
+    ("_ff.lib",         "make handoff",          "FF",     "func",  "both"),
+    ("_ss.spef",        "make handoff",          "SS",     "-",     "both"),
+    ("_tt.spef",        "make handoff",          "TT",     "-",     "both"),
+    ("_ff.spef",        "make handoff",          "FF",     "-",     "both"),
+    ("_func_1410.sdc",  "constraints/func.sdc",  "-",      "func",  "1410"),
+    ("_shift_1410.sdc", "constraints/shift.sdc", "-",      "shift", "1410"),
+    ("_func_1500.sdc",  "constraints/func.sdc",  "-",      "func",  "1500"),
+    ("_shift_1500.sdc", "constraints/shift.sdc", "-",      "shift", "1500"),
+    ("_clock.rpt",      "make clock-report",     "SS, FF", "func",  "both"),
 ]
 
 # Make's own files and the work folder are no part of the hand-off
@@ -69,10 +73,10 @@ def main():
     print(f"# {arguments.top} hand-off")
     print(f"commit {commit} ({state})")
     print()
-    print(f"{'file':<22} {'step':<22} {'corner':<7} {'mode':<6} sha256")
-    for name, (suffix, step, corner, mode) in zip(names, VIEWS):
+    print(f"{'file':<26} {'step':<22} {'corner':<7} {'mode':<6} {'grade':<6} sha256")
+    for name, (suffix, step, corner, mode, grade) in zip(names, VIEWS):
         path = os.path.join(arguments.folder, name)
-        print(f"{name:<22} {step:<22} {corner:<7} {mode:<6} {digest(path)}")
+        print(f"{name:<26} {step:<22} {corner:<7} {mode:<6} {grade:<6} {digest(path)}")
     return 0
 
 

@@ -59,6 +59,7 @@ package ftu_bench_pkg;
   localparam int ST_EARLY    = 1;
   localparam int ST_MALFORMED = 2;
   localparam int ST_LATE     = 3;
+  localparam int ST_FRAME    = 4;
 
   // ingress header kinds
   localparam int KIND_PERIPHERY = 1;

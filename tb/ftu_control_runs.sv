@@ -289,6 +289,8 @@ module ftu_control_runs;
     ftu_tb.u_host.rows(10 + 1);
     ftu_tb.u_host.expect_clean_frame(2, "strobe frame 3");
     ftu_tb.u_host.finish("strobe");
+
+    ftu_tb.u_irq.run_strobe_frame();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -482,7 +484,7 @@ module ftu_control_runs;
     ftu_tb.u_host.finish("registers frame");
 
     // STATUS bits clear one at a time, and reg_irq follows IRQ_ENABLE
-    if (ftu_tb.u_model.status != 4'hF)
+    if (ftu_tb.u_model.status[3:0] != 4'hF)
       ftu_tb.fail($sformatf("bench expected every STATUS event, has 0x%x", ftu_tb.u_model.status));
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
       ftu_tb.u_regs.write(REG_IRQ_ENABLE, 32'(1 << bit_index));
@@ -496,6 +498,8 @@ module ftu_control_runs;
     ftu_tb.u_regs.write(REG_IRQ_ENABLE, 32'hF);
     ftu_tb.u_host.check_status("all cleared");
     check_timestamp();
+
+    ftu_tb.u_irq.run_registers_frame();
   endtask
 
 endmodule

@@ -38,7 +38,7 @@ module ftu_frame_model;
   int         malformed_count;
   int         late_count;
   int         rows_sent;
-  logic [3:0] status = '0;
+  logic [4:0] status = '0;
 
   typedef struct {
     int         frame;
@@ -154,6 +154,11 @@ module ftu_frame_model;
 
   function automatic void status_clear(logic [3:0] mask);
     status &= ~mask;
+  endfunction
+
+  // FRAME takes its own clear, so that four-bit masks above leave it alone
+  function automatic void frame_clear();
+    status[ST_FRAME] = 1'b0;
   endfunction
 
   function automatic void calibrate(logic [31:0] strobe_time);
@@ -308,6 +313,7 @@ module ftu_frame_model;
           now_state.frame_number++;
         now_state.frame_started = 1'b1;
         start_pending = 1'b0;
+        status[ST_FRAME] = 1'b1;
         clear_buffers();
         if (pending_valid) begin
           if (pending_edge > k && pending != now_state.applied)

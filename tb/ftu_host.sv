@@ -265,13 +265,13 @@ module ftu_host;
   endtask
 
   task automatic check_status(string what);
-    logic [3:0] expected;
+    logic [4:0] expected;
     expected = ftu_tb.u_model.status;
-    ftu_tb.u_regs.read_expect(REG_STATUS, {28'd0, expected}, {what, ": STATUS"});
+    ftu_tb.u_regs.read_expect(REG_STATUS, {27'd0, expected}, {what, ": STATUS"});
     ftu_tb.reg_cycles(2);
-    if (ftu_tb.reg_irq !== |(expected & ftu_tb.u_regs.irq_enable[3:0]))
+    if (ftu_tb.reg_irq !== |(expected & ftu_tb.u_regs.irq_enable[4:0]))
       ftu_tb.fail($sformatf("%s: reg_irq %b with STATUS 0x%x and IRQ_ENABLE 0x%x", what, ftu_tb.reg_irq,
-                            expected, ftu_tb.u_regs.irq_enable[3:0]));
+                            expected, ftu_tb.u_regs.irq_enable[4:0]));
   endtask
 
   task automatic check_row_state(string what);

@@ -68,7 +68,7 @@ module ftu_reg_master (
       REG_ACTIVE_ROWS:  begin active_rows  = data & 32'hFFF; return 1; end
       REG_PREFILL_ROWS: begin prefill_rows = data & 32'hF;   return 1; end
       REG_LANE_PIXELS:  begin lane_pixels  = data & 32'h7FF; return 1; end
-      REG_IRQ_ENABLE:   irq_enable = data & 32'hF;
+      REG_IRQ_ENABLE:   irq_enable = data & 32'h1F;
       default: ;
     endcase
     return 0;

@@ -191,6 +191,8 @@ module ftu_reset_runs;
     ftu_tb.u_host.rows(4 + 12);
     ftu_tb.u_host.expect_clean_frame(0, "frame after the core reset in an active row");
     ftu_tb.u_host.finish("second core reset");
+
+    ftu_tb.u_irq.run_reset_core_frame();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -360,6 +362,8 @@ module ftu_reset_runs;
     ftu_tb.u_host.frame(4 + 8 + 1);
     ftu_tb.u_host.expect_clean_frame(2, "frame after the reg_clk reset");
     ftu_tb.u_host.finish("reset_reg");
+
+    ftu_tb.u_irq.run_reset_reg_frame();
   endtask
 
 endmodule

@@ -125,6 +125,7 @@ module ftu_tb;
   ftu_video_runs  u_video ();
   ftu_control_runs u_control ();
   ftu_reset_runs  u_reset ();
+  ftu_irq_runs    u_irq ();
 
   // ---------------------------------------------------------------------------
   // Run arguments

@@ -15,7 +15,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 def patch(name, output):
     return subprocess.run([sys.executable, os.path.join(ROOT, "eco", "patch_netlist.py"),
                            "--netlist", os.path.join(CASES, "eco_base.v"),
-                           "--patch", os.path.join(CASES, name), "--output", output],
+                           "--patch", os.path.join(CASES, name), "--output", output,
+                           "--new-prefix", "frame_"],
                           capture_output=True, text=True)
 
 

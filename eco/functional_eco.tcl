@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# frame_irq.tcl : frame-start interrupt ECO on the release 1.1 database
+# functional_eco.tcl : functional ECO on a routed base database
 # ---------------------------------------------------------------------------
 
 source flow/backend.tcl
@@ -35,12 +35,14 @@ proc find_cell {name} {
     return $inst
 }
 
-# Nets of the patch named frame_* are new, and all others must exist in the base
+# Nets of the patch that carry the ECO's prefix are new, and all others must exist in
+# the base
+set new_prefix $::env(ECO_NET_PREFIX)
 proc find_or_create_net {name} {
     set net [$::block findNet [db_name $name]]
-    set new [string match frame_* $name]
+    set new [string match ${::new_prefix}* $name]
     if {($new && $net ne "NULL" && ![dict exists $::new_nets $name]) || (!$new && $net eq "NULL")} {
-        error "net $name: a new net must be named frame_*, and a base net must exist"
+        error "net $name: a new net must be named ${::new_prefix}*, and a base net must exist"
     }
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block [db_name $name]]
@@ -267,7 +269,7 @@ puts [format "new cells legalized within %.1f um of their anchors" $moved_far]
 
 global_connect
 global_route -end_incremental
-detailed_route -output_drc [stage_report frame_irq_drc.rpt] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc [stage_report $::env(ECO_STAGE)_drc.rpt] -droute_end_iter 64 -verbose 1
 extract
 read_modes
 
@@ -375,7 +377,7 @@ filler_placement $fillers
 global_connect
 check_placement
 
-set violations [stage_report frame_irq_drc.rpt]
+set violations [stage_report $::env(ECO_STAGE)_drc.rpt]
 set markers 0
 if {[file exists $violations]} {
     set file [open $violations]
@@ -461,7 +463,7 @@ puts $file "drc $markers"
 close $file
 
 set slack [eco_slack]
-set file [open [stage_report frame_irq.txt] w]
+set file [open [stage_report $::env(ECO_STAGE).txt] w]
 puts $file "cells added [llength $added] (patch [llength $cells], repair $repaired)"
 puts $file "pins moved [llength $moves]"
 puts $file "flops stitched [llength $stitched]"
