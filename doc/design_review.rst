@@ -252,3 +252,56 @@ request acknowledged, the early strobe with frame start, the fastest legal
 frame-start rate (at most about 7.3 reg_clk cycles a handshake against 141.8
 between applied frame starts), the first access after each reset, the flop
 counts and chain ends of the scan plan, and the FRAME edge against the strobe.
+
+5 Fast grade review
+===================
+
+Release 1.3 builds the release 1.2 RTL again from synthesis and closes one
+layout at the fast grade, core_clk at 667 ps with 20 ps of setup uncertainty,
+which is signed off at both grades (*FOYER-FTU specification*, section 1).
+Before layout, the plan for the fast grade was reviewed against the
+specification and the limits of both grades, by working the budgets through at
+667 ps. The review confirmed a worst path about 14 ps short at 667 ps (release
+1.2 has 26.8 ps of setup slack at 709 ps), 327 ps for the ingress ports and
+257 ps for the egress ports, and found no limit that holds at 667 ps but fails
+at 709 ps. The findings are given in the following table.
+
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                     |
++======+================================================+==========+================================================+================================+
+| G1   | The cells fill the locked outline to 62.05%    | medium   | Threshold-voltage swaps, which keep the        | cell area and utilization of   |
+|      | before any change, and each further percent is |          | footprint, come first. Sizing is area-neutral, | the routed database of run     |
+|      | about 910 um2, 5% of the cell area. Upsizing   |          | with upsizing paid for by downsizing cells     | 025 against release 1.2 (run   |
+|      | for 667 ps and the hold cells that faster      |          | that have slack. The cell area, hold cells     | 024)                           |
+|      | cells bring at FF have no room to grow.        |          | included, stays within 3% of release 1.2's     |                                |
+|      |                                                |          | 17,307 um2.                                    |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| G2   | The workload's activity is counted per cycle,  | medium   | The fast grade's limits count 3.72 mW per      | static drop and power in the   |
+|      | so at 1.5 GHz each macro draws 3.5 x 709/667 = |          | macro, and the grid is closed for the fast     | fast grade's sign-off          |
+|      | 3.72 mW. A grid that just meets 3% at 709 ps   |          | grade's current. The mission grade, which      |                                |
+|      | fails at 667 ps unless its drop at the mission |          | draws less, follows (specification, section    |                                |
+|      | grade is at most 2.82%.                        |          | 11).                                           |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| G3   | The plan said that desc_ready is gated         | rejected | None in the design. desc_ready is a desc_clk   | crossing check in sign-off,    |
+|      | directly by the output of the core reset       |          | register in ``ftu_descriptor``, held low while | and bench run test=reset_core  |
+|      | synchronizer, which would release it on a      |          | ``core_settling_sync`` is high. That signal is | with desc_valid held high      |
+|      | core_clk edge, asynchronous to the sensor hub. |          | ``core_settling``, a core_clk register in      |                                |
+|      |                                                |          | ``ftu_registers`` that a core reset sets for   |                                |
+|      |                                                |          | 63 cycles beyond its end, brought to desc_clk  |                                |
+|      |                                                |          | by the synchronizer ``u_sync_settling``, as    |                                |
+|      |                                                |          | D15 gave. Only the text of the plan was wrong. |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| G4   | 5% on the nominal 357.7 ps gives 375.6 ps, but | low      | Insertion delay and skew stay tree figures at  | clock report, and the gating   |
+|      | the clock report's late column gives 383.2 ps, |          | each corner, with OCV in the timing checks.    | slack at SS and FF, in the     |
+|      | 7.1% above. Read with the derates, insertion   |          | The specification, section 7.3, explains the   | sign-off of both grades        |
+|      | delay would need skew from the earliest early  |          | late column: the library's capacitance ranges  |                                |
+|      | to the latest late arrival, 77.6 ps at SS on   |          | load the late path more, which adds 8.2 ps to  |                                |
+|      | release 1.2 against the limit of 60 ps.        |          | the 17.9 ps of the derate at the latest flop.  |                                |
+|      |                                                |          | The enable budget is derived from the measured |                                |
+|      |                                                |          | tree at both grades (section 7.4).             |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| G5   | The hand-off SDC carried core_clk at one       | low      | The constraints are handed off per grade and   | hand-off manifest, and the     |
+|      | period and uncertainty, 709 ps and 21 ps or    |          | mode, and the *FOYER-FTU integration notes*,   | rebuild of the committed views |
+|      | 667 ps and 20 ps, so it could not serve both   |          | section 2.4, say which grade each file         | from the release 1.3 database  |
+|      | grades.                                        |          | serves.                                        |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+

@@ -45,9 +45,11 @@ the PHY adapter, and enters the block at the middle of its south edge on M7.
 From that pin a test clock mux, a stem, the trunk, seven regional gates and
 their spines carry it to the taps, whose subtrees reach every flop. The
 following table gives the insertion delay per region from the clock report of
-release 1.1 (run 022), in ps. The nominal figures are the mean of
-early and late arrival, and late is the latest arrival with the 5% late
-derate.
+release 1.2 (run 024), in ps. The nominal figures are the mean of early and late
+arrival, and late is the latest arrival with the 5% late derate. Late lies 7 to
+8% above nominal, more than the derate, because the timer loads the late path
+with the high end of each pin's capacitance range (*FOYER-FTU specification*,
+section 7.3). The tree is the same at both grades.
 
 ==========  ======  ================  ========  ================  ========
 Region      Flops   SS min to max     SS late   FF min to max     FF late
@@ -59,30 +61,29 @@ lane2       4844    334.5 to 353.6    381.9     239.1 to 247.3    266.0
 lane3       4844    339.2 to 351.4    377.8     228.1 to 236.9    253.9
 inset       1194    332.6 to 349.9    377.0     236.7 to 246.2    264.8
 packer      1097    333.6 to 348.0    375.4     239.8 to 251.6    269.9
-ungated     1508    339.8 to 354.1    379.7     222.6 to 244.2    262.2
-all         24088   332.6 to 357.7    383.2     222.6 to 266.1    284.8
+ungated     1512    339.8 to 354.1    379.7     222.6 to 244.2    262.2
+all         24092   332.6 to 357.7    383.2     222.6 to 266.1    284.8
 ==========  ======  ================  ========  ================  ========
 
 Sign-off's ``clock_skew_ns`` (82.7 ps in run 018, 83.7 ps in run 022) is
 not the core_clk domain skew of the last row (25.1 ps at SS, 43.5 ps at FF in
-release 1.1), which the specification's
+release 1.2), which the specification's
 60 ps limit applies to. It is the widest spread of register clock arrivals over
 both modes, every corner and every clock, without the SRAM clock pins, and it
 comes from shift mode at FF, where scan_clk reaches the desc_clk and reg_clk
 registers up to 36 ps ahead of the core_clk flops, which themselves span
 46.2 ps there on sign-off's parasitics (run 020).
 
-The mean nominal arrival over every flop is 346.2 ps at SS and 238.2 ps at FF
-(350.9 and 241.4 ps in release 1.0). The target of 380 ps is the nominal
-latency at SS, and the chip tree balances the three blocks on nominal latencies
+The mean nominal arrival over every flop is 346.2 ps at SS and 238.2 ps at FF.
+The target of 380 ps is the nominal latency at SS, and the chip tree balances the three blocks on nominal latencies
 at their registers. The branch to this block's core_clk pin must therefore
 reach it 346.2 ps (SS) before the link
 controller's and the PHY adapter's registers see the same edge, so that the
 block's mean arrival meets theirs, which the port budgets assume (section 2.3).
 The late figures are for the
 chip's own OCV timing and are not balanced. The 28 SRAM clock pins are balanced
-30 ps ahead of the registers at SS from release 1.1 on, so that their 50 ps
-input hold (typical-only model) needs fewer hold cells.
+30 ps ahead of the registers at SS, so that their 50 ps input hold (typical-only
+model) needs fewer hold cells.
 
 desc_clk and reg_clk are asynchronous to core_clk and to each other, and every
 crossing between them is inside the block. Each enters on the north edge through
@@ -121,10 +122,44 @@ Ports                        Clock      Input and output delay outside     Minim
 ``scan_*``                   scan_clk   4.0 ns (40% of 10.0 ns), shift     0
 ===========================  =========  =================================  ===============
 
+These budgets hold at both speed grades. The ingress and egress budgets are
+fixed in ps, so the fast grade's shorter period is taken inside the block, and
+the descriptor and register budgets are 40% of periods that the grade does not
+change. The time left inside the block at each grade is given in the
+*FOYER-FTU specification*, section 12.
+
 The descriptor and register ports are valid/ready and request/acknowledge
 interfaces on their own clocks, and their budgets leave them more than 1.6 ns of
 setup slack inside the block at SS. The resets are asynchronous inputs, bounded to one
 period of their clock and taken in by synchronizers (section 5).
+
+2.4 Speed grades and constraints
+--------------------------------
+
+The block has two speed grades: the mission grade, with core_clk at 1.41 GHz
+(709 ps), and the fast grade, at 1.5 GHz (667 ps). One netlist and one layout
+serve both, and parts are sorted by speed at test. The functional constraints
+of the two grades differ only in the period of core_clk and its setup
+uncertainty, 3% of the period. They are therefore handed off per grade and
+mode, as the following table gives. Each file is ``constraints/func.sdc`` or
+``constraints/shift.sdc`` with the grade fixed at its top (``set
+::SPEED_GRADE 1410`` or ``1500``). Shift runs on scan_clk alone, so the two
+shift files differ only in that line.
+
+===========================  =======  =====  ==========================================
+File under build/handoff/    Grade    Mode   core_clk
+===========================  =======  =====  ==========================================
+foyer_ftu_func_1410.sdc      mission  func   709 ps, 21 ps setup uncertainty
+foyer_ftu_shift_1410.sdc     mission  shift  not timed, scan_clk at 10 ns in its place
+foyer_ftu_func_1500.sdc      fast     func   667 ps, 20 ps setup uncertainty
+foyer_ftu_shift_1500.sdc     fast     shift  not timed, scan_clk at 10 ns in its place
+===========================  =======  =====  ==========================================
+
+The netlist, the LEF abstract, the Liberty models (SS, TT and FF) and the SPEF
+files are one set that serves both grades. The models hold delays from the clock
+pins and setup and hold times at the ports, which the period does not change,
+and no clock uncertainty. The chip applies the period and uncertainty of the
+grade that it times.
 
 3 Host packet order
 ===================
@@ -148,11 +183,11 @@ so one late packet does not delay the rows after it.
 ===================
 
 A descriptor transferred on desc_clk is committed once it has crossed into
-core_clk. A set committed at least 64 core cycles (45.4 ns) before
-an accepted row strobe is active for that whole row, and a later one waits for
-the next strobe. The sensor hub should therefore send a descriptor 64 core
-cycles plus the crossing latency ahead of the strobe of the row that should use
-it. ``COMMIT_TIME_0``, ``COMMIT_TIME_1`` and ``STROBE_TIME`` let software
+core_clk. A set committed at least 64 core cycles (45.4 ns at the mission
+grade, 42.7 ns at the fast grade) before an accepted row strobe is active for
+that whole row, and a later one waits for the next strobe. The sensor hub
+should therefore send a descriptor 64 core cycles plus the crossing latency
+ahead of the strobe of the row that should use it. ``COMMIT_TIME_0``, ``COMMIT_TIME_1`` and ``STROBE_TIME`` let software
 measure that margin on the running chip.
 
 One descriptor per eye is committed every 64 core cycles at most. A second one
@@ -239,10 +274,10 @@ Chain  Domain      Flops   Regions, scan_in to scan_out
 15     reg_clk     147     reg_clk
 =====  ==========  ======  ==========================================
 
-Release 1.2 adds four flops to chain 13 and five to chain 15, each directly
-after a flop of its own leaf, and leaves the order of every other flop as in
-release 1.1. Every chain now has an odd length and inverts. Patterns of
-release 1.1 don't apply to chains 13 and 15.
+Every chain of release 1.2 has an odd length and inverts. Release 1.3 stitches
+its chains again in its own build, by the same plan, so patterns are generated
+again from its netlist.
+
 The 24,296 flops shift in at most 1,721 cycles, 17.2 us at 100 MHz. In shift the
 trees of desc_clk and reg_clk carry delay buffers behind their test clock muxes,
 so that at SS their registers see scan_clk within one balance step of the
@@ -273,6 +308,13 @@ limit of 3% (21 mV), from the bump to every cell. Every power and drop figure
 rests on the typical-only SRAM model and is an estimate. The lane sections
 reach about 8 W/mm2 locally.
 
+These are figures of the mission grade. The workload's activity is counted per
+cycle, so the fast grade's sign-off counts 3.72 mW per macro (3.5 mW x
+709/667), and the logic's dynamic power rises with the clock by the same ratio.
+The grid is closed for the fast grade's current, against the same 3%, and the
+mission grade draws less. Both grades' figures on the release 1.3 database
+stand in its run record (run 025).
+
 The block is implemented flat, so the whole 3% belongs to this level. Drops of
 levels add, so a parent level that feeds the block through a grid of its own
 instead of bumps over it must take its share from the same 3%, and the block's
@@ -298,7 +340,7 @@ wrote the file.
 | LEF          | foyer_ftu.lef                  | make handoff (SS)  | abstract with pins, obstructions and the VDD    |
 |              |                                |                    | and VSS straps on M9                            |
 +--------------+--------------------------------+--------------------+-------------------------------------------------+
-| Liberty      | foyer_ftu_ss.lib,              | make handoff       | port timing models, func mode                   |
+| Liberty      | foyer_ftu_ss.lib,              | make handoff       | port timing models, func mode, both grades      |
 |              | foyer_ftu_tt.lib,              |                    |                                                 |
 |              | foyer_ftu_ff.lib               |                    |                                                 |
 +--------------+--------------------------------+--------------------+-------------------------------------------------+
@@ -311,8 +353,10 @@ wrote the file.
 | Database     | foyer_ftu.odb,                 | make finish        | routed database, and the same layout as DEF     |
 |              | foyer_ftu.def                  |                    |                                                 |
 +--------------+--------------------------------+--------------------+-------------------------------------------------+
-| SDC          | foyer_ftu_func.sdc,            | constraints/       | constraints of both modes                       |
-|              | foyer_ftu_shift.sdc            |                    |                                                 |
+| SDC          | foyer_ftu_func_1410.sdc,       | make handoff       | constraints of both modes at each grade, from   |
+|              | foyer_ftu_shift_1410.sdc,      |                    | constraints/ with the grade fixed (section 2.4) |
+|              | foyer_ftu_func_1500.sdc,       |                    |                                                 |
+|              | foyer_ftu_shift_1500.sdc       |                    |                                                 |
 +--------------+--------------------------------+--------------------+-------------------------------------------------+
 | Clock report | foyer_ftu_clock.rpt            | make clock-report  | insertion delay and skew per region at SS and   |
 |              |                                |                    | FF                                              |
@@ -381,10 +425,11 @@ that the chip can integrate against them from a checkout alone. ``make views``
 copies them from the last hand-off, and sign-off holds every committed copy
 equal to the one in build/handoff/ (Liberty figures within 1% or 0.5 ps), so a
 view that was not copied again after a layout change fails sign-off. The
-committed views are those of release 1.1, which the release build (run 022)
-reproduces. Its LEF abstract equals release 1.0's, and its timing models differ
-from release 1.0's by the new clock tree and hold cells. Netlists, databases, DEF, GDS and SPEF are
-never committed. They are made again by ``make handoff`` from the checkout and
+committed timing models are those of release 1.2, written from its database,
+and the LEF abstract is unchanged since release 1.0. Since sign-off holds the
+copies to the hand-off, release 1.3 commits the views of its own database, one
+set for both grades. Netlists, databases, DEF,
+GDS and SPEF are never committed. They are made again by ``make handoff`` from the checkout and
 the installed tools.
 
 8.4 Liberty check
@@ -535,3 +580,26 @@ core_clk insertion delay    Unchanged in every region to within 0.1 ps (clock
 LEF abstract                Unchanged.
 ==========================  ====================================================
 
+12 Changes in release 1.3
+=========================
+
+Release 1.3 builds the release 1.2 RTL again from synthesis to GDS and closes
+the layout at the fast grade. It is no longer an ECO on an earlier layout.
+Ports, pins, outline and function are those of release 1.2. What
+changed for the chip is given in the following table.
+
+==========================  ====================================================
+Item                        Change
+==========================  ====================================================
+Speed grades                Mission grade at 709 ps and fast grade at 667 ps,
+                            from one layout (section 2.4).
+Constraints                 One func and one shift file for each grade
+                            (section 2.4).
+Netlist and layout          Built again, so cell names, hold cells and the
+                            clock tree below the taps are new.
+Scan chains                 Stitched again by the plan of section 6, so
+                            patterns must be generated again.
+Timing models               Written again from the new database and checked as
+                            in section 8.4. They serve both grades, so the chip
+                            is timed again at the grade that it uses.
+==========================  ====================================================

@@ -22,11 +22,26 @@ row on a 128-bit valid port to the panel PHY adapter on the east edge. Region
 descriptors from the sensor hub and a request/acknowledge register port enter on
 the north edge.
 
-The block is one level, ``foyer_ftu``, implemented flat in ASAP7 at 1.41 GHz.
-It is planned at about 80,000 cells as placed and contains 28
-``fakeram_256x128`` macros. Ports, packets, registers and their timing are given
-in the *FOYER-FTU interface* specification, which this document cites by
-section.
+The block is one level, ``foyer_ftu``, implemented flat in ASAP7. It is
+planned at about 80,000 cells as placed and contains 28 ``fakeram_256x128``
+macros. Ports, packets, registers and their timing are given in the *FOYER-FTU
+interface* specification, which this document cites by section.
+
+The block has two speed grades, given in the following table. One
+layout and one netlist serve both, and parts are sorted by speed at test. The
+layout is closed at the fast grade and signed off at both.
+
+=========  ===========================  =======================================
+Grade      core_clk                     Sign-off configuration
+=========  ===========================  =======================================
+mission    1.41 GHz (709 ps)            ``signoff/foyer_ftu.toml``
+fast       1.5 GHz (667 ps)             ``signoff/foyer_ftu_1500.toml``
+=========  ===========================  =======================================
+
+The grade changes core_clk alone. Every cycle count at the ports is the same in
+both grades: D_ROW of 24 cycles, the read-to-port depth of 16 cycles (17 for
+the apron word) against the limit of 18 (section 4), and the 64-cycle commit
+window of the descriptor swap (section 6).
 
 2 Rates
 =======
@@ -66,6 +81,11 @@ would idle every cycle and add cells without adding rate.
 The workload bench run strobes full-width rows at the minimum spacing and
 measures the rate at the egress port from the first to the last beat. It prints
 the result as ``FIGURE pixels_per_cycle``, which must be at least 3.59.
+
+The table above is given at the mission grade. At the fast grade a row at 120 Hz
+lasts 2,277 cycles, and every rate in pixels per second rises by 709/667 (peak
+6.0 Gpixel/s), while the minimum strobe spacing and the goal of 3.59 pixels per
+cycle stay.
 
 3 Units
 =======
@@ -238,18 +258,23 @@ come (section 4). Early strobes activate nothing.
 7.1 Clock list
 --------------
 
-The clocks are given in the following table.
+The clocks are given in the following table. Setup uncertainty is 3% of each
+period and hold uncertainty 8 ps.
 
-==========  ===========  =============================  ===================
-Clock       Period       Source                         Setup / hold
-                                                        uncertainty
-==========  ===========  =============================  ===================
-core_clk    709 ps       chip PLL, middle of south      21 ps / 8 ps
-desc_clk    4.0 ns       sensor hub, asynchronous       120 ps / 8 ps
-reg_clk     10.0 ns      system controller,             300 ps / 8 ps
-                         asynchronous
-scan_clk    10.0 ns      tester, shift mode only        300 ps / 8 ps
-==========  ===========  =============================  ===================
+==========  =======  ===========  =============================  ===================
+Clock       Grade    Period       Source                         Setup / hold
+                                                                 uncertainty
+==========  =======  ===========  =============================  ===================
+core_clk    mission  709 ps       chip PLL, middle of south      21 ps / 8 ps
+core_clk    fast     667 ps       chip PLL, middle of south      20 ps / 8 ps
+desc_clk    both     4.0 ns       sensor hub, asynchronous       120 ps / 8 ps
+reg_clk     both     10.0 ns      system controller,             300 ps / 8 ps
+                                  asynchronous
+scan_clk    both     10.0 ns      tester, shift mode only        300 ps / 8 ps
+==========  =======  ===========  =============================  ===================
+
+The functional constraints take the grade from ``SPEED_GRADE`` (1410 or 1500),
+and the shift constraints do not depend on it.
 
 7.2 core_clk trunk and gates
 ----------------------------
@@ -278,13 +303,10 @@ data-flow order from west to east, as the following table gives.
 
 Ungated taps serve the row control, the descriptor unit, the register
 crossings, the enable registers, the write register at the inset macros and the
-macro clock pins. In release 1.1, 1,508 of the 24,088 core_clk flops are on
-ungated taps, which puts 93.7% behind a gate against the target of at least 85%
-(clock report, run 018), and the other 199 flops are clocked by desc_clk and
-reg_clk. The frame-start ECO of release 1.2 adds four ungated core_clk flops and
-five reg_clk flops, so that 1,512 of 24,092 core_clk flops are ungated (93.7%
-gated) and 204 flops are on desc_clk and reg_clk (*FOYER-FTU frame-start
-interrupt ECO*).
+macro clock pins. On the release 1.2 database, 1,512 of the 24,092 core_clk
+flops are on ungated taps, which puts 93.7% behind a gate against the target of
+at least 85% (clock report, run 024), and 204 further flops are clocked by
+desc_clk and reg_clk.
 
 Each gate drives a buffered spine through its region, with a tap for every
 50 um of flops, and the ungated flops get taps on the trunk in the same way.
@@ -338,34 +360,97 @@ Farthest flop (limit 380 ps)                    320 ps
 ==============================================  ========
 
 The limit of 380 ps matches the link controller and the PHY adapter, which are
-on the same tree. It is the nominal latency at SS (the mean of early and late
-arrival), since the chip tree is balanced on nominal latencies. The clock report
-also gives each region's latest late arrival with the 5% late derate, for the
-chip's own timing. Skew is at most 60 ps over every core_clk flop, gated or not,
-so taps near the centre carry added delay to match the trunk ends.
+on the same tree. The chip tree is balanced on nominal latencies, and the
+neighbours see the same nominal tree, so the limit is the nominal latency at SS,
+the mean of early and late arrival. Insertion delay and skew are therefore tree
+figures at each corner, without OCV. The 5% OCV is a pessimism between the
+launch and the capture of a path, and it is applied where paths are checked: in
+setup and hold, at the port budgets and at the gates. Read with the derates,
+skew would have to run from the earliest early to the latest late arrival, which
+spans 306.7 to 384.3 ps at SS on the release 1.2 tree (timing session below)
+and describes no imbalance of the tree. Skew is at most 60 ps over every core_clk flop, gated or
+not, so taps near the centre carry added delay to match the trunk ends.
+
+The clock report (``scripts/clock_report.tcl``) takes the early and the late
+arrival of every core_clk flop from the timer, with the derates of the func
+constraints. It reports the mean as the nominal arrival and, as its late
+column, the latest late arrival of each region, for the chip's own timing. On
+release 1.2 (run 024) the late column is 383.2 ps at SS, 7.1% above the latest
+nominal arrival of 357.7 ps, where the derate alone would give 375.6 ps. Both
+figures belong to the same ingress flop. The part above 5% comes from the
+library. The ASAP7 Liberty gives each input pin a capacitance range
+(1.80 to 2.35 fF on a rising input of the SLVT BUFx24 at SS), and the timer
+loads the early path with the low end and the late path with the high end. The
+late path therefore sees larger loads and slower slews, and arrives later even
+without derates. The arrivals at that flop are given in the following table.
+
+==============================================  =========  =========  =========
+Arrival at the latest flop, SS                  Early      Late       Mean
+==============================================  =========  =========  =========
+Without derates                                 349.6 ps   366.0 ps   357.8 ps
+With the 5% early and late derates              332.1 ps   384.3 ps   358.2 ps
+==============================================  =========  =========  =========
+
+Of the 26.1 ps from the mean to the late arrival, 17.9 ps are the derate (5% of
+357.8 ps) and 8.2 ps half the spread of 16.5 ps that the capacitance ranges
+give. Over every core_clk flop that spread is 14.2 to 22.4 ps, and the late
+arrival lies 7.0 to 8.2% above the nominal one. These figures come from an SS
+timing session on the routed layout and the extracted parasitics of run 024,
+with the clock, case analysis, driving cell and derates of the func
+constraints. It gives 358.2 and 384.3 ps at the latest flop, against 357.7 and
+383.2 ps in the clock report.
 
 7.4 Enable timing
 -----------------
 
-A gate near the trunk centre sees its clock about 90 ps after the port, while
-its flops and the enable register see it at about 320 ps. The enable launched at
-320 ps must therefore arrive before the next edge at the gate, at 90 + 709 ps.
-The budget at SS is derived in the following table.
+A regional gate sits on the trunk above its spine, so it sees its clock well
+before its flops and its enable register do. The enable that the register
+launches must reach the gate before the next edge at the gate. The gating check
+takes the late arrival at the register and the early arrival at the gate, and
+gives back the part of the clock path that both share (common-path credit). The
+figures measured at SS on the release 1.2 tree (run 024) are given in the
+following table in ps. The slack at 709 ps is that of the clock report. The
+other figures come from the timing session of section 7.3, whose slacks agree
+with the clock report within 0.3 ps. The slack at 667 ps is computed for the
+same tree, with 42 ps less period and 1.3 ps less uncertainty, so it lies
+40.7 ps below the slack at 709 ps.
 
-==============================================  ========
-Item                                            ps
-==============================================  ========
-Period                                          709
-Setup uncertainty                               -21
-Gate clock ahead of the enable register         -230
-OCV, 5% of the clock path not in common         -12
-Enable register clock to output (SDFH)          -93
-Gate enable setup                               -63
-Left for the enable wire                        290
-==============================================  ========
+=======  =======  ========  ======  ========  ======  =====  ======  ======
+Gate     Gate     Register  Common  Clock to  Enable  Gate   Slack   Slack
+         clock,   clock,    credit  output    wire    setup  at 709  at 667
+         early    late
+=======  =======  ========  ======  ========  ======  =====  ======  ======
+ingress  141.3    370.1     16.9    55.9      13.2    58.6   348.2   307.5
+lane 0   132.2    375.9     16.9    55.8      197.5   58.8   148.7   108.0
+lane 1   127.4    379.4     17.2    55.2      71.4    55.8   270.5   229.8
+lane 2   140.6    369.8     16.9    62.6      43.3    63.6   305.7   265.0
+lane 3   120.7    371.4     17.2    123.2     114.9   53.2   162.9   122.2
+inset    142.7    373.9     17.2    55.8      187.9   63.9   166.2   125.5
+packer   146.7    366.2     17.2    56.4      16.2    62.0   350.9   310.2
+=======  =======  ========  ======  ========  ======  =====  ======  ======
 
-The 15 um from the register to its gate uses a small part of the 290 ps. Every
-enable meets setup and hold at its gate at SS and FF, with no exception.
+The budget is derived in the following table at both grades, from the largest
+figure of each column above. The gate's lead is the late arrival at the
+register less the early arrival at the gate and the common credit, so it
+includes the OCV of the clock paths that are not in common and the capacitance
+ranges of section 7.3.
+
+==================================================  =======  =======
+Item                                                Mission  Fast
+==================================================  =======  =======
+Period                                              709      667
+Setup uncertainty                                   -21      -20
+Gate clock ahead of the enable register (lane 1)    -235     -235
+Enable register clock to output (lane 3)            -123     -123
+Gate enable setup (inset)                           -64      -64
+Left for the enable wire                            266      225
+Longest enable wire (lane 0)                        198      198
+==================================================  =======  =======
+
+Each enable register stands within 15 um of its gate (1.3 to 1.8 um, clock
+report, run 024). The longest wire is that of lane 0, two buffers and an inverter. Every
+enable meets setup and hold at its gate at SS and FF in both grades, with no
+exception.
 
 8 Modes and scan
 ================
@@ -567,6 +652,12 @@ Average density over 83,200 um2                 2.4 W/mm2
 Local density in the lane sections              about 8 W/mm2
 ==============================================  ================
 
+The table is given at the mission grade. The workload's activity is counted per
+cycle, so at the fast grade each macro draws 3.72 mW (3.5 mW x 709/667) and the
+dynamic power of the logic rises by the same ratio, to about 210 mW in all. The
+grid is closed for the fast grade's current, about 300 mA per rail, and the
+mission grade, which draws less, follows.
+
 The grid layers are given in the following table.
 
 ===========  ===============================================================
@@ -592,7 +683,9 @@ gives, which is 3.96 mW per macro on the workload run (106.3 mW internal and
 7.46 mW per macro, against the 98 mW of the table above, and its total of
 287.0 mW at TT (run 018) holds both. The static drop is computed at that total,
 so it rests on a macro power about twice the one that this section assumes.
-Both figures are estimates, because the SRAM model is typical only.
+Both figures are estimates, because the SRAM model is typical only. The fast
+grade's sign-off adds 3.72 mW to each macro in the same way, and its static drop
+is held to the same 3%.
 
 Drops of the levels of a hierarchy add, so the 3% is divided between them.
 FOYER-FTU is implemented flat as one level and fed straight from the bumps, so
@@ -605,18 +698,25 @@ block.
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5%
 OCV derates early and late and extracted parasitics. Clock uncertainties are
-given in section 7.1. Port delays count from the mean clock arrival at the
-block's registers and are given in the following table.
+given in section 7.1. Every target holds at both grades. Port delays count from
+the mean clock arrival at the block's registers. The link controller and the
+adapter keep their own delays in ps at the fast grade, so the block absorbs the
+whole cut of the period on its core_clk ports. The descriptor and register
+ports keep 40% of their own periods. The delays outside the block and the time
+left inside it, after the setup uncertainty, are given in the following table.
 
-===========================  ======  ==========================================
-Interface                    Edge    Input and output delay
-===========================  ======  ==========================================
-Ingress (``ing_*``)          west    320 ps
-Egress (``egr_*``)           east    390 ps (adapter at the die edge)
-Descriptor (``desc_*``)      north   40% of 4.0 ns (1.6 ns)
-Register (``reg_*``)         north   40% of 10.0 ns (4.0 ns)
-Scan (``scan_*``)            south   40% of 10.0 ns (4.0 ns), shift mode
-===========================  ======  ==========================================
+=========================  =====  ==========================  =========  =========
+Interface                  Edge   Outside the block           Inside,    Inside,
+                                                              mission    fast
+=========================  =====  ==========================  =========  =========
+Ingress (``ing_*``)        west   320 ps                      368 ps     327 ps
+Egress (``egr_*``)         east   390 ps (adapter at the      298 ps     257 ps
+                                  die edge)
+Descriptor (``desc_*``)    north  40% of 4.0 ns (1.6 ns)      2.28 ns    2.28 ns
+Register (``reg_*``)       north  40% of 10.0 ns (4.0 ns)     5.7 ns     5.7 ns
+Scan (``scan_*``)          south  40% of 10.0 ns (4.0 ns),    5.7 ns     5.7 ns
+                                  shift mode
+=========================  =====  ==========================  =========  =========
 
 The other targets of the block are given in the following table.
 
