@@ -188,6 +188,7 @@ ci:
 	$(MAKE) check-bumps
 	$(PYTHON) tests/test_flow_gate.py
 	$(PYTHON) tests/test_gds_digest.py
+	$(MAKE) test-backend
 	$(MAKE) early
 	$(MAKE) equivalence THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 

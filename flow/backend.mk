@@ -117,11 +117,18 @@ doc/layout.png: $(BACKEND_DIR)/final.def flow/layout_picture.tcl
 # Clock report
 # ---------------------------------------------------------------------------
 
-clock-report: $(BACKEND_DIR)/clock_figures.txt
+# The fast grade's report is the main one; the mission grade's differs in the gating
+# setup checks alone.
+clock-report: $(BACKEND_DIR)/clock_figures.txt $(BACKEND_DIR)/clock_figures_1410.txt
+	$(PYTHON) scripts/clock_report.py $(BACKEND_DIR)/clock_figures_1410.txt > $(BACKEND_DIR)/clock_report_1410.txt
+	@tail -n 1 $(BACKEND_DIR)/clock_report_1410.txt
 	$(PYTHON) scripts/clock_report.py $< | tee $(BACKEND_DIR)/clock_report.txt
 
 $(BACKEND_DIR)/clock_figures.txt: $(BACKEND_DIR)/final.def scripts/clock_report.tcl
 	$(call layout_command,scripts/clock_report.tcl,$(BACKEND_DIR)/clock_figures.log) > /dev/null
+
+$(BACKEND_DIR)/clock_figures_1410.txt: $(BACKEND_DIR)/final.def scripts/clock_report.tcl
+	SPEED_GRADE=1410 $(call layout_command,scripts/clock_report.tcl,$(BACKEND_DIR)/clock_figures_1410.log) > /dev/null
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation
@@ -233,3 +240,4 @@ test-backend:
 	$(PYTHON) tests/test_clock_report.py
 	$(PYTHON) tests/test_scan_shift_sim.py
 	$(PYTHON) tests/test_check_liberty.py
+	$(PYTHON) tests/test_extraction_gap.py

@@ -7,7 +7,7 @@ read_backend_stage $backend/route.odb func 1
 set_route_layers
 
 set block [ord::get_db_block]
-set setup_margin 18.0
+set setup_margin 14.0
 set hold_margin  13.0
 set rules       $platform/rcx_patterns.rules
 
@@ -176,18 +176,29 @@ if {[llength $padding]} {
 # flow's does, up to 6.2 ps behind the ingress gate and 3.4 ps behind the packer gate
 # (run 021). It read 5.8 ps of hold from the ungated taps into the ingress region
 # where this repair had padded to 13 ps. Hold at the flops of these two gates is
-# therefore repaired with 7 ps over the constraints' 8 ps of uncertainty.
+# therefore repaired with 7 ps over the constraints' 8 ps of uncertainty. Measured
+# again at 667 ps (run 025, scripts/extraction_gap.py), clock arrivals alone give
+# 6.3 ps behind the ingress gate and 3.3 ps behind the packer gate, and the ingress
+# paths near the worst lose up to 7.4 ps with their faster data.
+# The inset macros' clock pins come out up to 4.2 ps later in sign-off's extraction,
+# and their write data 2 ps earlier, which took an inset write-data path from 14.0 ps
+# here to 7.8 ps in sign-off at 667 ps (run 025). They get the same allowance.
 set end_hold_uncertainty 15.0
 set end_pins {}
+set inset_macros 0
 foreach inst [$block getInsts] {
     if {[regexp {u_gate_(ingress|packer).u_icg$} [plain_name $inst]]} {
         foreach iterm [clock_sinks [[$inst findITerm GCLK] getNet]] {
             lappend end_pins [sta::db_to_sta_pin $iterm]
         }
     }
+    if {[[$inst getMaster] getName] eq $macro_master && [string match *u_inset_buffer* [plain_name $inst]]} {
+        lappend end_pins [sta::db_to_sta_pin [$inst findITerm clk]]
+        incr inset_macros
+    }
 }
-if {[llength $end_pins] < 2000} {
-    error "the ingress and packer gates clock [llength $end_pins] pins"
+if {[llength $end_pins] < 2000 || $inset_macros != 8} {
+    error "the ingress and packer gates and the inset macros: [llength $end_pins] clock pins, $inset_macros macros"
 }
 foreach mode {shift func} {
     set_mode $mode
@@ -201,10 +212,59 @@ puts "hold allowance at the trunk ends: [llength $end_pins] clock pins"
 
 # Each round repairs on extracted values, routes and extracts again, and is taken back
 # if it lost. The margins cover what sign-off's extraction reads on top: up to 10 ps
-# more on the long scan_clk wires to the test clock muxes, and a few ps on setup. Hold
+# more on the long scan_clk wires to the test clock muxes, and about 3 ps on setup at
+# 667 ps (run 025). At 18 ps of setup margin the hold repair left ends under its
+# margin where padding would have cost setup, so the setup margin is 14 ps. Hold
 # repair pads only the ends under its margin: with the other ends padded too, one round
 # took 5,809 buffers where 452 serve.
 repair_on_extraction $setup_margin $hold_margin $rules
+
+# ---------------------------------------------------------------------------
+# Ends that the repair left
+# ---------------------------------------------------------------------------
+
+# The repair leaves a hold end under its margin where padding a net that the end
+# shares would cost setup on another path. A delay cell in front of the end's own pin
+# mends it when that end has setup to spare (a lane register at 9.3 ps, run 025).
+# Ends fed by an input port are left to the repair: their setup room read here was
+# not that of the port budget, and three such cells broke setup by 32 ps (run 025).
+set mend_cell       HB2xp67_ASAP7_75t_R
+set mend_setup_room 60.0
+extract
+set mends {}
+foreach mode {func shift} {
+    set_mode $mode
+    set prefix [expr {$mode eq "func" ? "" : "shift_"}]
+    set paths [find_timing_paths -path_delay min -scenes ${prefix}fast -slack_max $hold_margin \
+        -group_path_count 50 -endpoint_path_count 1]
+    foreach path $paths {
+        if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+            continue
+        }
+        set pin [get_property $path endpoint]
+        set setup [lindex [find_timing_paths -path_delay max -scenes ${prefix}slow -to $pin] 0]
+        if {$setup ne "" && [get_property $setup slack] > $mend_setup_room} {
+            dict set mends [get_full_name $pin] [get_property $path slack]
+        }
+    }
+}
+set_mode func
+global_route -start_incremental
+set before [standing]
+set count 0
+dict for {name slack} $mends {
+    insert_buffer -buffer_cell $mend_cell -load_pins [get_pins $name] \
+        -buffer_name hold_mend_$count -net_name hold_mend_net_$count
+    puts [format "hold mend: %s at %.1f ps" $name $slack]
+    incr count
+}
+legalize $before
+global_route -end_incremental
+set file [open $report a]
+puts $file "hold ends mended: $count"
+close $file
+puts "hold ends mended: $count"
+
 check_antennas -report_file [stage_report antenna_eco.rpt]
 
 # Extraction drops the router's patches, so a last pass puts them back before the

@@ -66,7 +66,9 @@ foreach {region prefix} $gates {
     }
 }
 
-set file [open $backend/clock_figures.txt w]
+# One file a speed grade: the period moves the gating setup checks alone
+set figures [dict get {1500 clock_figures.txt 1410 clock_figures_1410.txt} $::env(SPEED_GRADE)]
+set file [open $backend/$figures w]
 set gated [dict size $region_of]
 puts $file "share gated $gated of [dict size $flops]"
 
@@ -143,4 +145,4 @@ foreach {region prefix} $gates {
     }
 }
 close $file
-puts "clock figures written to $backend/clock_figures.txt"
+puts "clock figures written to $backend/$figures"
