@@ -23,7 +23,7 @@ SPEED_GRADE := 1500
 
 export TOP RTL_FILES BUILD_DIR PLACED_DIR PLATFORM_DIR THREADS SPEED_GRADE
 
-.PHONY: all synth floorplan pdn place early picture check-floorplan check-floorplan-test check-bumps clean FORCE
+.PHONY: all synth floorplan pdn place early early-run picture check-floorplan check-floorplan-test check-bumps clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -118,10 +118,15 @@ check-bumps: $(PLACED_DIR)/pdn.odb
 	sed -n '/^\[power\]/,$$p' signoff/foyer_ftu.layout.toml | diff - $(PLACED_DIR)/power_sources.toml
 	@echo "bump sites match the power grid"
 
-# Both grades, on the one placement
+# Both grades, on the one placement. early-run leaves the stages alone, so that CI can
+# run it beside the flow.
 early: $(PLACED_DIR)/placed.def
-	$(SIGNOFF) run signoff/foyer_ftu.toml --early $< --out $(BUILD_DIR)/early_1410 -j $(THREADS)
-	$(SIGNOFF) run signoff/foyer_ftu_1500.toml --early $< --out $(BUILD_DIR)/early_1500 -j $(THREADS)
+	$(MAKE) early-run
+
+early-run:
+	@test -s $(PLACED_DIR)/placed.def || { echo "missing $(PLACED_DIR)/placed.def"; exit 1; }
+	$(SIGNOFF) run signoff/foyer_ftu.toml --early $(PLACED_DIR)/placed.def --out $(BUILD_DIR)/early_1410 -j $(THREADS)
+	$(SIGNOFF) run signoff/foyer_ftu_1500.toml --early $(PLACED_DIR)/placed.def --out $(BUILD_DIR)/early_1500 -j $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
@@ -134,7 +139,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci digests
+.PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci ci-layout ci-signoff digests
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -176,11 +181,17 @@ signoff: clean
 	$(MAKE) equivalence THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 	$(MAKE) signoff-full
 
-# Continuous integration: function checks, the flow at full size through detailed
-# routing, the flow's gates, early sign-off of both grades and the equivalence proof
+# Continuous integration. Once placed, the flow goes on to detailed routing, its gates
+# and the equivalence proof on cores 0 to 7, while the function checks and early
+# sign-off of both grades run on cores 8 to 14.
+CI_SIGNOFF_CPUS := 8-14
+
 ci:
 	$(MAKE) model-test
-	$(MAKE) signoff-function
+	$(MAKE) place THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
+	$(MAKE) -j 2 ci-layout ci-signoff
+
+ci-layout:
 	$(MAKE) finish THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
 	$(MAKE) check-floorplan
@@ -189,8 +200,11 @@ ci:
 	$(PYTHON) tests/test_flow_gate.py
 	$(PYTHON) tests/test_gds_digest.py
 	$(MAKE) test-backend
-	$(MAKE) early
 	$(MAKE) equivalence THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
+
+ci-signoff:
+	taskset -c $(CI_SIGNOFF_CPUS) $(MAKE) signoff-function SIGNOFF_JOBS=3
+	taskset -c $(CI_SIGNOFF_CPUS) $(MAKE) early-run THREADS=3
 
 # Digests that a rebuild of a release is compared with; the GDS's write dates are cleared
 digests: $(BACKEND_DIR)/$(TOP).gds
