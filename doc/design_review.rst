@@ -295,13 +295,22 @@ at 709 ps. The findings are given in the following table.
 |      | the clock report's late column gives 383.2 ps, |          | each corner, with OCV in the timing checks.    | slack at SS and FF, in the     |
 |      | 7.1% above. Read with the derates, insertion   |          | The specification, section 7.3, explains the   | sign-off of both grades        |
 |      | delay would need skew from the earliest early  |          | late column: the library's capacitance ranges  |                                |
-|      | to the latest late arrival, 77.6 ps at SS on   |          | load the late path more, which adds 8.2 ps to  |                                |
-|      | release 1.2 against the limit of 60 ps.        |          | the 17.9 ps of the derate at the latest flop.  |                                |
-|      |                                                |          | The enable budget is derived from the measured |                                |
-|      |                                                |          | tree at both grades (section 7.4).             |                                |
+|      | to the latest late arrival, 77.6 ps at SS on   |          | load the late path more, which adds 10.8 ps to |                                |
+|      | release 1.2 against the limit of 60 ps.        |          | the 18.6 ps of the derate at the latest flop   |                                |
+|      |                                                |          | of release 1.3 (run 025). The enable budget is |                                |
+|      |                                                |          | derived from the measured tree at both grades  |                                |
+|      |                                                |          | (section 7.4).                                 |                                |
 +------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
 | G5   | The hand-off SDC carried core_clk at one       | low      | The constraints are handed off per grade and   | hand-off manifest, and the     |
 |      | period and uncertainty, 709 ps and 21 ps or    |          | mode, and the *FOYER-FTU integration notes*,   | rebuild of the committed views |
 |      | 667 ps and 20 ps, so it could not serve both   |          | section 2.4, say which grade each file         | from the release 1.3 database  |
 |      | grades.                                        |          | serves.                                        |                                |
 +------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+On the release 1.3 database (run 025) the standard cells take 17,620 um2, hold
+cells included, which is 1.8% above release 1.2 and inside the 3% of G1. The
+clock report gives a late column of 400.3 ps against a latest nominal arrival
+of 372.4 ps at SS, and the timing session of the specification, section 7.3,
+finds 74.2 ps from the earliest early to the latest late arrival. The case of G4
+therefore stands on the new tree and is met by the same fix.
+The gating slacks of both grades are given in the specification, section 7.4.

@@ -6,6 +6,15 @@
 FOYER-FTU frame-start interrupt ECO
 =========================================
 
+This record describes the frame-start interrupt of release 1.2, which was made
+as a functional ECO on the release 1.1 database. From release 1.3 the change is
+part of rtl/ and tb/ and is built from synthesis with the rest of the design.
+The files that the record names (``eco/frame_irq.patch``,
+``eco/frame_irq.eco``, ``eco/frame_irq.tcl`` and ``eco/design.json``) stand at
+commit ``6c4bbff``. eco/ now keeps the generic stage for a later ECO:
+``eco/functional_eco.tcl``, ``eco/patch_netlist.py`` and
+``eco/write_patch.py``, with their make include ``eco/eco.mk``.
+
 1 Change
 ========
 

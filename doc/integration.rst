@@ -45,7 +45,7 @@ the PHY adapter, and enters the block at the middle of its south edge on M7.
 From that pin a test clock mux, a stem, the trunk, seven regional gates and
 their spines carry it to the taps, whose subtrees reach every flop. The
 following table gives the insertion delay per region from the clock report of
-release 1.2 (run 024), in ps. The nominal figures are the mean of early and late
+release 1.3 (run 025), in ps. The nominal figures are the mean of early and late
 arrival, and late is the latest arrival with the 5% late derate. Late lies 7 to
 8% above nominal, more than the derate, because the timer loads the late path
 with the high end of each pin's capacitance range (*FOYER-FTU specification*,
@@ -54,30 +54,31 @@ section 7.3). The tree is the same at both grades.
 ==========  ======  ================  ========  ================  ========
 Region      Flops   SS min to max     SS late   FF min to max     FF late
 ==========  ======  ================  ========  ================  ========
-ingress     913     337.2 to 357.7    383.2     236.8 to 266.1    284.8
-lane0       4844    336.5 to 345.9    372.7     230.7 to 239.4    257.2
-lane1       4844    340.9 to 351.8    378.7     232.8 to 242.3    260.0
-lane2       4844    334.5 to 353.6    381.9     239.1 to 247.3    266.0
-lane3       4844    339.2 to 351.4    377.8     228.1 to 236.9    253.9
-inset       1194    332.6 to 349.9    377.0     236.7 to 246.2    264.8
-packer      1097    333.6 to 348.0    375.4     239.8 to 251.6    269.9
-ungated     1512    339.8 to 354.1    379.7     222.6 to 244.2    262.2
-all         24092   332.6 to 357.7    383.2     222.6 to 266.1    284.8
+ingress     913     354.0 to 372.4    399.8     251.5 to 282.5    302.9
+lane0       4844    356.8 to 368.5    396.9     244.0 to 252.7    271.1
+lane1       4844    356.7 to 367.2    394.9     242.6 to 253.1    271.2
+lane2       4844    360.7 to 371.4    400.3     251.1 to 258.2    277.5
+lane3       4844    358.5 to 371.9    400.0     241.8 to 251.0    268.8
+inset       1194    355.6 to 369.9    398.2     249.1 to 260.6    280.1
+packer      1097    356.9 to 370.5    398.2     249.4 to 260.9    279.9
+ungated     1512    355.3 to 371.5    397.4     231.9 to 255.5    274.3
+all         24092   354.0 to 372.4    400.3     231.9 to 282.5    302.9
 ==========  ======  ================  ========  ================  ========
 
 Sign-off's ``clock_skew_ns`` (82.7 ps in run 018, 83.7 ps in run 022) is
-not the core_clk domain skew of the last row (25.1 ps at SS, 43.5 ps at FF in
-release 1.2), which the specification's
+not the core_clk domain skew of the last row (18.4 ps at SS, 50.6 ps at FF in
+release 1.3, run 025), which the specification's
 60 ps limit applies to. It is the widest spread of register clock arrivals over
 both modes, every corner and every clock, without the SRAM clock pins, and it
 comes from shift mode at FF, where scan_clk reaches the desc_clk and reg_clk
 registers up to 36 ps ahead of the core_clk flops, which themselves span
 46.2 ps there on sign-off's parasitics (run 020).
 
-The mean nominal arrival over every flop is 346.2 ps at SS and 238.2 ps at FF.
+The mean nominal arrival over every flop is 364.7 ps at SS and 250.1 ps at FF
+(run 025).
 The target of 380 ps is the nominal latency at SS, and the chip tree balances the three blocks on nominal latencies
 at their registers. The branch to this block's core_clk pin must therefore
-reach it 346.2 ps (SS) before the link
+reach it 364.7 ps (SS) before the link
 controller's and the PHY adapter's registers see the same edge, so that the
 block's mean arrival meets theirs, which the port budgets assume (section 2.3).
 The late figures are for the
@@ -249,8 +250,8 @@ length. Each chain stays within one functional clock domain. Within core_clk
 the chains pass the clock regions in a fixed order and cross from one region to
 the next seven times in all, and within a region the flops of one leaf clock
 buffer follow each other (*FOYER-FTU specification*, section 8.1). The order
-of the flops can be read from the hand-off netlist. The chains of release 1.2
-are given in the following table, with the flops of each region in the order
+of the flops can be read from the hand-off netlist. The chains of release 1.3
+(run 025) are given in the following table, with the flops of each region in the order
 in which the chain passes them.
 
 =====  ==========  ======  ==========================================
@@ -274,9 +275,11 @@ Chain  Domain      Flops   Regions, scan_in to scan_out
 15     reg_clk     147     reg_clk
 =====  ==========  ======  ==========================================
 
-Every chain of release 1.2 has an odd length and inverts. Release 1.3 stitches
-its chains again in its own build, by the same plan, so patterns are generated
-again from its netlist.
+Every chain of release 1.3 has an odd length and inverts. The chains are
+stitched again in each build by the same plan, and release 1.3 splits the
+regions between the chains exactly as release 1.2 did. The flops within each
+region follow the new placement and clock tree, so patterns are generated again
+from the release 1.3 netlist.
 
 The 24,296 flops shift in at most 1,721 cycles, 17.2 us at 100 MHz. In shift the
 trees of desc_clk and reg_clk carry delay buffers behind their test clock muxes,
@@ -284,7 +287,7 @@ so that at SS their registers see scan_clk within one balance step of the
 core_clk registers. At FF they see it about 50 ps earlier on the mean (run
 020), and hold between the domains in shift is met at every corner in
 sign-off. The scan shift simulation of the routed netlist shifts a pattern
-through every chain (run 022). Only shift is timed at sign-off, so capture has
+through all 16 chains and 24,296 flops (run 025). Only shift is timed at sign-off, so capture has
 no block-level timing constraints and its clocking is left to chip test.
 
 7 Power
@@ -425,10 +428,10 @@ that the chip can integrate against them from a checkout alone. ``make views``
 copies them from the last hand-off, and sign-off holds every committed copy
 equal to the one in build/handoff/ (Liberty figures within 1% or 0.5 ps), so a
 view that was not copied again after a layout change fails sign-off. The
-committed timing models are those of release 1.2, written from its database,
-and the LEF abstract is unchanged since release 1.0. Since sign-off holds the
-copies to the hand-off, release 1.3 commits the views of its own database, one
-set for both grades. Netlists, databases, DEF,
+committed timing models are those of release 1.3, written by ``make handoff``
+from its database (run 025) with the fast grade's constraints and committed at
+``f0b2acd``. They serve both grades. The LEF abstract is unchanged since release
+1.0, because outline and pins are. Netlists, databases, DEF,
 GDS and SPEF are never committed. They are made again by ``make handoff`` from the checkout and
 the installed tools.
 
@@ -455,43 +458,43 @@ together, with their input delays moved by 50 ns, so that at each of those
 endpoints the worst path starts at that port.
 
 The following table gives the largest difference of model less block on the
-database of release 1.1 (run 022), in ps, for each interface, corner and kind
-of arc. Each corner took 2.5 to 7 minutes on one core.
+database of release 1.3 (run 025), in ps, for each interface, corner and kind
+of arc. In run 022 each corner took 2.5 to 7 minutes on one core.
 
 +-------------+---------+--------------+--------------+-------------------+
 | Interface   | Corner  | Setup        | Hold         | Clock to output   |
 +=============+=========+==============+==============+===================+
-| Ingress     | SS      | +0.01        | -0.02        | +0.69             |
+| Ingress     | SS      | +0.01        | -0.01        | +0.52             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | -0.01        | -0.01        | +0.49             |
+|             | FF      | -0.01        | +0.01        | +0.47             |
 +-------------+---------+--------------+--------------+-------------------+
-| Egress      | SS      | -0.00        | +0.00        | +0.64             |
+| Egress      | SS      | -0.01        | -0.01        | +0.65             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | -0.01        | +0.00        | +0.44             |
+|             | FF      | +0.01        | +0.00        | +0.46             |
 +-------------+---------+--------------+--------------+-------------------+
-| Descriptor  | SS      | +0.02        | +0.01        | +0.33             |
+| Descriptor  | SS      | -0.01        | -0.01        | +0.13             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | -0.01        | -0.01        | +0.32             |
+|             | FF      | +0.01        | +0.01        | +0.10             |
 +-------------+---------+--------------+--------------+-------------------+
-| Register    | SS      | +0.51        | +0.01        | +0.55             |
+| Register    | SS      | +0.53        | +0.01        | +0.52             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | +0.26        | +0.01        | +0.29             |
+|             | FF      | +0.31        | +0.01        | +0.27             |
 +-------------+---------+--------------+--------------+-------------------+
-| Scan        | SS      | -0.01        | +0.01        | +0.75             |
+| Scan        | SS      | +0.01        | -0.01        | +0.75             |
 |             +---------+--------------+--------------+-------------------+
-|             | FF      | +0.01        | -0.01        | +0.54             |
+|             | FF      | +0.01        | +0.01        | +0.52             |
 +-------------+---------+--------------+--------------+-------------------+
-| Resets      | SS      | -0.01        | none         | none              |
+| Resets      | SS      | -0.00        | none         | none              |
 |             +---------+--------------+--------------+-------------------+
 |             | FF      | -0.01        | none         | none              |
 +-------------+---------+--------------+--------------+-------------------+
 
 The largest differences are in the late clock-to-output without load, under
-0.8 ps. The setup of reg_addr[5] and reg_addr[6] is 0.5 ps larger in the SS
-model than in the block, because their paths share a NOR2 with reg_write and
-the model gives the block's figures with reg_write at its largest transition
-(317 ps) instead of 0, so the model errs on the safe side (run 020, on the
-database of release 1.0).
+0.8 ps. The setup of the register address inputs is up to 0.5 ps larger in the
+SS model than in the block (reg_addr[11] in run 025). On the database of
+release 1.0 this was traced to paths that share a NOR2 with reg_write, for
+which the model gives the block's figures with reg_write at its largest
+transition (317 ps) instead of 0, so the model errs on the safe side (run 020).
 
 9 Known weaknesses and estimates
 ================================
@@ -513,14 +516,16 @@ names the run that gives it.
   (run 016). Glitches on clocks and resets and the crossings are outside the
   proofs.
 - Hold is repaired on the flow's extraction, which puts the flops at both ends
-  of the trunk (ingress and packer gates) up to 6 ps earlier at FF than
-  sign-off's does. The ECO therefore repairs hold there with 7 ps more
-  uncertainty (run 021). The allowance is fixed, not derived from sign-off's
-  extraction in each build.
-- 1,846 hold cells remain (run 022): 693 pad scan inputs, most of them behind
-  the ingress and packer gates, where the allowance above pads, 176 pad macro
-  inputs (an estimate, from the typical-only SRAM model), 850 pad other
-  register inputs and 127 output ports.
+  of the trunk earlier at FF than sign-off's does, by 6.3 ps behind the ingress
+  gate and 3.3 ps behind the packer gate, and the clock pins of the inset
+  macros by up to 4.2 ps (release 1.3, run 025). The ECO therefore repairs hold
+  at those ends with 7 ps more uncertainty (introduced in run 021). The
+  allowance is fixed, not derived from sign-off's extraction in each build.
+- 2,048 hold cells remain in release 1.3 (run 025), against 1,846 in releases
+  1.1 and 1.2. Those at the macro inputs rest on the typical-only SRAM model
+  and are an estimate. Their split by the kind of input that they pad was not
+  counted on the release 1.3 database. On release 1.1 (run 022) 693 padded scan
+  inputs, 176 macro inputs, 850 other register inputs and 127 output ports.
 
 10 Changes in release 1.1
 =========================
@@ -602,4 +607,8 @@ Scan chains                 Stitched again by the plan of section 6, so
 Timing models               Written again from the new database and checked as
                             in section 8.4. They serve both grades, so the chip
                             is timed again at the grade that it uses.
+core_clk insertion delay    Mean nominal arrival 364.7 ps at SS and 250.1 ps at
+                            FF, 18.5 and 11.9 ps later than in release 1.2
+                            (section 2.1). The chip tree is balanced again.
+LEF abstract                Unchanged.
 ==========================  ====================================================

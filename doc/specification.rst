@@ -131,9 +131,11 @@ first synthesis, and placement adds about 5%.
 |                          |                        |            | repair                                       |
 +--------------------------+------------------------+------------+----------------------------------------------+
 
-Synthesis of the implemented RTL gives 91,266 cells, 24,287 of them flops, so
-the design lies about 14% above the planned 80,000 cells as placed. LANES stays
-at 4, since the other values lose rate or add idle lanes.
+Synthesis of the release 1.3 RTL at 667 ps gives 91,215 standard cells, 24,296
+of them flops (run 025), so the design lies about 14% above the planned 80,000
+cells as placed. The routed layout of the same run holds 103,571 standard cells
+after scan, clock tree, repair and hold cells. LANES stays at 4, since the other
+values lose rate or add idle lanes.
 
 Every library cell that the RTL names sits behind a wrapper:
 ``ftu_sram_256x128``, ``ftu_clock_gate``, ``ftu_clock_mux``, ``ftu_sync`` and
@@ -303,9 +305,9 @@ data-flow order from west to east, as the following table gives.
 
 Ungated taps serve the row control, the descriptor unit, the register
 crossings, the enable registers, the write register at the inset macros and the
-macro clock pins. On the release 1.2 database, 1,512 of the 24,092 core_clk
+macro clock pins. On the release 1.3 database, 1,512 of the 24,092 core_clk
 flops are on ungated taps, which puts 93.7% behind a gate against the target of
-at least 85% (clock report, run 024), and 204 further flops are clocked by
+at least 85% (clock report, run 025), and 204 further flops are clocked by
 desc_clk and reg_clk.
 
 Each gate drives a buffered spine through its region, with a tap for every
@@ -367,7 +369,7 @@ figures at each corner, without OCV. The 5% OCV is a pessimism between the
 launch and the capture of a path, and it is applied where paths are checked: in
 setup and hold, at the port budgets and at the gates. Read with the derates,
 skew would have to run from the earliest early to the latest late arrival, which
-spans 306.7 to 384.3 ps at SS on the release 1.2 tree (timing session below)
+spans 327.1 to 401.3 ps at SS on the release 1.3 tree (timing session below)
 and describes no imbalance of the tree. Skew is at most 60 ps over every core_clk flop, gated or
 not, so taps near the centre carry added delay to match the trunk ends.
 
@@ -375,30 +377,33 @@ The clock report (``scripts/clock_report.tcl``) takes the early and the late
 arrival of every core_clk flop from the timer, with the derates of the func
 constraints. It reports the mean as the nominal arrival and, as its late
 column, the latest late arrival of each region, for the chip's own timing. On
-release 1.2 (run 024) the late column is 383.2 ps at SS, 7.1% above the latest
-nominal arrival of 357.7 ps, where the derate alone would give 375.6 ps. Both
-figures belong to the same ingress flop. The part above 5% comes from the
-library. The ASAP7 Liberty gives each input pin a capacitance range
-(1.80 to 2.35 fF on a rising input of the SLVT BUFx24 at SS), and the timer
-loads the early path with the low end and the late path with the high end. The
-late path therefore sees larger loads and slower slews, and arrives later even
-without derates. The arrivals at that flop are given in the following table.
+release 1.3 (run 025) the late column is 400.3 ps at SS, 7.5% above the latest
+nominal arrival of 372.4 ps, where the derate alone would give 391.0 ps. The
+late figure belongs to a lane 2 flop and the nominal one to an ingress flop. The
+part above 5% comes from the library. The ASAP7 Liberty gives each input pin a
+capacitance range (1.80 to 2.35 fF on a rising input of the SLVT BUFx24 at SS),
+and the timer loads the early path with the low end and the late path with the
+high end. The late path therefore sees larger loads and slower slews, and
+arrives later even without derates. The arrivals at the flop with the latest
+late arrival (``g_lane[2].u_lane.difference[16][10]``) are given in the
+following table.
 
 ==============================================  =========  =========  =========
 Arrival at the latest flop, SS                  Early      Late       Mean
 ==============================================  =========  =========  =========
-Without derates                                 349.6 ps   366.0 ps   357.8 ps
-With the 5% early and late derates              332.1 ps   384.3 ps   358.2 ps
+Without derates                                 360.6 ps   382.2 ps   371.4 ps
+With the 5% early and late derates              342.6 ps   401.3 ps   371.9 ps
 ==============================================  =========  =========  =========
 
-Of the 26.1 ps from the mean to the late arrival, 17.9 ps are the derate (5% of
-357.8 ps) and 8.2 ps half the spread of 16.5 ps that the capacitance ranges
-give. Over every core_clk flop that spread is 14.2 to 22.4 ps, and the late
-arrival lies 7.0 to 8.2% above the nominal one. These figures come from an SS
-timing session on the routed layout and the extracted parasitics of run 024,
-with the clock, case analysis, driving cell and derates of the func
-constraints. It gives 358.2 and 384.3 ps at the latest flop, against 357.7 and
-383.2 ps in the clock report.
+Of the 29.34 ps from the mean to the late arrival, 18.57 ps are the derate (5%
+of 371.4 ps) and 10.77 ps half the spread of 21.55 ps that the capacitance
+ranges give. Over every core_clk flop that spread is 14.3 to 22.1 ps, and the
+late arrival lies 7.0 to 8.1% above the nominal one. These figures come from an
+SS timing session on the routed layout and the flow's extracted parasitics of
+run 025, with the fast grade's clock (667 ps) and the case analysis, driving
+cell and derates of the func constraints. It gives 372.9 ps as the latest
+nominal and 401.3 ps as the latest late arrival, against 372.4 and 400.3 ps in
+the clock report.
 
 7.4 Enable timing
 -----------------
@@ -408,25 +413,26 @@ before its flops and its enable register do. The enable that the register
 launches must reach the gate before the next edge at the gate. The gating check
 takes the late arrival at the register and the early arrival at the gate, and
 gives back the part of the clock path that both share (common-path credit). The
-figures measured at SS on the release 1.2 tree (run 024) are given in the
-following table in ps. The slack at 709 ps is that of the clock report. The
-other figures come from the timing session of section 7.3, whose slacks agree
-with the clock report within 0.3 ps. The slack at 667 ps is computed for the
-same tree, with 42 ps less period and 1.3 ps less uncertainty, so it lies
-40.7 ps below the slack at 709 ps.
+figures measured at SS on the release 1.3 tree (run 025) are given in the
+following table in ps. The two slacks are those of the clock reports of the two
+grades. The other figures come from the timing session of section 7.3, at
+667 ps, whose slacks agree with the fast grade's clock report within 0.2 ps.
+The slack at 667 ps lies 40.7 ps below the slack at 709 ps at every gate, which
+is the 42 ps of period less the 1.3 ps of uncertainty that the fast grade
+saves.
 
 =======  =======  ========  ======  ========  ======  =====  ======  ======
 Gate     Gate     Register  Common  Clock to  Enable  Gate   Slack   Slack
          clock,   clock,    credit  output    wire    setup  at 709  at 667
          early    late
 =======  =======  ========  ======  ========  ======  =====  ======  ======
-ingress  141.3    370.1     16.9    55.9      13.2    58.6   348.2   307.5
-lane 0   132.2    375.9     16.9    55.8      197.5   58.8   148.7   108.0
-lane 1   127.4    379.4     17.2    55.2      71.4    55.8   270.5   229.8
-lane 2   140.6    369.8     16.9    62.6      43.3    63.6   305.7   265.0
-lane 3   120.7    371.4     17.2    123.2     114.9   53.2   162.9   122.2
-inset    142.7    373.9     17.2    55.8      187.9   63.9   166.2   125.5
-packer   146.7    366.2     17.2    56.4      16.2    62.0   350.9   310.2
+ingress  143.9    391.0     16.8    55.7      13.5    59.6   328.6   287.8
+lane 0   134.3    394.5     16.8    60.8      48.1    59.8   275.6   234.9
+lane 1   129.5    384.8     17.2    55.8      34.2    56.0   303.6   262.9
+lane 2   142.9    389.0     16.8    60.8      45.8    64.5   287.1   246.4
+lane 3   121.3    387.2     17.2    113.7     46.1    50.5   228.8   188.1
+inset    144.6    390.0     17.2    60.7      52.7    64.9   281.2   240.4
+packer   148.0    396.7     17.2    55.6      15.5    61.9   323.2   282.4
 =======  =======  ========  ======  ========  ======  =====  ======  ======
 
 The budget is derived in the following table at both grades, from the largest
@@ -440,17 +446,19 @@ Item                                                Mission  Fast
 ==================================================  =======  =======
 Period                                              709      667
 Setup uncertainty                                   -21      -20
-Gate clock ahead of the enable register (lane 1)    -235     -235
-Enable register clock to output (lane 3)            -123     -123
-Gate enable setup (inset)                           -64      -64
-Left for the enable wire                            266      225
-Longest enable wire (lane 0)                        198      198
+Gate clock ahead of the enable register (lane 3)    -249     -249
+Enable register clock to output (lane 3)            -114     -114
+Gate enable setup (inset)                           -65      -65
+Left for the enable wire                            260      219
+Longest enable wire (inset)                         53       53
 ==================================================  =======  =======
 
-Each enable register stands within 15 um of its gate (1.3 to 1.8 um, clock
-report, run 024). The longest wire is that of lane 0, two buffers and an inverter. Every
-enable meets setup and hold at its gate at SS and FF in both grades, with no
-exception.
+Each enable register stands within 15 um of its gate (1.3 to 1.9 um, clock
+report, run 025). Every enable wire is one inverter, and the longest is that of
+the inset gate. Every enable meets setup and hold at its gate at SS and FF in
+both grades, with no exception. The least gating slack in the clock reports of
+run 025 is 188.1 ps for setup (lane 3 at SS, fast grade) and 136.1 ps for hold
+(packer at FF).
 
 8 Modes and scan
 ================
@@ -475,13 +483,10 @@ every stage. ``scan_en`` is driven through a buffer tree.
 8.1 Scan chains
 ---------------
 
-Each chain stays within one clock domain: 14 chains take the 24,088 core_clk
-flops, one the 57 desc_clk flops and one the 142 reg_clk flops. The core_clk
-chains are of equal length, 1,721 flops (the last one 1,715), which is the
-longest chain and sets the shift time. The chain plan below is that of release
-1.1. Release 1.2 stitches its four new core_clk flops into chain 13 (1,719
-flops) and its five new reg_clk flops into chain 15 (147 flops), each after a
-flop of its own leaf, and leaves the rest of every chain as it was.
+Each chain stays within one clock domain: 14 chains take the 24,092 core_clk
+flops, one the 57 desc_clk flops and one the 147 reg_clk flops (run 025). The
+core_clk chains are of equal length, 1,721 flops (the last one 1,719), which is
+the longest chain and sets the shift time.
 
 Inside the core_clk domain a clock region is the set of flops behind one
 regional gate, or behind the ungated taps. The domain is laid out as one
@@ -490,7 +495,7 @@ sequence is cut into the 14 chains. A chain that leaves a region therefore
 passes from a region whose clock arrives later on average to one whose clock
 arrives earlier. The chains are stitched before the tree is built, so the order
 follows the mean arrival of each region at FF in the clock report of release
-1.0, as the following table gives.
+1.0, as the following table gives with the flop counts of release 1.3 (run 025).
 
 =========  ======  ====================
 Region     Flops   Mean arrival at FF
@@ -502,11 +507,11 @@ inset      1,194   243.6 ps
 lane 0     4,844   239.5 ps
 lane 1     4,844   238.6 ps
 lane 3     4,844   237.4 ps
-ungated    1,508   235.2 ps
+ungated    1,512   235.2 ps
 =========  ======  ====================
 
-The 14 chains hold at most 14 x 1,721 = 24,094 flops, six more than the domain
-has. No proper subset of the regions adds up to within six flops below a
+The 14 chains hold at most 14 x 1,721 = 24,094 flops, two more than the domain
+has. No proper subset of the regions adds up to within two flops below a
 multiple of 1,721, so the regions can't be split into groups that fill their
 chains, and the eight regions need at least seven crossings. The order above
 gives seven, in six chains. The means differ by 1 to 4 ps between neighbours in
@@ -524,9 +529,8 @@ built, each chain is regrouped so that the flops of one leaf buffer follow each
 other, leaves in the order in which the chain first reaches them. A chain keeps
 its flops, its first and last flop and its region order. Neighbours on one leaf
 see nearly the same clock, so their scan paths seldom need hold cells. A chain
-of odd length delivers its input inverted at its scan output: every chain but
-the reg_clk chain of 142 flops in release 1.1, and all 16 chains in release 1.2.
-The chains of the release database are listed
+of odd length delivers its input inverted at its scan output, which in release
+1.3 is every one of the 16 chains. The chains of the release database are listed
 in *FOYER-FTU integration notes*, section 6.
 
 9 Resets
