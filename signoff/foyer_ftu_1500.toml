@@ -16,3 +16,11 @@ vars = { SPEED_GRADE = "1500" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload runs core_clk at this grade's period
+[power]
+workload = "test=workload +period_ns=0.667"
