@@ -163,13 +163,15 @@ own-checks: check-floorplan check-bumps clock-report scan-sim
 	$(MAKE) check-liberty
 
 # SIGNOFF_FLAGS takes --record or --release; sign-off refuses both in one run. Both
-# grades are signed off on the same database, one after the other, since one run
-# takes most of the machine's memory.
+# grades are signed off on the same database side by side, each with SIGNOFF_JOBS
+# jobs.
+SIGNOFF_GRADES := $(foreach config,$(SIGNOFF_CONFIGS),signoff-grade-$(basename $(notdir $(config))))
+
 signoff-full: gds
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full_$$(basename $$config .toml) -j $(SIGNOFF_JOBS) \
-	    || exit 1; \
-	done
+	$(MAKE) -j 2 $(SIGNOFF_GRADES)
+
+signoff-grade-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full_$* -j $(SIGNOFF_JOBS)
 
 # Every stage from a clean build at the pinned thread count: layout, hand-off, the own
 # checks, the equivalence proof and sign-off of both grades
