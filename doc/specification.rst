@@ -510,6 +510,10 @@ lane 3     4,844   237.4 ps
 ungated    1,512   235.2 ps
 =========  ======  ====================
 
+On the release 1.3 tree the means at FF are 262.7, 254.2, 253.1, 252.6, 249.6,
+248.0, 247.0 and 243.9 ps in the same order (run 025), so the order still runs
+latest first.
+
 The 14 chains hold at most 14 x 1,721 = 24,094 flops, two more than the domain
 has. No proper subset of the regions adds up to within two flops below a
 multiple of 1,721, so the regions can't be split into groups that fill their

@@ -49,3 +49,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023b,d2ae03c,eco,19.0,0.0,13.0,0,0,,ECO run 2: nets renamed; fill out and back; frozen 34 added 0 moved removed resized; ungated skew SS 14.3 -> 15.5 ps
 023c,4daa8da,signoff,26.8,0.0,10.2,0,0,56632,ECO run 3: one new core_clk flop a leaf; clock report equal to release 1.1; record run of ten checks passed; 102622 cells 17306.5 um2 cell area
 024,6c4bbff,signoff,26.8,0.0,10.2,0,0,56632,release 1.2 from a clean checkout: base digest checked then ECO then signoff run --release; SIGNOFF PASS 31 checks; frozen 34 added 0 moved removed resized
+025a,e09d45d,signoff-timing,12.5,0.0,7.9,210,0,56943,first build at 667 ps from rtl/ with the frame-start change merged; sign-off slack and electrical at both grades; mission setup +53.3 ps; hold short of +10 on eye 0 inset macros and ends the repair left
+025b,e09d45d,eco,11.5,0.0,9.3,210,0,,flow figures; inset macros join the 7 ps hold allowance; setup margin 18 -> 14 ps; 2045 hold cells
+025c,e09d45d,eco,-38.2,-111.7,11.2,210,0,,flow figures; delay cells at ends the repair left; three port-fed ends broke setup by up to 31.8 ps
+025d,0ccc087,finish,11.5,0.0,13.1,210,0,56946,flow figures; port-fed ends left to the repair; three ends mended; 2048 hold cells; SLVT 13.5%

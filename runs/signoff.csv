@@ -13,3 +13,17 @@ foyer_ftu,setup_slack_ns,0.026799
 foyer_ftu,synth_cells,91280
 foyer_ftu,timed_endpoints,104843
 foyer_ftu,wire_length_um,1.32338e+06
+foyer_ftu_1500,bench_pixels_per_cycle,3.8494
+foyer_ftu_1500,cell_area_um2,17620.2
+foyer_ftu_1500,core_area_um2,91224.3
+foyer_ftu_1500,die_area_um2,91224.3
+foyer_ftu_1500,excepted_endpoints,600
+foyer_ftu_1500,exceptions,20
+foyer_ftu_1500,hold_slack_ns,0.00998
+foyer_ftu_1500,max_delays_ns,14.667
+foyer_ftu_1500,period_ns,0.667
+foyer_ftu_1500,power_mw,304.805
+foyer_ftu_1500,setup_slack_ns,0.007642
+foyer_ftu_1500,synth_cells,91215
+foyer_ftu_1500,timed_endpoints,104843
+foyer_ftu_1500,wire_length_um,1.35017e+06
