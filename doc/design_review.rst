@@ -314,3 +314,5 @@ of 372.4 ps at SS, and the timing session of the specification, section 7.3,
 finds 74.2 ps from the earliest early to the latest late arrival. The case of G4
 therefore stands on the new tree and is met by the same fix.
 The gating slacks of both grades are given in the specification, section 7.4.
+For G2, the fast grade's sign-off counts 221.7 mW in the macros and 304.8 mW in
+all, and reads a worst static drop of 2.12% (runs 025 and 026, estimates).

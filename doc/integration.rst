@@ -65,7 +65,8 @@ ungated     1512    355.3 to 371.5    397.4     231.9 to 255.5    274.3
 all         24092   354.0 to 372.4    400.3     231.9 to 282.5    302.9
 ==========  ======  ================  ========  ================  ========
 
-Sign-off's ``clock_skew_ns`` (82.7 ps in run 018, 83.7 ps in run 022) is
+Sign-off's ``clock_skew_ns`` (82.7 ps in run 018, 83.7 ps in run 022, 101.4 ps
+in run 025) is
 not the core_clk domain skew of the last row (18.4 ps at SS, 50.6 ps at FF in
 release 1.3, run 025), which the specification's
 60 ps limit applies to. It is the widest spread of register clock arrivals over
@@ -302,21 +303,26 @@ M9 strap of its rail, and the static drop was computed with five feed points
 ``signoff/foyer_ftu.toml`` under ``[power]``, as the power grid step writes it.
 
 The specification's estimate is about 200 mW at TT, with 3.5 mW in each of the 28
-macros. Sign-off computes 285.2 mW at TT on the workload run, and it adds those
-3.5 mW to the 3.96 mW per macro that the SRAM model gives, so its macro share is
-208.8 mW (figures of run 022; 287.0 mW in release 1.0). The static drop is
-computed at that total, on the bump table above, and was 2.02% on VDD and 1.86%
-on VSS (run 022; 1.92% and 1.79% in release 1.0) against a
-limit of 3% (21 mV), from the bump to every cell. Every power and drop figure
-rests on the typical-only SRAM model and is an estimate. The lane sections
-reach about 8 W/mm2 locally.
+macros. Sign-off adds that macro power to the 3.96 mW per macro that the SRAM
+model gives. The workload's activity is counted per cycle, so the fast grade's
+sign-off counts 3.72 mW per macro (3.5 mW x 709/667), and the logic's dynamic
+power rises with the clock by about the same ratio. The grid is closed for the
+fast grade's current, and the mission grade draws less. The following table
+gives sign-off's figures on the release 1.3 database at TT on the workload run
+(runs 025 and 026), against the limit of 3% (21 mV) from the bump to every
+cell.
 
-These are figures of the mission grade. The workload's activity is counted per
-cycle, so the fast grade's sign-off counts 3.72 mW per macro (3.5 mW x
-709/667), and the logic's dynamic power rises with the clock by the same ratio.
-The grid is closed for the fast grade's current, against the same 3%, and the
-mission grade draws less. Both grades' figures on the release 1.3 database
-stand in its run record (run 025).
+=====================  ===============  ===============  ===============
+Figure                 Release 1.2      Mission, 709 ps  Fast, 667 ps
+=====================  ===============  ===============  ===============
+Power, total           285.2 mW         287.1 mW         304.8 mW
+Power in the macros    208.8 mW         208.8 mW         221.7 mW
+Clock tree             20.9 mW          21.0 mW          22.3 mW
+Static drop, worst     2.02%            2.00%            2.12%
+=====================  ===============  ===============  ===============
+
+Every power and drop figure rests on the typical-only SRAM model and is an
+estimate. The lane sections reach about 8 W/mm2 locally.
 
 The block is implemented flat, so the whole 3% belongs to this level. Drops of
 levels add, so a parent level that feeds the block through a grid of its own

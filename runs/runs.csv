@@ -53,3 +53,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025b,e09d45d,eco,11.5,0.0,9.3,210,0,,flow figures; inset macros join the 7 ps hold allowance; setup margin 18 -> 14 ps; 2045 hold cells
 025c,e09d45d,eco,-38.2,-111.7,11.2,210,0,,flow figures; delay cells at ends the repair left; three port-fed ends broke setup by up to 31.8 ps
 025d,0ccc087,finish,11.5,0.0,13.1,210,0,56946,flow figures; port-fed ends left to the repair; three ends mended; 2048 hold cells; SLVT 13.5%
+026,13e05d0,signoff,7.6,0.0,9.98,210,0,56946,release 1.3 from a clean checkout: build steps at f0b2acd then signoff run --release at both grades; SIGNOFF PASS 30 checks each; mission setup +48.4 ps

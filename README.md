@@ -18,42 +18,58 @@ layout serves two speed grades of core_clk: the mission grade at 1.41 GHz
 
 ## Status
 
-Release 1.3 is in progress and is not signed off. It takes the frame-start
-interrupt of release 1.2 into `rtl/` and `tb/`, builds one database from the
-RTL again, and closes it at the fast grade. The same routed database is then
+Release 1.3 takes the frame-start interrupt of release 1.2 into `rtl/` and
+`tb/`, builds one database from the RTL again, and closes it at the fast grade
+(core_clk at 667 ps, 20 ps of setup uncertainty). The same routed database is
 signed off twice, at the mission grade by `signoff/foyer_ftu.toml` and at the
 fast grade by `signoff/foyer_ftu_1500.toml`. The constraints take the grade
-from `SPEED_GRADE` (1410 or 1500).
+from `SPEED_GRADE` (1410 or 1500). No RTL file changed for timing: the levers
+were threshold-voltage swaps by the router's repair (SLVT 8.2% to 13.5%) and
+the hold repair of the ECO stage ([runs/025-fast-grade.rst](runs/025-fast-grade.rst)).
+Release 1.3 is commit `13e05d0`, signed off at both grades: a clean checkout
+built it, ran the own checks and the equivalence proof, and `signoff run
+--release` ended SIGNOFF PASS for `signoff/foyer_ftu.toml` and for
+`signoff/foyer_ftu_1500.toml`, 30 checks passed each, nothing open (run 026).
+Final DEF sha256 `cfc7f09b…bb8f8`, GDS (write dates cleared) `58b5b536…6448`.
+No RTL file changed for timing; the merge changed `ftu_row_control.sv`,
+`ftu_registers.sv` and `foyer_ftu.sv` against release 1.1.
 
-Until the release 1.3 build has run, the layout picture, the views in
-`views/`, the cell counts and the bench and mutant figures under open items
-are those of release 1.2 (commit `6c4bbff`, runs 023 and 024), which was
-signed off at the mission grade.
+The figures below come from the database of run 025d (commit `0ccc087` for
+the flow, `f0b2acd` for the views): the project's own scripts and sign-off's
+record runs at both grades. The hand-off holds one netlist, LEF, Liberty and
+SPEF set for both grades, and the constraints one file a grade and mode
+([doc/integration.rst](doc/integration.rst)).
 
 ## Targets and results
 
-The following table compares the specification's targets with the figures
-measured on the release 1.3 database at each grade. Figures marked as
-estimates rest on the kit's typical-only SRAM model.
+The following table compares the targets with the figures measured on the
+release 1.3 database at each grade. Figures marked as estimates rest on the
+kit's typical-only SRAM model. Release 1.2's figure is given where the target
+is set against it.
 
 | Target | Limit | Mission grade, 709 ps | Fast grade, 667 ps |
 |---|---|---|---|
-| Setup slack, func, SS | at least 0 | (run 025) | (run 025) |
-| Hold slack, worst scene | at least 0, aim +10 ps | (run 025) | (run 025) |
-| core_clk insertion delay, SS | at most 380 ps | (run 025) | (run 025) |
-| core_clk skew, SS / FF | at most 60 ps | (run 025) | (run 025) |
-| Flops behind a regional gate | at least 85% | (run 025) | (run 025) |
-| Enable setup and hold at each gate | met, no exception | (run 025) | (run 025) |
-| SLVT share of cells | at most 25% | (run 025) | (run 025) |
-| Cell area | at most 17,826 um2 (release 1.2 plus 3%) | (run 025) | (run 025) |
-| Utilization, macros counted | 62% | (run 025) | (run 025) |
-| Static drop per rail (estimate) | at most 3% | (run 025) | (run 025) |
-| Power at TT (estimate) | reported | (run 025) | (run 025) |
-| Throughput, workload run | at least 3.59 pixels per cycle | (run 025) | (run 025) |
-| Line and branch coverage | at least 90% | (run 025) | (run 025) |
-| Mutants caught, all / control | 85% / 70% | (run 025) | (run 025) |
-| Scan chains, shift simulation | 16 chains shifted | (run 025) | (run 025) |
-| Final netlist against the RTL | proven equal | (run 025) | (run 025) |
+| Setup slack, func, SS | at least 0 | +48.4 ps | +7.6 ps |
+| Hold slack, worst scene | at least 0, aim +10 ps (release 1.2 +10.2 ps) | +9.98 ps (shift, FF) | +9.98 ps (shift, FF) |
+| core_clk insertion delay, SS, nominal | at most 380 ps | 354.0 to 372.4 ps | same tree |
+| core_clk skew, SS / FF | at most 60 ps | 18.4 / 50.6 ps | same tree |
+| Flops behind a regional gate | at least 85% | 93.7% | 93.7% |
+| Enables at their gates, worst setup / hold slack | met, no exception, register within 15 um | 228.8 / 136.1 ps, at most 1.86 um | 188.1 / 136.1 ps |
+| SLVT share of cells | at most 25% | 13.5% | 13.5% |
+| Cell area, hold cells included | at most 17,826 um2 (release 1.2 17,307 um2 plus 3%) | 17,620.2 um2 (2,048 hold cells) | same |
+| Utilization, macros counted | reported (62% planned) | 62.8% | same |
+| Static drop, worst rail (estimate) | at most 3% | 2.00% | 2.12% |
+| Power at TT, workload (estimate) | reported (release 1.2 285.2 mW) | 287.1 mW | 304.8 mW |
+| Throughput, workload run | at least 3.59 pixels per cycle | 3.85 | 3.85 (cycle count, same bench) |
+| Line and branch coverage | at least 90% | 99.54% / 98.93% | same bench |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20 | same bench |
+| Scan chains, shift simulation | 16 chains by clock region | 16 chains, all 24,296 flops shifted | same |
+| Final netlist against the RTL | proven equal | equivalent | same netlist |
+
+The hold aim of +10 ps is missed by 0.02 ps in shift at FF, on the pin
+registers of `egr_frame_start` and `egr_row_strobe` (run 025). The cell
+count is 91,215 at synthesis and 103,571 as routed, with 2,048 hold cells
+(1,848 in release 1.2).
 
 ## Open items
 
@@ -78,9 +94,17 @@ estimates rest on the kit's typical-only SRAM model.
   `crc` registers to random cycles, and `make equivalence` proves them
   register by register on the final netlist (run 016). The proofs hold
   `scan_mode` and `scan_en` at 0, and scan is covered by the shift simulation.
-- The block has 91,280 cells at synthesis and 102,622 as routed in release
-  1.2, against about 80,000 planned, mostly from the lanes' flops and about
-  25,000 tree, hold and repair buffers (runs 001 and 021).
+- The hold aim of +10 ps is missed by 0.02 ps in shift at FF on two port
+  inputs. The ECO stage leaves ends fed by ports to the repair, since delay
+  cells there broke setup in run 025c.
+- Hold is repaired with a fixed allowance of 7 ps at the flops behind the
+  ingress and packer gates and at the inset macros. On this database sign-off's
+  extraction puts them 6.3, 3.3 and 4.2 ps later at FF than the flow's
+  (`scripts/extraction_gap.py`, run 025), so the packer's allowance is about
+  twice what it needs. The figure is not derived in each build.
+- The block has 91,215 cells at synthesis and 103,571 as routed, against about
+  80,000 planned, mostly from the lanes' flops and about 25,000 tree, hold and
+  repair buffers (runs 001 and 021).
 
 ## Releases
 
@@ -93,7 +117,7 @@ release is rebuilt from its own commit.
 | 1.0 | `3a1f5ce` | SIGNOFF PASS (run 018) |
 | 1.1 | `10ea11f` | SIGNOFF PASS (run 022) |
 | 1.2 | `6c4bbff` | SIGNOFF PASS (run 024) |
-| 1.3 | | in progress |
+| 1.3 | `13e05d0` | SIGNOFF PASS at both grades (run 026) |
 
 ## Documents
 
