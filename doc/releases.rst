@@ -10,7 +10,8 @@ FOYER-FTU releases
 ==========
 
 A release of FOYER-FTU is a routed database that a clean checkout of its commit
-built and that ``signoff run signoff/foyer_ftu.toml --release`` signed off.
+built and that ``signoff run signoff/foyer_ftu.toml --release`` signed off
+(from release 1.3 also ``signoff/foyer_ftu_1500.toml``, the fast grade).
 Releases 1.0 and 1.1 were built from the RTL in ``rtl/``. Release 1.2 added a
 frame-start interrupt to the database of release 1.1 as a functional ECO. From
 release 1.3 on, the head of the repository builds one database from ``rtl/``
@@ -26,18 +27,102 @@ Release  Commit       Content                                             Record
                       after the clock trim
 1.2      ``6c4bbff``  frame-start interrupt as a functional ECO on the    run 024
                       release 1.1 database
+1.3      ``13e05d0``  release 1.2 merged into ``rtl/``, one database      run 026
+                      signed off at 709 ps and at 667 ps
 =======  ===========  ==================================================  ========
 
 To rebuild a release, make ``build/`` a link to an empty scratch folder, run
 ``git checkout`` on the release's commit and then the build line that section
-2.2, 3.1 or 4.1 gives for it. The flow is deterministic at a pinned thread
+2.2, 3.2, 4.1 or 5.1 gives for it. The flow is deterministic at a pinned thread
 count, so the final DEF and GDS must come out with the digests given there.
 Sign-off then compares its figures with ``runs/signoff.csv`` of that commit.
 
-2 Release 1.2
+2 Release 1.3
 =============
 
 2.1 Change
+----------
+
+Release 1.3 takes the frame-start interrupt of release 1.2 into ``rtl/`` and
+``tb/``, so the head builds one database from the RTL again. The flow closes
+it at the fast grade (core_clk at 667 ps with 20 ps of setup uncertainty), and
+the same routed database is signed off at the mission grade by
+``signoff/foyer_ftu.toml`` and at the fast grade by
+``signoff/foyer_ftu_1500.toml``. The constraints take the grade from
+``SPEED_GRADE`` (1410 or 1500). No RTL file changed for timing. Setup was met
+by the router's threshold-voltage swaps (SLVT 8.2% to 13.5%), and hold by the
+ECO stage's repair with a 7 ps allowance at the ingress and packer gates and
+at the inset macros (run 025). The outline, 427.14 x 213.57 um, and the pins
+are those of release 1.2.
+
+2.2 Release data
+----------------
+
+The release is identified by the items in the following table.
+
+===================  ==============================================================================
+Item                 Value
+===================  ==============================================================================
+Commit               ``13e05d0``
+Sign-off             ``signoff run signoff/foyer_ftu.toml --release`` and ``signoff run
+                     signoff/foyer_ftu_1500.toml --release``, SIGNOFF PASS each, 30 checks passed,
+                     nothing open (run 026; 113 min for the fast grade, about 3 h for the mission
+                     grade beside it)
+Build (run 026)      clean checkout at eight threads, the build steps of ``make signoff`` one by
+                     one, then ``make signoff-grade-foyer_ftu_1500`` and
+                     ``make signoff-grade-foyer_ftu`` with ``SIGNOFF_FLAGS=--release``
+Rebuild              ``git checkout 13e05d0``, then ``make signoff THREADS=8 CPUS=0-7
+                     SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``
+Final DEF, sha256    ``cfc7f09b15f29945cd3e1a0dfac4e7d458b8c12547c1cd3caa03e8f59bbdb8f8``
+Final GDS, sha256    ``58b5b5361e07cb92727f819b9f9014b3eef063cbc9b6898333bf86615c426448``
+                     (write dates cleared, ``make digests``)
+Committed views      ``views/``: Liberty models at SS, TT and FF and the LEF abstract, one set for
+                     both grades
+Constraints          one hand-off SDC file a grade and mode (``foyer_ftu_func_1410.sdc``,
+                     ``foyer_ftu_func_1500.sdc``, ``foyer_ftu_shift_1410.sdc``,
+                     ``foyer_ftu_shift_1500.sdc``)
+===================  ==============================================================================
+
+The final DEF and GDS of the clean checkout equal those of the working build
+of run 025d. Nothing stood in ``signoff/pending``.
+
+2.3 Results
+-----------
+
+The figures of release 1.3 come from the record runs on the database of run
+025d and from the project's own checks on it. Figures that involve the SRAMs
+rest on the kit's typical-only macro model and are estimates. The following
+table compares them with the specification's targets at each grade.
+
+==========================================  ===================  ======================  ======================  ========
+Target                                      Limit                Mission grade, 709 ps   Fast grade, 667 ps      By
+==========================================  ===================  ======================  ======================  ========
+Setup slack, func, SS                       at least 0           +48.4 ps                +7.6 ps                 sign-off
+Hold slack, worst scene                     at least 0, aim      +9.98 ps (shift, FF)    +9.98 ps (shift, FF)    sign-off
+                                            +10 ps
+Static drop, worst rail (estimate)          at most 3%           2.00%                   2.12%                   sign-off
+Power at TT, workload (estimate)            reported             287.1 mW                304.8 mW                sign-off
+Throughput, ``FIGURE pixels_per_cycle``     at least 3.59        3.8494                  3.8494                  sign-off
+Line and branch coverage                    at least 90%         99.54% / 98.93%         same bench              sign-off
+Mutants caught, all / control               26 of 30 / 14 of 20  29 of 30 / 18 of 20     same bench              sign-off
+core_clk insertion delay, SS, nominal       at most 380 ps       354.0 to 372.4 ps       same tree               own
+core_clk skew, SS / FF                      at most 60 ps        18.4 / 50.6 ps          same tree               own
+Flops behind a regional gate                at least 85%         93.7%                   93.7%                   own
+Enables at their gates, setup / hold        met                  228.8 / 136.1 ps        188.1 / 136.1 ps        own
+SLVT share of cells                         at most 25%          13.5%                   13.5%                   own
+Cell area, hold cells included              at most 17,826 um2   17,620.2 um2            same                    own
+Utilization, macros counted                 reported             62.8%                   same                    own
+Cells, synthesized / routed                 reported             91,215 / 103,571        same                    own
+==========================================  ===================  ======================  ======================  ========
+
+The hold aim of +10 ps is missed by 0.02 ps in shift at FF, on the pin
+registers of ``egr_frame_start`` and ``egr_row_strobe``. The path that limits
+the fast grade's setup is given in run 025, section 6.
+
+3 Release 1.2
+=============
+
+3.1 Change
 ----------
 
 Release 1.2 adds STATUS bit 4 (FRAME) and IRQ_ENABLE bit 4 (*FOYER-FTU
@@ -59,7 +144,7 @@ base database: 32 cells of the change and 2 hold cells that its timing needed.
 No base cell is moved, removed or resized. The outline, 427.14 x 213.57 um, and
 the pins are those of release 1.1. The record of the work is run 023.
 
-2.2 Release data
+3.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -92,7 +177,7 @@ checks and the equivalence proof, and signs off. The ECO's DEF of the clean
 checkout equals the working one byte for byte, and its hand-off models equal
 the committed views. Nothing stood in ``signoff/pending``.
 
-2.3 Results
+3.3 Results
 -----------
 
 The sign-off figures of release 1.2 come from the record run on the ECO
@@ -136,7 +221,7 @@ Cells as placed                             about 80,000         91,280 synthesi
 The clock report of this database is committed as ``runs/022-clock-report.txt``
 and that of release 1.0 as ``runs/018-clock-report.txt``.
 
-2.4 Comparison with release 1.1
+3.4 Comparison with release 1.1
 -------------------------------
 
 The following table compares release 1.2 with release 1.1. The figures of
@@ -165,12 +250,12 @@ Line and branch coverage                                        99.54% / 98.92% 
 Mutants caught, all / control                                   96.7% / 90.0%           96.7% / 90.0%
 ==============================================================  ======================  ===========================================
 
-2.5 Open points of the ECO
+3.5 Open points of the ECO
 --------------------------
 
 The following points of release 1.2 concern its ECO:
 
-- The tables of sections 2.3 and 2.4 quote the record run on the working
+- The tables of sections 3.3 and 3.4 quote the record run on the working
   database (run 023). The release run on the same DEF (run 024) gave the same
   setup and hold slack and static drop, and its record check found every main
   figure within 2% of run 023's.
@@ -181,10 +266,10 @@ The following points of release 1.2 concern its ECO:
   simulation and by sign-off's timing in shift, where the reg_clk to core_clk
   synchronizer input needed two hold cells.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release data
+4.1 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -205,7 +290,7 @@ Final GDS, sha256    ``452032a7a8c5f68a9bc8a7922cf1bf006b7352c160057413eb3c555ad
 Committed views      ``views/``: Liberty models at SS, TT and FF and the LEF abstract of release 1.1
 ===================  ==============================================================================
 
-3.2 Comparison with release 1.0
+4.2 Comparison with release 1.0
 -------------------------------
 
 The following table compares release 1.1 with release 1.0. Sign-off figures
@@ -229,7 +314,7 @@ Scan region crossings along the chains    2,377                   7
 SLVT share                                9.0%                    8.2%
 ========================================  ======================  ======================
 
-3.3 Breakdown by kind
+4.3 Breakdown by kind
 ---------------------
 
 The breakdown by kind of release 1.1 is given in the following table. Cells
@@ -253,7 +338,7 @@ Macros (estimate)           28       39,325.4    110.75 in the SRAM model,      
                                                  specification's 3.5 mW each
 ==========================  =======  ==========  =============================  ==========
 
-3.4 Notes
+4.4 Notes
 ---------
 
 The clock tree has 1,841 cells against 1,559 in release 1.0, because the tree
@@ -266,10 +351,10 @@ ends of the trunk up to 6 ps earlier at FF than sign-off's does. The flow's ECO
 stage therefore repairs hold behind the ingress and packer gates with a fixed
 allowance of 7 ps (run 021).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release data
+5.1 Release data
 ----------------
 
 The release is identified by the items in the following table.
