@@ -8,7 +8,7 @@ EQCHECK_DIR    ?= $(BACKEND_DIR)/eqcheck
 EQCHECK_BUDGET ?= 3600
 EQCHECK_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
                     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-                  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+                  $(MACRO_LIBERTY)
 
 # Scan held off
 # The RTL ties scan_out to 0 until the chains are stitched, so that port leaves both sides.

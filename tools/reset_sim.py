@@ -17,22 +17,25 @@ PASS = "RESET_X PASS"
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", help="gate-level netlist; the RTL of design.json when left out")
+    parser.add_argument("--netlist", help="gate-level netlist; the RTL of the design file when left out")
     parser.add_argument("--work", default="build/reset_sim")
-    parser.add_argument("--rtl", nargs="*", help="RTL files in place of design.json's")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl", nargs="*", help="RTL files in place of the design file's")
+    parser.add_argument("--macro-model", required=True,
+                        help="macro model: the kit's for a netlist, the bench's for the RTL")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
     # sources
     if args.netlist:
         text = open(args.netlist).read()
-        sources = [cell_models(text, args.work), args.netlist]
+        sources = [cell_models(text, args.work, [args.macro_model]), args.netlist]
     else:
-        design = json.load(open("design.json"))
+        design = json.load(open(args.design))
         kit = os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/stdcell")
         models = [f"{kit}/asap7sc7p5t_{group}_RVT_TT_201020.v" for group in ("AO", "INVBUF", "OA", "SIMPLE")]
         models.append(f"{kit}/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-        sources = models + (args.rtl or design["files"]) + ["tb/fakeram_256x128.sv"]
+        sources = models + (args.rtl or design["files"]) + [args.macro_model]
 
     # four-state run, every register starting unknown
     command = ["poppy", "sim", BENCH, *sources, "--top", "reset_x_tb", "-nospecify", "--threads", "4"]

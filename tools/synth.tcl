@@ -15,14 +15,14 @@ foreach vt {LVT RVT SLVT} {
         lappend libraries {*}[glob $libdir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-lappend libraries $libdir/fakeram_256x128.lib
+lappend libraries $env(MACRO_LIBERTY)
 read_liberty $libraries
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $env(MACRO_LEF)
 
 # Cells kept out of the netlist
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN, which swaps to SDFH.
@@ -38,7 +38,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $env(TOP) {*}$env(RTL_FILES)
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $env(FUNC_SDC)
 
 # Margins for layout
 # The port budgets count from the mean clock arrival at the registers, so ports are timed
