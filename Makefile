@@ -8,20 +8,62 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 PYTHON      ?= python3
 
-DESIGN_JSON  ?= design.json
-BUILD_DIR    ?= build/flow
-BACKEND_DIR  ?= build/backend
+# ---------------------------------------------------------------------------
+# Configuration
+# ---------------------------------------------------------------------------
+
+# CONFIG picks the design file, the flow settings, the constraints and the build folders:
+# foyer_ftu, the mission configuration with 28 narrow macros, or foyer_ftu_w256, the
+# wide-memory derivative with 14 wide ones.
+CONFIG ?= foyer_ftu
+
+# The mission configuration's layout is closed at the fast grade, and the mission grade
+# is signed off on the same database. The derivative has the mission grade only.
+ifeq ($(CONFIG),foyer_ftu)
+DESIGN_JSON     ?= design.json
+CONSTRAINTS     := constraints
+BUILD_ROOT      := build
+SPEED_GRADE     := 1500
+SPEED_GRADES    := 1410 1500
+SIGNOFF_CONFIGS := signoff/foyer_ftu.toml signoff/foyer_ftu_1500.toml
+else ifeq ($(CONFIG),foyer_ftu_w256)
+DESIGN_JSON     ?= designs/foyer_ftu_w256.json
+CONSTRAINTS     := constraints/w256
+BUILD_ROOT      := build/w256
+SPEED_GRADE     := 1410
+SPEED_GRADES    := 1410
+SIGNOFF_CONFIGS := signoff/foyer_ftu_w256.toml
+else
+$(error CONFIG is $(CONFIG): foyer_ftu or foyer_ftu_w256)
+endif
+
+FLOW_CONFIG  ?= flow/configs/$(CONFIG).tcl
+FUNC_SDC     ?= $(CONSTRAINTS)/func.sdc
+SHIFT_SDC    ?= $(CONSTRAINTS)/shift.sdc
+LAYOUT_TOML  ?= signoff/$(CONFIG).layout.toml
+BUILD_DIR    ?= $(BUILD_ROOT)/flow
+BACKEND_DIR  ?= $(BUILD_ROOT)/backend
+HANDOFF_DIR  ?= $(BUILD_ROOT)/handoff
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PLACED_DIR   ?= $(BUILD_DIR)
 
 TOP       := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-# The layout is closed at the fast grade; the mission grade is signed off on the same
-# database.
-SPEED_GRADE := 1500
+# Macro views, as the configuration's flow settings name them
+flow_setting = $(shell sed -n 's/^set  *$(1)  *\([^ ]*\) *$$/\1/p' $(FLOW_CONFIG))
+MACRO_MASTER  := $(call flow_setting,macro_master)
+MACRO_LEF     := $(PLATFORM_DIR)/$(call flow_setting,macro_lef)
+MACRO_LIBERTY := $(PLATFORM_DIR)/$(call flow_setting,macro_liberty)
+MACRO_VERILOG := $(PLATFORM_DIR)/$(call flow_setting,macro_verilog)
+ifeq ($(MACRO_MASTER),)
+$(error $(FLOW_CONFIG) names no macro_master)
+endif
 
-export TOP RTL_FILES BUILD_DIR PLACED_DIR PLATFORM_DIR THREADS SPEED_GRADE
+STDCELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+export TOP RTL_FILES BUILD_DIR PLACED_DIR PLATFORM_DIR THREADS SPEED_GRADE FLOW_CONFIG FUNC_SDC SHIFT_SDC \
+       MACRO_LEF MACRO_LIBERTY
 
 .PHONY: all synth floorplan pdn place early early-run picture check-floorplan check-floorplan-test check-bumps clean FORCE
 all: place
@@ -38,12 +80,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-SYNTH_INPUTS     := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc
-FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/settings.tcl flow/common.tcl flow/outline.py \
-                    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl constraints/func.sdc
-PDN_INPUTS       := $(BUILD_DIR)/floorplan.odb flow/settings.tcl flow/common.tcl flow/pdn.tcl
-PLACE_INPUTS     := $(BUILD_DIR)/pdn.odb flow/settings.tcl flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
-                    constraints/func.sdc
+SYNTH_INPUTS     := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(MACRO_LIBERTY) $(MACRO_LEF)
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/settings.tcl $(FLOW_CONFIG) flow/common.tcl flow/outline.py \
+                    flow/floorplan.tcl flow/macros.tcl flow/sites.tcl flow/pins.tcl flow/scan_swap.tcl $(FUNC_SDC)
+PDN_INPUTS       := $(BUILD_DIR)/floorplan.odb flow/settings.tcl $(FLOW_CONFIG) flow/common.tcl flow/pdn.tcl
+PLACE_INPUTS     := $(BUILD_DIR)/pdn.odb flow/settings.tcl $(FLOW_CONFIG) flow/common.tcl flow/place.tcl \
+                    flow/scan_stitch.tcl $(FUNC_SDC)
 
 $(BUILD_DIR)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -65,9 +107,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sha
 	@tail -n 3 $(BUILD_DIR)/synth.log; cat $(BUILD_DIR)/synth.time
 
 $(BUILD_DIR)/cell_counts.txt: $(BUILD_DIR)/synth.v flow/cell_counts.py
-	$(PYTHON) flow/cell_counts.py $< \
-	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-	  | tee $@
+	$(PYTHON) flow/cell_counts.py $< --lef $(STDCELL_LEFS) $(MACRO_LEF) | tee $@
 
 # ---------------------------------------------------------------------------
 # Floorplan, power grid, placement
@@ -77,7 +117,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.def
 
-$(BUILD_DIR)/outline.tcl: $(BUILD_DIR)/synth.v flow/outline.py
+$(BUILD_DIR)/outline.tcl: $(BUILD_DIR)/synth.v flow/outline.py $(FLOW_CONFIG)
 	$(PYTHON) flow/outline.py $< $@
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.sha $(BUILD_DIR)/outline.tcl
@@ -99,14 +139,16 @@ $(BUILD_DIR)/placed.def: $(BUILD_DIR)/place.sha
 # Picture, checks and early sign-off
 # ---------------------------------------------------------------------------
 
-picture: doc/layout_placed.png
+PICTURE_PLACED ?= $(if $(filter foyer_ftu,$(CONFIG)),doc/layout_placed.png,doc/layout_placed_$(CONFIG).png)
 
-doc/layout_placed.png: $(BUILD_DIR)/placed.def flow/picture.py
-	$(PYTHON) flow/picture.py $< $@
+picture: $(PICTURE_PLACED)
+
+$(PICTURE_PLACED): $(BUILD_DIR)/placed.def flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ --macro-lef $(MACRO_LEF)
 	@ls -l $@
 
 check-floorplan: $(PLACED_DIR)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl $(FLOW_CONFIG)
 
 check-floorplan-test:
 	$(PYTHON) tests/test_check_floorplan.py
@@ -115,26 +157,26 @@ check-floorplan-test:
 # step wrote for this outline
 check-bumps: $(PLACED_DIR)/pdn.odb
 	@test -s $(PLACED_DIR)/power_sources.toml || { echo "missing $(PLACED_DIR)/power_sources.toml"; exit 1; }
-	sed -n '/^\[power\]/,$$p' signoff/foyer_ftu.layout.toml | diff - $(PLACED_DIR)/power_sources.toml
+	sed -n '/^\[power\]/,$$p' $(LAYOUT_TOML) | diff - $(PLACED_DIR)/power_sources.toml
 	@echo "bump sites match the power grid"
 
-# Both grades, on the one placement. early-run leaves the stages alone, so that CI can
-# run it beside the flow.
+# Every grade of the configuration, on the one placement. early-run leaves the stages
+# alone, so that CI can run it beside the flow.
 early: $(PLACED_DIR)/placed.def
 	$(MAKE) early-run
 
 early-run:
 	@test -s $(PLACED_DIR)/placed.def || { echo "missing $(PLACED_DIR)/placed.def"; exit 1; }
-	$(SIGNOFF) run signoff/foyer_ftu.toml --early $(PLACED_DIR)/placed.def --out $(BUILD_DIR)/early_1410 -j $(THREADS)
-	$(SIGNOFF) run signoff/foyer_ftu_1500.toml --early $(PLACED_DIR)/placed.def --out $(BUILD_DIR)/early_1500 -j $(THREADS)
+	grades=($(SPEED_GRADES)); index=0; for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config --early $(PLACED_DIR)/placed.def --out $(BUILD_DIR)/early_$${grades[$$index]} -j $(THREADS); \
+	  index=$$((index + 1)); done
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
 # ---------------------------------------------------------------------------
 
-SIGNOFF_CONFIG  ?= signoff/foyer_ftu.toml
-SIGNOFF_CONFIGS := signoff/foyer_ftu.toml signoff/foyer_ftu_1500.toml
-SIGNOFF_DIR    ?= build/signoff
+SIGNOFF_CONFIG  ?= $(firstword $(SIGNOFF_CONFIGS))
+SIGNOFF_DIR    ?= $(BUILD_ROOT)/signoff
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
@@ -152,14 +194,14 @@ signoff-function:
 
 # The project's own checks of what sign-off does not measure
 own-checks: check-floorplan check-bumps clock-report scan-sim
-	$(PYTHON) flow/cell_counts.py $(BACKEND_DIR)/final.v 25 --chains \
-	  --lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PYTHON) flow/cell_counts.py $(BACKEND_DIR)/final.v 25 --chains --lef $(STDCELL_LEFS) $(MACRO_LEF) \
 	  | tee $(BACKEND_DIR)/cell_counts.txt
 	$(PYTHON) tests/test_cell_counts.py
-	$(PYTHON) tools/reset_sim.py --netlist $(BACKEND_DIR)/final.v --work $(BACKEND_DIR)/reset_sim
+	$(PYTHON) tools/reset_sim.py --netlist $(BACKEND_DIR)/final.v --work $(BACKEND_DIR)/reset_sim \
+	  --macro-model $(MACRO_VERILOG)
 	$(PYTHON) tests/test_check_floorplan.py
 	$(PYTHON) tests/test_clock_report.py
-	$(PYTHON) tests/test_reset_sim.py $(BACKEND_DIR)/final.v
+	$(PYTHON) tests/test_reset_sim.py $(BACKEND_DIR)/final.v $(MACRO_VERILOG)
 	$(MAKE) check-liberty
 
 # SIGNOFF_FLAGS takes --record or --release; sign-off refuses both in one run. Both

@@ -9,7 +9,7 @@
 ECO_NAME        ?=
 ECO_NET_PREFIX  ?=
 BASE_DEF_SHA256 ?=
-ECO_DIR         ?= build/eco
+ECO_DIR         ?= $(BUILD_ROOT)/eco
 ECO_SOURCES     := $(ECO_DIR)/src
 ECO_THREADS     := 8
 ECO_CPUS        := 0-7

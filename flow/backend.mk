@@ -8,7 +8,7 @@ KLAYOUT     ?= klayout
 VIEWER      ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 export BACKEND_DIR
 
-BACKEND_COMMON := flow/backend.tcl tools/layout.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+BACKEND_COMMON := flow/backend.tcl tools/layout.tcl flow/settings.tcl $(FLOW_CONFIG) $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: trunk cts route finish gds picture-final clock-report handoff eco scan-sim test-backend
 
@@ -21,7 +21,7 @@ BACKEND_COMMON := flow/backend.tcl tools/layout.tcl flow/settings.tcl constraint
 PLACEMENT := $(if $(wildcard $(BUILD_DIR)/place.odb),,$(BUILD_DIR)/placed.def)
 
 $(BACKEND_DIR)/trunk.sha: FORCE $(PLACEMENT)
-	$(call stamp,$(BUILD_DIR)/place.odb flow/trunk.tcl $(BACKEND_COMMON))
+	$(call stamp,$(BUILD_DIR)/place.odb flow/trunk.tcl flow/sites.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/cts.sha: FORCE $(BACKEND_DIR)/trunk.odb
 	$(call stamp,$(BACKEND_DIR)/trunk.odb flow/cts.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/route.sha: FORCE $(BACKEND_DIR)/cts.odb
@@ -91,9 +91,7 @@ endif
 # The merge runs in KLayout from a technology file whose LEF paths are absolute, since
 # relative ones count from the DEF's folder and the GDS would lose its vias.
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-MERGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-              $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MERGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(STDCELL_LEFS) $(MACRO_LEF)
 
 gds: $(BACKEND_DIR)/$(TOP).gds
 
@@ -107,9 +105,12 @@ $(BACKEND_DIR)/$(TOP).gds: $(BACKEND_DIR)/gds.sha $(BACKEND_DIR)/klayout.lyt
 	@if grep ERROR $(BACKEND_DIR)/gds.log; then exit 1; fi
 	@grep "orphan cells" $(BACKEND_DIR)/gds.log; ls -l $@
 
-picture-final: doc/layout.png
+PICTURE_FILE ?= $(if $(filter foyer_ftu,$(CONFIG)),doc/layout.png,doc/layout_$(CONFIG).png)
+export PICTURE_FILE
 
-doc/layout.png: $(BACKEND_DIR)/final.def flow/layout_picture.tcl
+picture-final: $(PICTURE_FILE)
+
+$(PICTURE_FILE): $(BACKEND_DIR)/final.def flow/layout_picture.tcl
 	$(VIEWER) flow/layout_picture.tcl > $(BACKEND_DIR)/picture.log 2>&1
 	@ls -l $@
 
@@ -117,11 +118,14 @@ doc/layout.png: $(BACKEND_DIR)/final.def flow/layout_picture.tcl
 # Clock report
 # ---------------------------------------------------------------------------
 
-# The fast grade's report is the main one; the mission grade's differs in the gating
-# setup checks alone.
-clock-report: $(BACKEND_DIR)/clock_figures.txt $(BACKEND_DIR)/clock_figures_1410.txt
-	$(PYTHON) scripts/clock_report.py $(BACKEND_DIR)/clock_figures_1410.txt > $(BACKEND_DIR)/clock_report_1410.txt
-	@tail -n 1 $(BACKEND_DIR)/clock_report_1410.txt
+# The report of the grade that the layout is closed at is the main one; another grade's
+# differs in the gating setup checks alone. The fast grade's figures keep the plain name.
+clock_figures = $(BACKEND_DIR)/clock_figures$(if $(filter 1500,$(1)),,_$(1)).txt
+OTHER_GRADES  := $(filter-out $(SPEED_GRADE),$(SPEED_GRADES))
+
+clock-report: $(call clock_figures,$(SPEED_GRADE)) $(foreach grade,$(OTHER_GRADES),$(call clock_figures,$(grade)))
+	$(foreach grade,$(OTHER_GRADES),$(PYTHON) scripts/clock_report.py $(call clock_figures,$(grade)) \
+	  > $(BACKEND_DIR)/clock_report_$(grade).txt; tail -n 1 $(BACKEND_DIR)/clock_report_$(grade).txt;)
 	$(PYTHON) scripts/clock_report.py $< | tee $(BACKEND_DIR)/clock_report.txt
 
 $(BACKEND_DIR)/clock_figures.txt: $(BACKEND_DIR)/final.def scripts/clock_report.tcl
@@ -137,7 +141,7 @@ $(BACKEND_DIR)/clock_figures_1410.txt: $(BACKEND_DIR)/final.def scripts/clock_re
 scan-sim: $(BACKEND_DIR)/final.def
 	/usr/bin/time -f "scan-sim %e s" -o $(BACKEND_DIR)/scan_sim.time \
 	  $(PIN) $(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND_DIR)/final.v --chains $(SCAN_CHAINS) \
-	  --top $(TOP) --work $(BACKEND_DIR)/scan_sim | tee $(BACKEND_DIR)/scan_sim.txt
+	  --top $(TOP) --work $(BACKEND_DIR)/scan_sim --macro-model $(MACRO_VERILOG) | tee $(BACKEND_DIR)/scan_sim.txt
 	@cat $(BACKEND_DIR)/scan_sim.time
 
 # ---------------------------------------------------------------------------
@@ -159,13 +163,12 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.sha
 # constraints of the fast grade; every port budget is in ps, so the views serve both
 # grades. Logs, the
 # constraints that the views were written from and the check's figures stay in work/.
-HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_INPUTS := $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKEND_DIR)/$(TOP).gds \
-                  $(BACKEND_DIR)/clock_figures.txt flow/handoff.tcl flow/backend.tcl scripts/clock_report.py \
-                  scripts/handoff_manifest.py constraints/func.sdc constraints/shift.sdc
-VIEWS_DIR := views
+                  $(call clock_figures,$(SPEED_GRADE)) flow/handoff.tcl flow/backend.tcl scripts/clock_report.py \
+                  scripts/handoff_manifest.py $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS_DIR ?= $(if $(filter foyer_ftu,$(CONFIG)),views,views/w256)
 VIEWS := $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib $(TOP).lef
 export HANDOFF_DIR HANDOFF_WORK
 
@@ -182,7 +185,7 @@ $(HANDOFF_DIR)/handoff.sha: FORCE $(HANDOFF_INPUTS)
 # database equals the committed views byte for byte.
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/handoff.sha
 	@mkdir -p $(HANDOFF_WORK)
-	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF_WORK)/handoff_func.sdc
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(HANDOFF_WORK)/handoff_func.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(call layout_command,flow/handoff.tcl,$(HANDOFF_WORK)/handoff_$$corner.log) > /dev/null; \
 	done
@@ -200,12 +203,13 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/handoff.sha
 	cp $(BACKEND_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(BACKEND_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
 	cp $(BACKEND_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
-	for grade in 1410 1500; do for mode in func shift; do \
-	  { echo "set ::SPEED_GRADE $$grade"; cat constraints/$$mode.sdc; } > $(HANDOFF_DIR)/$(TOP)_$${mode}_$$grade.sdc; \
+	for grade in $(SPEED_GRADES); do for mode in func shift; do \
+	  { echo "set ::SPEED_GRADE $$grade"; cat $(CONSTRAINTS)/$$mode.sdc; } > $(HANDOFF_DIR)/$(TOP)_$${mode}_$$grade.sdc; \
 	done; done
-	$(PYTHON) scripts/clock_report.py $(BACKEND_DIR)/clock_figures.txt > $(HANDOFF_DIR)/$(TOP)_clock.rpt || true
+	$(PYTHON) scripts/clock_report.py $(call clock_figures,$(SPEED_GRADE)) > $(HANDOFF_DIR)/$(TOP)_clock.rpt || true
 	@tail -n 1 $(HANDOFF_DIR)/$(TOP)_clock.rpt
-	$(PYTHON) scripts/handoff_manifest.py --top $(TOP) $(HANDOFF_DIR) > $@.new
+	$(PYTHON) scripts/handoff_manifest.py --top $(TOP) --grades $(SPEED_GRADES) --constraints $(CONSTRAINTS) \
+	  $(HANDOFF_DIR) > $@.new
 	@mv $@.new $@
 	@cat $@
 

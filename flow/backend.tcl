@@ -29,7 +29,7 @@ proc read_corners {{names ""}} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $platform/$::macro_lef
 
     define_corners {*}$corners
     set libdir $platform/lib/NLDM
@@ -43,7 +43,7 @@ proc read_corners {{names ""}} {
                 lappend files [lindex [lsort [glob $libdir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
             }
         }
-        lappend files $libdir/fakeram_256x128.lib
+        lappend files $platform/$::macro_liberty
         foreach file $files {
             read_liberty -corner $corner $file
         }
@@ -74,7 +74,7 @@ proc set_wire_values {} {
 # once the tree stands. Commands afterwards time the mode given.
 proc read_modes {{mode func}} {
     set_mode func
-    read_sdc constraints/func.sdc
+    read_sdc $::func_sdc
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
@@ -84,7 +84,7 @@ proc read_modes {{mode func}} {
             define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
         }
     }
-    read_sdc constraints/shift.sdc
+    read_sdc $::shift_sdc
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
@@ -205,11 +205,6 @@ proc set_route_layers {} {
 set delay_buffer BUFx2_ASAP7_75t_SL
 set balance_step 15.0
 set balance_limit 24
-
-# The SRAMs' taps aim this far ahead of the registers. It gives the 50 ps hold of the
-# macro inputs (typical-only model) a head start that hold cells paid for before, and
-# the write paths had at least 80 ps of setup to spare at SS in run 018.
-set sram_lead 30.0
 
 # Clock structure of the trunk stage: the stem, the trunk, the spines and their cells.
 # Repairs leave it as it is.

@@ -14,7 +14,7 @@ proc read_libraries {corner} {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $platform/$::macro_lef
 
     set libdir $platform/lib/NLDM
     foreach vt {LVT RVT SLVT} {
@@ -24,7 +24,7 @@ proc read_libraries {corner} {
             }
         }
     }
-    read_liberty $libdir/fakeram_256x128.lib
+    read_liberty $platform/$::macro_liberty
     set_dont_use $::dont_use
 }
 
@@ -39,6 +39,6 @@ proc read_stage {name} {
     global build
     read_libraries SS
     read_db $build/$name.odb
-    read_sdc constraints/func.sdc
+    read_sdc $::func_sdc
     set_wire_values
 }

@@ -7,8 +7,8 @@ read_backend_stage $backend/route.odb func 1
 set_route_layers
 
 set block [ord::get_db_block]
-set setup_margin 14.0
-set hold_margin  13.0
+set setup_margin $eco_setup_margin
+set hold_margin  $eco_hold_margin
 set rules       $platform/rcx_patterns.rules
 
 # The timer takes extracted values through a SPEF file only
@@ -172,51 +172,56 @@ if {[llength $padding]} {
 # Hold allowance at the trunk ends
 # ---------------------------------------------------------------------------
 
-# Sign-off's extraction puts the flops at the ends of the trunk later at FF than the
-# flow's does, up to 6.2 ps behind the ingress gate and 3.4 ps behind the packer gate
-# (run 021). It read 5.8 ps of hold from the ungated taps into the ingress region
-# where this repair had padded to 13 ps. Hold at the flops of these two gates is
-# therefore repaired with 7 ps over the constraints' 8 ps of uncertainty. Measured
-# again at 667 ps (run 025, scripts/extraction_gap.py), clock arrivals alone give
-# 6.3 ps behind the ingress gate and 3.3 ps behind the packer gate, and the ingress
-# paths near the worst lose up to 7.4 ps with their faster data.
-# The inset macros' clock pins come out up to 4.2 ps later in sign-off's extraction,
-# and their write data 2 ps earlier, which took an inset write-data path from 14.0 ps
-# here to 7.8 ps in sign-off at 667 ps (run 025). They get the same allowance.
-set end_hold_uncertainty 15.0
-set end_pins {}
-set inset_macros 0
+# Sign-off's extraction puts some clock pins later at FF than the flow's does, so hold
+# at those pins is repaired with an allowance over the constraints' uncertainty. The
+# configuration gives it per gate and for the inset macros.
+proc gate_region {name} {
+    if {[regexp {u_gate_([a-z]+).u_icg$} $name -> region]} { return $region }
+    if {[regexp {g_lane\[(\d+)\].u_gate.u_icg$} $name -> lane]} { return lane$lane }
+    return ""
+}
+
+set allowance_groups {}
+set inset_count 0
 foreach inst [$block getInsts] {
-    if {[regexp {u_gate_(ingress|packer).u_icg$} [plain_name $inst]]} {
+    set name [plain_name $inst]
+    set region [gate_region $name]
+    if {[dict exists $hold_allowance $region]} {
         foreach iterm [clock_sinks [[$inst findITerm GCLK] getNet]] {
-            lappend end_pins [sta::db_to_sta_pin $iterm]
+            dict lappend allowance_groups $region [sta::db_to_sta_pin $iterm]
         }
     }
-    if {[[$inst getMaster] getName] eq $macro_master && [string match *u_inset_buffer* [plain_name $inst]]} {
-        lappend end_pins [sta::db_to_sta_pin [$inst findITerm clk]]
-        incr inset_macros
+    if {[[$inst getMaster] getName] eq $macro_master && [string match *u_inset_buffer* $name] &&
+        [dict exists $hold_allowance inset_macros]} {
+        dict lappend allowance_groups inset_macros [sta::db_to_sta_pin [$inst findITerm clk]]
+        incr inset_count
     }
 }
-if {[llength $end_pins] < 2000 || $inset_macros != 8} {
-    error "the ingress and packer gates and the inset macros: [llength $end_pins] clock pins, $inset_macros macros"
+set allowance_count [tcl::mathop::+ 0 {*}[lmap {group pins} $allowance_groups { llength $pins }]]
+if {[dict size $allowance_groups] != [dict size $hold_allowance] || $allowance_count < $allowance_pins ||
+    ([dict exists $hold_allowance inset_macros] && $inset_count != $inset_macros)} {
+    error "hold allowance: groups [dict keys $allowance_groups] of [dict keys $hold_allowance],\
+        $allowance_count clock pins, $inset_count inset macros"
 }
 foreach mode {shift func} {
     set_mode $mode
-    set_clock_uncertainty -hold $end_hold_uncertainty $end_pins
+    dict for {group pins} $allowance_groups {
+        set_clock_uncertainty -hold [expr {$hold_uncertainty + [dict get $hold_allowance $group]}] $pins
+    }
 }
-puts "hold allowance at the trunk ends: [llength $end_pins] clock pins"
+puts "hold allowance at the trunk ends: $allowance_count clock pins"
+dict for {group pins} $allowance_groups {
+    puts [format "hold allowance %-12s %5d clock pins, %.1f ps" $group [llength $pins] [dict get $hold_allowance $group]]
+}
 
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 
 # Each round repairs on extracted values, routes and extracts again, and is taken back
-# if it lost. The margins cover what sign-off's extraction reads on top: up to 10 ps
-# more on the long scan_clk wires to the test clock muxes, and about 3 ps on setup at
-# 667 ps (run 025). At 18 ps of setup margin the hold repair left ends under its
-# margin where padding would have cost setup, so the setup margin is 14 ps. Hold
-# repair pads only the ends under its margin: with the other ends padded too, one round
-# took 5,809 buffers where 452 serve.
+# if it lost. The margins come from the configuration. Hold repair pads only the ends
+# under its margin: with the other ends padded too, one round took 5,809 buffers where
+# 452 serve.
 repair_on_extraction $setup_margin $hold_margin $rules
 
 # ---------------------------------------------------------------------------

@@ -8,7 +8,7 @@ source $build/outline.tcl
 read_libraries SS
 read_verilog $build/synth.v
 link_design $top
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # Outline
 # The die equals the core, so that the macros stand flush with the die edge.

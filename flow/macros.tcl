@@ -2,6 +2,8 @@
 # macros.tcl : SRAM tiers, keep-outs and channel density limits
 # ---------------------------------------------------------------------------
 
+source flow/sites.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -41,52 +43,38 @@ proc cut_rows_in_box {x1 y1 x2 y2} {
     }
 }
 
-# Slot of each macro along its tier, west to east: lane A's line buffer (0 to 4),
-# lane B's (5 to 9), then the inset banks (10 to 13). Eye 0 is the north tier.
-proc macro_slot {name} {
-    set plain [string map {\\ ""} $name]
-    if {[regexp {g_eye[^0-9]*(\d+).*u_line_buffer.*g_half[^0-9]*(\d+).*g_slot[^0-9]*(\d+)} $plain -> eye half slot]} {
-        return [list $eye [expr {$half * 5 + $slot}]]
-    }
-    if {[regexp {g_eye[^0-9]*(\d+).*u_inset_buffer.*g_bank[^0-9]*(\d+).*g_part[^0-9]*(\d+)} $plain -> eye bank part]} {
-        return [list $eye [expr {10 + $bank * 2 + $part}]]
-    }
-    error "macro $name is neither a line-buffer nor an inset macro"
-}
-
 set macro_width  [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]]
 set macro_height [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getHeight]]
 set pin_pitch    [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
-set pair_pitch   [expr {2 * $macro_width + $pair_gap + $inner_channel}]
+set site_pitch   [expr {$site_macros * $macro_width + ($site_macros - 1) * $pair_gap + $inner_channel}]
 
 # The north tier sits on the M4 track grid, within one track of the core's top edge.
 # Off the grid, none of its pins has an access point for the router.
 set north_y      [expr {floor(($core_height - $macro_height) / $pin_pitch + 1e-6) * $pin_pitch}]
 
 # Macro placement
-# Each pair stands back to back, R0 with its pins to the west and MY with its pins to the
-# east, so that every inner channel faces the pin edges of two macros. A small gap keeps
-# the two macros' M4 obstructions apart.
+# A site holds one macro or a back-to-back pair. In a pair the west macro has its pins
+# to the west and the east one to the east, and a small gap keeps the two macros' M4
+# obstructions apart.
 set placed 0
 set pairs {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     lassign [macro_slot [$inst getName]] eye slot
-    set pair [expr {$slot / 2}]
-    set x [on_sites [expr {$west_zone + $pair * $pair_pitch}]]
-    set orientation R0
-    if {$slot % 2} {
+    set pair [expr {$slot / $site_macros}]
+    set x [on_sites [expr {$west_zone + $pair * $site_pitch}]]
+    if {$slot % $site_macros} {
         set x [on_sites [expr {$x + $macro_width + $pair_gap}]]
-        set orientation MY
     }
+    set orientation [lindex $macro_orientations $slot]
     set y [expr {$eye == 0 ? $north_y : 0.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     dict lappend pairs $eye,$pair $inst
     incr placed
 }
-if {$placed != 28} {
-    error "found $placed $macro_master instances, expected 28"
+if {$placed != $macro_count} {
+    error "found $placed $macro_master instances, expected $macro_count"
 }
 
 # Keep-outs
@@ -107,10 +95,11 @@ dict for {key insts} $pairs {
 # Channel density
 # Partial blockages hold logic in the inner channels and the band under the density limit
 # during global placement. The legalizer counts them as hard, so placement removes them.
+set sites [expr {$macro_count / 2 / $site_macros}]
 foreach eye {0 1} {
     set y1 [expr {$eye == 0 ? $north_y : 0.0}]
     set y2 [expr {$eye == 0 ? $core_height : $macro_height}]
-    for {set pair 0} {$pair < 6} {incr pair} {
+    for {set pair 0} {$pair < $sites - 1} {incr pair} {
         set left  [lindex [dict get $extents $eye $pair] 1]
         set right [lindex [dict get $extents $eye [expr {$pair + 1}]] 0]
         add_blockage [expr {$left + $halo}] $y1 [expr {$right - $halo}] $y2 $channel_density
@@ -128,4 +117,4 @@ add_blockage 0 $corridor_high $core_width $band_high $channel_density
 # and its buffers, which are placed there later.
 cut_rows_in_box $west_zone $corridor_low [expr {$core_width - $east_zone}] $corridor_high
 
-puts [format "macros %d placed, pair pitch %.3f um, band %.3f um" $placed $pair_pitch [expr {$band_high - $band_low + 2 * $halo}]]
+puts [format "macros %d placed, site pitch %.3f um, band %.3f um" $placed $site_pitch [expr {$band_high - $band_low + 2 * $halo}]]

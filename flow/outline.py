@@ -14,13 +14,13 @@ SIZE = re.compile(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 
 
-def settings(path):
-    return {name: value for name, value in SETTING.findall(open(path).read())}
+def settings(*paths):
+    return {name: value for path in paths for name, value in SETTING.findall(open(path).read())}
 
 
-def cell_sizes(platform):
+def cell_sizes(platform, macro_lef):
     sizes = {}
-    lefs = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + [f"{platform}/lef/fakeram_256x128.lef"]
+    lefs = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + [f"{platform}/{macro_lef}"]
     for path in lefs:
         for name, body in MACRO.findall(open(path).read()):
             found = SIZE.search(body)
@@ -49,8 +49,11 @@ def snap(value, grid):
 
 def main():
     netlist, output = sys.argv[1], sys.argv[2]
-    conf = settings("flow/settings.tcl")
-    sizes = cell_sizes(os.environ.get("PLATFORM_DIR", os.path.expandvars("$FLOW_HOME/platforms/asap7")))
+    if "FLOW_CONFIG" not in os.environ:
+        sys.exit("outline: FLOW_CONFIG names no configuration")
+    conf = settings("flow/settings.tcl", os.environ["FLOW_CONFIG"])
+    platform = os.environ.get("PLATFORM_DIR", os.path.expandvars("$FLOW_HOME/platforms/asap7"))
+    sizes = cell_sizes(platform, conf["macro_lef"])
     masters = [m for m in INSTANCE.findall(open(netlist).read()) if m in sizes]
 
     macro = conf["macro_master"]
@@ -61,19 +64,26 @@ def main():
     hold_area = float(conf["hold_buffer_area"])
     core_area = (cell_area + hold_area + macro_area) / float(conf["utilization"])
 
-    aspect = float(conf["aspect_ratio"])
-    row = float(conf["row_height"])
-    site = float(conf["site_width"])
-    height = math.sqrt(core_area / aspect)
-    height = snap(height, row)
-    width = snap(aspect * height, site)
+    if macros != int(conf["macro_count"]):
+        sys.exit(f"outline: {macros} {macro} in the netlist, expected {conf['macro_count']}")
+
+    # A configuration may fix the outline; otherwise it follows the cell area
+    if "outline_width" in conf:
+        width, height = float(conf["outline_width"]), float(conf["outline_height"])
+    else:
+        aspect = float(conf["aspect_ratio"])
+        row = float(conf["row_height"])
+        site = float(conf["site_width"])
+        height = math.sqrt(core_area / aspect)
+        height = snap(height, row)
+        width = snap(aspect * height, site)
 
     per_tier = macros // 2
-    pairs_per_tier = per_tier // 2
-    spare = width - per_tier * macro_width - pairs_per_tier * float(conf["pair_gap"])
+    site_macros = int(conf["site_macros"])
+    sites = per_tier // site_macros
+    spare = width - per_tier * macro_width - sites * (site_macros - 1) * float(conf["pair_gap"])
     west, east, channel = (float(conf[k]) for k in ("west_zone", "east_zone", "inner_channel"))
-    pairs = per_tier // 2
-    scale = spare / (west + east + (pairs - 1) * channel)
+    scale = spare / (west + east + (sites - 1) * channel)
     band = height - 2 * macro_height
 
     figures = {

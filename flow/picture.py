@@ -2,11 +2,11 @@
 # ---------------------------------------------------------------------------
 # picture.py : layout picture of the placed block
 # ---------------------------------------------------------------------------
+import argparse
 import glob
 import os
 import re
 import struct
-import sys
 import zlib
 
 WIDTH = 1000
@@ -17,9 +17,9 @@ COLORS = {"background": (255, 255, 255), "cell": (200, 60, 50), "tap": (150, 150
           "edge": (0, 0, 0)}
 
 
-def sizes(platform):
+def sizes(platform, macro_lef):
     found = {}
-    for path in glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + [f"{platform}/lef/fakeram_256x128.lef"]:
+    for path in glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + [macro_lef]:
         for name, body in MACRO.findall(open(path).read()):
             size = SIZE.search(body)
             if size:
@@ -41,14 +41,19 @@ def write_png(path, pixels, width, height):
 
 
 def main():
-    definition, output = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("definition")
+    parser.add_argument("output")
+    parser.add_argument("--macro-lef", required=True)
+    args = parser.parse_args()
+    definition, output = args.definition, args.output
     text = open(definition).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     scale = WIDTH / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale))
     pixels = bytearray(COLORS["background"] * (WIDTH * height))
-    masters = sizes(os.environ["PLATFORM_DIR"])
+    masters = sizes(os.environ["PLATFORM_DIR"], args.macro_lef)
     section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
 
     def fill(x1, y1, x2, y2, color):

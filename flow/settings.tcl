@@ -3,13 +3,23 @@
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
+# Configuration
+# ---------------------------------------------------------------------------
+
+# Macros, site map, scan and hold figures differ between the configurations and come
+# from the file that FLOW_CONFIG names. The constraints are those of FUNC_SDC and
+# SHIFT_SDC.
+source $::env(FLOW_CONFIG)
+set func_sdc  $::env(FUNC_SDC)
+set shift_sdc $::env(SHIFT_SDC)
+
+# ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------
 
 set site           asap7sc7p5t
 set row_height     0.27
 set site_width     0.054
-set macro_master   fakeram_256x128
 set tap_master     TAPCELL_ASAP7_75t_L
 set tie_low        TIELOx1_ASAP7_75t_L
 
@@ -73,17 +83,6 @@ set m9_pitch       20.0
 set bump_pitch     40.0
 set bump_pad       16.0
 set bump_pad_points 5
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-# Chains per clock domain, in the order of the scan ports (scan_in[0] first)
-set scan_chains    {core_clk 14 desc_clk 1 reg_clk 1}
-
-# core_clk regions in the order that the chains pass them, latest clock first (mean
-# arrival at FF in the clock report of release 1.0)
-set scan_regions   {core_clk {ingress lane2 packer inset lane0 lane1 lane3 ungated}}
 
 # ---------------------------------------------------------------------------
 # Placement

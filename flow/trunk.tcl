@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/backend.tcl
+source flow/sites.tcl
 read_backend_stage $build/place.odb
 
 set db    [ord::get_db]
@@ -127,14 +128,7 @@ set south_top $core_y1
 set north_bottom $core_y2
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set name [plain_name $inst]
-    if {[regexp {u_line_buffer.*g_half\[(\d)\]} $name -> half]} {
-        set column [expr {$half ? "laneB" : "laneA"}]
-    } elseif {[string match *u_inset_buffer* $name]} {
-        set column inset
-    } else {
-        error "macro $name belongs to no column"
-    }
+    set column [macro_column [plain_name $inst]]
     set box [$inst getBBox]
     dict lappend columns $column [um [$box xMin]] [um [$box xMax]]
     if {[um [$box yMin]] <= $core_y1 + 1.0} {

@@ -17,7 +17,7 @@ PIN = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);", re.M | re.S)
 PIN_LAYER = re.compile(r"\+\s+LAYER\s+(\S+)")
 ROUTED_LAYER = re.compile(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(M\d+)")
 
-MACRO_MASTER = "fakeram_256x128"
+DEF_ORIENTATION = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 EDGES = (
     ("west", r"ing_", "pin_layers_west_east"),
     ("east", r"egr_", "pin_layers_west_east"),
@@ -37,16 +37,17 @@ class Report:
             self.failures += 1
 
 
-def settings(path):
+def settings(paths):
     found = {}
-    for name, value in SETTING.findall(open(path).read()):
-        found[name] = value.strip("{}").split() if value.startswith("{") else value
+    for path in paths:
+        for name, value in SETTING.findall(open(path).read()):
+            found[name] = value.strip("{}").split() if value.startswith("{") else value
     return found
 
 
-def cell_sizes(platform):
+def cell_sizes(platform, macro_lef):
     sizes = {}
-    paths = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + [f"{platform}/lef/{MACRO_MASTER}.lef"]
+    paths = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_*.lef") + [f"{platform}/{macro_lef}"]
     for path in paths:
         for name, body in MACRO.findall(open(path).read()):
             size = SIZE.search(body)
@@ -101,16 +102,22 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
-def macro_slot(name):
+# Index along the tier from the site map: the buffer's base plus each generate index
+# times its weight
+def macro_slot(conf, name):
     plain = name.replace("\\", "")
-    found = re.search(r"g_eye\D*(\d+).*u_line_buffer.*g_half\D*(\d+).*g_slot\D*(\d+)", plain)
-    if found:
-        eye, half, slot = map(int, found.groups())
-        return eye, half * 5 + slot
-    found = re.search(r"g_eye\D*(\d+).*u_inset_buffer.*g_bank\D*(\d+).*g_part\D*(\d+)", plain)
-    if found:
-        eye, bank, part = map(int, found.groups())
-        return eye, 10 + bank * 2 + part
+    eye = re.search(r"g_eye\D*(\d+)", plain)
+    for buffer, key in (("u_line_buffer", "line_buffer_index"), ("u_inset_buffer", "inset_index")):
+        if buffer not in plain or not eye:
+            continue
+        base, *levels = conf[key]
+        index = int(base)
+        for level, weight in zip(levels[::2], levels[1::2]):
+            found = re.search(rf"{level}\[(\d+)\]", plain)
+            if not found:
+                return None
+            index += int(weight) * int(found.group(1))
+        return int(eye.group(1)), index
     return None
 
 
@@ -135,12 +142,15 @@ def area(component):
 
 
 def check_macros(report, conf, die, macros):
-    report.check("macro count", len(macros) == 28, f"{len(macros)} {MACRO_MASTER} instances")
+    count = int(conf["macro_count"])
+    report.check("macro count", len(macros) == count, f"{len(macros)} {conf['macro_master']} instances (expected {count})")
     row = float(conf["row_height"])
+    site_macros = int(conf["site_macros"])
+    orientations = [DEF_ORIENTATION[name] for name in conf["macro_orientations"]]
     wrong = []
     tiers = {0: [], 1: []}
     for macro in macros:
-        slot = macro_slot(macro["name"])
+        slot = macro_slot(conf, macro["name"])
         if slot is None:
             wrong.append(f"{macro['name']} has an unknown name")
             continue
@@ -152,7 +162,7 @@ def check_macros(report, conf, die, macros):
             wrong.append(f"{macro['name']} is not flush with the south edge")
         if y2 - y1 < x2 - x1:
             wrong.append(f"{macro['name']} is not upright")
-        expected = "N" if index % 2 == 0 else "FN"
+        expected = orientations[index] if index < len(orientations) else "?"
         if macro["orient"] != expected:
             wrong.append(f"{macro['name']} is {macro['orient']}, expected {expected}")
         tiers.setdefault(eye, []).append((x1, index, macro))
@@ -161,12 +171,13 @@ def check_macros(report, conf, die, macros):
         if order != sorted(order):
             wrong.append(f"eye {eye} macros are out of order west to east: {order}")
         boxes = {index: macro["box"] for _, index, macro in entries}
-        for pair in range(7):
-            if 2 * pair in boxes and 2 * pair + 1 in boxes:
-                gap = boxes[2 * pair + 1][0] - boxes[2 * pair][2]
+        for index in boxes:
+            if index % site_macros and index - 1 in boxes:
+                gap = boxes[index][0] - boxes[index - 1][2]
                 if not float(conf["pair_gap"]) - 1e-6 <= gap < float(conf["pair_gap"]) + float(conf["site_width"]):
-                    wrong.append(f"eye {eye} pair {pair} stands {gap:.3f} um apart")
-    report.check("macro tiers", not wrong, "; ".join(wrong[:3]) or "both tiers in order, paired back to back")
+                    wrong.append(f"eye {eye} site {index // site_macros} stands {gap:.3f} um apart")
+    layout = "paired back to back" if site_macros == 2 else f"{site_macros} a site"
+    report.check("macro tiers", not wrong, "; ".join(wrong[:3]) or f"both tiers in order, {layout}")
 
 
 def check_keepouts(report, conf, macros, cells):
@@ -182,10 +193,13 @@ def check_density(report, conf, macros, cells):
     north = [m["box"] for m in macros if m["box"][1] > 0]
     south = [m["box"] for m in macros if m["box"][1] == 0]
     halo = float(conf["macro_halo"])
+    site_macros = int(conf["site_macros"])
     regions = []
     for name, boxes in (("north", north), ("south", south)):
         boxes = sorted(boxes)
-        for left, right in zip(boxes[1::2][:-1], boxes[2::2]):
+        sites = [boxes[k:k + site_macros] for k in range(0, len(boxes), site_macros)]
+        for left, right in zip(sites[:-1], sites[1:]):
+            left, right = left[-1], right[0]
             regions.append((f"{name} channel", (left[2] + halo, left[1], right[0] - halo, left[3])))
     if north and south:
         regions.append(("band", (min(b[0] for b in south), max(b[3] for b in south) + halo,
@@ -195,7 +209,8 @@ def check_density(report, conf, macros, cells):
         used = sum(overlap(c["box"], region) for c in cells)
         share = used / ((region[2] - region[0]) * (region[3] - region[1]))
         worst = max(worst, (share, name))
-    report.check("channel density", len(regions) == 13 and worst[0] < limit,
+    expected = 2 * (int(conf["macro_count"]) // 2 // site_macros - 1) + 1
+    report.check("channel density", len(regions) == expected and worst[0] < limit,
                  f"{len(regions)} regions, densest {worst[1]} at {100 * worst[0]:.1f}% (limit {100 * limit:.0f}%)")
 
 
@@ -326,7 +341,8 @@ def check_chains(report, conf, nets, components):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="definition", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the flow's settings and the configuration's, in that order")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                                                              os.path.expandvars("$FLOW_HOME/platforms/asap7")))
     args = parser.parse_args()
@@ -334,13 +350,14 @@ def main():
     report = Report()
     try:
         conf = settings(args.settings)
-        die, components, pins, special, routed, nets = read_def(args.definition, cell_sizes(args.platform))
+        die, components, pins, special, routed, nets = read_def(args.definition,
+                                                                cell_sizes(args.platform, conf["macro_lef"]))
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL  {'inputs':<22} {error}")
         return 1
     placed = [c for c in components if c["placed"]]
-    macros = [c for c in placed if c["master"] == MACRO_MASTER]
-    cells = [c for c in placed if c["master"] != MACRO_MASTER]
+    macros = [c for c in placed if c["master"] == conf["macro_master"]]
+    cells = [c for c in placed if c["master"] != conf["macro_master"]]
 
     check_outline(report, conf, die, components)
     check_macros(report, conf, die, macros)

@@ -21,7 +21,7 @@ read_corners fast
 read_def $layout
 read_spef $parasitics
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

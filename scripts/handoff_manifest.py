@@ -23,10 +23,6 @@ VIEWS = [
     ("_ss.spef",        "make handoff",          "SS",     "-",     "both"),
     ("_tt.spef",        "make handoff",          "TT",     "-",     "both"),
     ("_ff.spef",        "make handoff",          "FF",     "-",     "both"),
-    ("_func_1410.sdc",  "constraints/func.sdc",  "-",      "func",  "1410"),
-    ("_shift_1410.sdc", "constraints/shift.sdc", "-",      "shift", "1410"),
-    ("_func_1500.sdc",  "constraints/func.sdc",  "-",      "func",  "1500"),
-    ("_shift_1500.sdc", "constraints/shift.sdc", "-",      "shift", "1500"),
     ("_clock.rpt",      "make clock-report",     "SS, FF", "func",  "both"),
 ]
 
@@ -50,9 +46,20 @@ def main():
     parser = argparse.ArgumentParser(description="Write the manifest of a hand-off folder.")
     parser.add_argument("folder")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--grades", nargs="+", default=["1410", "1500"])
+    parser.add_argument("--constraints", default="constraints")
     arguments = parser.parse_args()
 
-    names = [arguments.top + suffix for suffix, *_ in VIEWS]
+    # Constraints one file a grade and mode, ahead of the clock report
+    label = "both" if len(arguments.grades) > 1 else arguments.grades[0]
+    views = [(suffix, step, corner, mode, label if grade == "both" else grade)
+             for suffix, step, corner, mode, grade in VIEWS[:-1]]
+    for grade in arguments.grades:
+        for mode in ("func", "shift"):
+            views.append((f"_{mode}_{grade}.sdc", f"{arguments.constraints}/{mode}.sdc", "-", mode, grade))
+    views.append(VIEWS[-1][:4] + (label,))
+
+    names = [arguments.top + suffix for suffix, *_ in views]
     missing = [name for name in names if not os.path.isfile(os.path.join(arguments.folder, name))]
     unknown = sorted(set(os.listdir(arguments.folder)) - set(names) - SKIPPED)
     if missing or unknown:
@@ -74,7 +81,7 @@ def main():
     print(f"commit {commit} ({state})")
     print()
     print(f"{'file':<26} {'step':<22} {'corner':<7} {'mode':<6} {'grade':<6} sha256")
-    for name, (suffix, step, corner, mode, grade) in zip(names, VIEWS):
+    for name, (suffix, step, corner, mode, grade) in zip(names, views):
         path = os.path.join(arguments.folder, name)
         print(f"{name:<26} {step:<22} {corner:<7} {mode:<6} {grade:<6} {digest(path)}")
     return 0

@@ -15,7 +15,6 @@ MODEL_DIR = f"{PLATFORM}/verilog/stdcell"
 MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
                "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
                "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
-MACRO_MODEL = f"{PLATFORM}/verilog/fakeram_256x128.v"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SIMULATE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools", "simulate.py")
 EXTRA_CYCLES = 40
@@ -44,7 +43,7 @@ def read_chains(path):
     return chains
 
 
-def cell_models(netlist_text, work):
+def cell_models(netlist_text, work, macro_models=()):
     """Writes the kit's RVT models under the names of every threshold flavour the netlist uses."""
     # Timing blocks are dropped: the simulator refuses some of their forms, and the shift
     # needs none of them.
@@ -52,12 +51,20 @@ def cell_models(netlist_text, work):
     for path in MODEL_FILES:
         for found in BLOCK.finditer(SPECIFY.sub("", open(f"{MODEL_DIR}/{path}").read())):
             blocks[found.group(2)] = (found.group(1), found.group(0))
+    macros = {}
+    for path in macro_models:
+        text = SPECIFY.sub("", open(path).read())
+        names = re.findall(r"^\s*module\s+(\w+)", text, re.M)
+        if not names:
+            raise ValueError(f"{path}: no module")
+        for name in names:
+            macros[name] = text
     used = sorted(set(CELL.findall(netlist_text)) - {"module", "input", "output", "wire", "assign"})
     text = ["`timescale 1ns/10ps"]
     text += [body for kind, body in blocks.values() if kind == "primitive"]
     for cell in used:
-        if cell == "fakeram_256x128":
-            text.append(SPECIFY.sub("", open(MACRO_MODEL).read()))
+        if cell in macros:
+            text.append(macros[cell])
             continue
         if PHYSICAL.match(cell):
             text.append(f"module {cell};\nendmodule")
@@ -150,6 +157,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--macro-model", action="append", default=[],
+                        help="behavioural model of a macro that the netlist holds")
     parser.add_argument("--simulator", default=f"{sys.executable} {SIMULATE}",
                         help="command that takes --top TOP and the source files")
     args = parser.parse_args()
@@ -162,7 +171,7 @@ def main():
         for port in ("scan_clk", "scan_mode", "scan_en", "scan_in", "scan_out"):
             if port not in ports:
                 raise ValueError(f"the netlist has no port {port}")
-        cells = cell_models(netlist_text, args.work)
+        cells = cell_models(netlist_text, args.work, args.macro_model)
         bench = testbench(args.top, ports, chains, args.work, args.seed)
     except (OSError, ValueError) as error:
         print(f"FAIL scan shift: {error}")

@@ -10,11 +10,12 @@ import sys
 BUILD = os.environ.get("PLACED_DIR") or os.environ.get("BUILD_DIR", "build/flow")
 PLACED = f"{BUILD}/placed.def"
 ROTATED = f"{BUILD}/test_rotated_macro.def"
+CONFIG = os.environ.get("FLOW_CONFIG", "flow/configs/foyer_ftu.tcl")
 
 
 def run_check(definition):
     result = subprocess.run([sys.executable, "scripts/check_floorplan.py", "--def", definition,
-                             "--settings", "flow/settings.tcl"], capture_output=True, text=True)
+                             "--settings", "flow/settings.tcl", CONFIG], capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -31,7 +32,7 @@ def main():
 
     # One line-buffer macro turned upside down (R180) must fail the tier check
     text = open(PLACED).read()
-    rotated, count = re.subn(r"(g_slot\\\[2\\\]\.u_sram\.u_macro fakeram_256x128 \+ FIXED \( \d+ \d+ \) )N ;",
+    rotated, count = re.subn(r"(g_slot\\\[2\\\]\.u_sram\.u_macro \S+ \+ FIXED \( \d+ \d+ \) )F?N ;",
                              r"\1S ;", text, count=1)
     if count != 1:
         print("FAIL: no macro found to rotate")

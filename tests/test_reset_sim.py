@@ -8,7 +8,8 @@ import subprocess
 import sys
 
 netlist = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.v"
-work = "build/reset_sim_test"
+model = sys.argv[2] if len(sys.argv) > 2 else os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v")
+work = os.path.join(os.path.dirname(netlist) or ".", "reset_sim_test")
 os.makedirs(work, exist_ok=True)
 
 # The core reset synchronizer's first stage loses its input, so the whole core
@@ -23,7 +24,7 @@ cut = cut.replace(" input core_rst_n;", " input core_rst_n;\n wire reset_cut;", 
 broken = os.path.join(work, "cut_reset.v")
 open(broken, "w").write(cut)
 
-run = subprocess.run([sys.executable, "tools/reset_sim.py", "--netlist", broken, "--work", work])
+run = subprocess.run([sys.executable, "tools/reset_sim.py", "--netlist", broken, "--work", work, "--macro-model", model])
 if run.returncode == 0:
     print("reset simulation passed a netlist with a cut reset")
     sys.exit(1)
