@@ -167,7 +167,6 @@ module foyer_ftu #(
   logic [20*LANES-1:0] read_select;
   logic [LANES-1:0]    read_capture;
   logic [LANES-1:0]    read_apron;
-  logic [LANES/2-1:0]  read_restore;
   logic [LANES-1:0]    read_advance;
   logic [LANES-1:0]    word_load;
   logic [LANES-1:0]    pixel_valid;
@@ -260,7 +259,6 @@ module foyer_ftu #(
     .read_select          (read_select),
     .read_capture         (read_capture),
     .read_apron           (read_apron),
-    .read_restore         (read_restore),
     .read_advance         (read_advance),
     .word_load            (word_load),
     .pixel_valid          (pixel_valid),
@@ -429,7 +427,6 @@ module foyer_ftu #(
       .source_rows     (source_rows),
       .read_capture    (read_capture[2*e +: 2]),
       .read_apron      (read_apron[2*e +: 2]),
-      .read_restore    (read_restore[e]),
       .read_advance    (read_advance[2*e +: 2]),
       .ingress_active  (ingress_active),
       .write_valid     (write_valid),

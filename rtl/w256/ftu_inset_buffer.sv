@@ -266,6 +266,8 @@ module ftu_inset_buffer #(
   // -------------------------------------------------------------------------
   // A lane reads the macro for an even inset word, or for the first word it
   // needs, and takes an odd word from the upper half of the last read.
+  // Each lane keeps the whole macro word and picks its half by the word's
+  // parity.
   // Lane A's slots fall on odd ticks and lane B's on even ones, so the two
   // never meet on the read bank.
   for (genvar l = 0; l < 2; l++) begin : g_lane
@@ -281,8 +283,8 @@ module ftu_inset_buffer #(
     logic               request_d;
     logic               fetch_d;
     logic               part_d;
-    logic [119:0]       upper;
-    logic [119:0]       word;
+    logic [239:0]       word;
+    logic               half;
     logic [29:0]        pixel;
     logic signed [15:0] left;
     logic signed [15:0] right;
@@ -338,11 +340,11 @@ module ftu_inset_buffer #(
         address <= word_index[8:1];
       end
       part_d <= part;
-      if (request_d) begin
-        word <= !fetch_d ? upper : (part_d ? bank_data[lane_bank[l]][239:120] : bank_data[lane_bank[l]][119:0]);
-      end
       if (fetch_d) begin
-        upper <= bank_data[lane_bank[l]][239:120];
+        word <= bank_data[lane_bank[l]];
+      end
+      if (request_d) begin
+        half <= part_d;
       end
     end
 
@@ -351,7 +353,7 @@ module ftu_inset_buffer #(
     assign select = phase - 2'(1 - l);
 
     always_ff @(posedge inset_clk) begin
-      pixel <= word[30*select +: 30];
+      pixel <= word[30*{half, select} +: 30];
     end
 
     if (l == 0) begin : g_direct

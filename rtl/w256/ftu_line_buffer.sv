@@ -18,7 +18,6 @@ module ftu_line_buffer #(
   input  logic [43:0]   source_rows,
   input  logic [1:0]    read_capture,
   input  logic [1:0]    read_apron,
-  input  logic          read_restore,
   input  logic [1:0]    read_advance,
 
   // write bus
@@ -169,43 +168,50 @@ module ftu_line_buffer #(
   // -------------------------------------------------------------------------
   // Read registers at the macro pins, on each lane's gated clock
   // -------------------------------------------------------------------------
-  // row_q is the half word that the lane takes next, and upper_q keeps the
-  // upper half of the last word read until tick 16m+13. Lane A's apron is
-  // word 0 turned by one pixel, so that its pixel 3 is pixel 0, and is turned
-  // back a cycle later.
+  // Both lanes of the eye read the same four rows, so one slot selection
+  // serves both. Lane A's copy of the selects steers the lower half and
+  // lane B's the upper half, to share the load.
+  logic [239:0] selected [4];
+  logic [29:0]  left [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      selected[j] = '0;
+      left[j]     = '0;
+      for (int s = 0; s < 5; s++) begin
+        selected[j][119:0]   = selected[j][119:0] | (read_select[5*j + s] ? slot_data[s][119:0] : 120'd0);
+        selected[j][239:120] = selected[j][239:120] | (read_select[20 + 5*j + s] ? slot_data[s][239:120] : 120'd0);
+        left[j]              = left[j] | (read_select[20 + 5*j + s] ? left_pixel[s] : 30'd0);
+      end
+    end
+  end
+
+  // Each lane keeps its whole word and shows the lane the lower half. At
+  // tick 16m+13 the upper half moves down. Lane A's apron at tick 9 shows
+  // pixel 0 in the place of pixel 3. Lane B's apron is its left neighbour,
+  // loaded at tick 8 into pixel 3 of the word it has finished with.
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [119:0] row_q [4];
-    logic [119:0] upper_q [4];
+    logic [239:0] word_q [4];
 
     always_ff @(posedge lane_clk[h]) begin
       for (int j = 0; j < 4; j++) begin
-        logic [239:0] selected;
-        logic [29:0]  left;
-        selected = '0;
-        left     = '0;
-        for (int s = 0; s < 5; s++) begin
-          selected = selected | (read_select[20*h + 5*j + s] ? slot_data[s] : 240'd0);
-          left     = left | (read_select[20*h + 5*j + s] ? left_pixel[s] : 30'd0);
-        end
-
-        if (read_apron[h]) begin
-          row_q[j] <= (h == 0) ? {selected[29:0], selected[119:30]} : {4{left}};
-        end else if (read_capture[h]) begin
-          row_q[j] <= selected[119:0];
-        end else if (read_restore && h == 0) begin
-          row_q[j] <= {row_q[j][89:0], row_q[j][119:90]};
-        end else if (read_advance[h]) begin
-          row_q[j] <= upper_q[j];
-        end
-
         if (read_capture[h]) begin
-          upper_q[j] <= selected[239:120];
+          word_q[j] <= selected[j];
+        end else if (read_advance[h]) begin
+          word_q[j][119:0] <= word_q[j][239:120];
+        end else if (read_apron[h] && h == 1) begin
+          word_q[j][119:90] <= left[j];
         end
       end
     end
 
     for (genvar j = 0; j < 4; j++) begin : g_row
-      assign row_words[512*h + 128*j +: 128] = {8'd0, row_q[j]};
+      logic [119:0] shown;
+
+      assign shown[89:0]   = word_q[j][89:0];
+      assign shown[119:90] = (read_apron[h] && h == 0) ? word_q[j][29:0] : word_q[j][119:90];
+
+      assign row_words[512*h + 128*j +: 128] = {8'd0, shown};
     end
   end
 

@@ -55,7 +55,6 @@ module ftu_row_control #(
   output logic [20*LANES-1:0] read_select,
   output logic [LANES-1:0]    read_capture,
   output logic [LANES-1:0]    read_apron,
-  output logic [LANES/2-1:0]  read_restore,
   output logic [LANES-1:0]    read_advance,
   output logic [LANES-1:0]    word_load,
   output logic [LANES-1:0]    pixel_valid,
@@ -439,7 +438,6 @@ module ftu_row_control #(
       next_b       <= '0;
       read_capture <= '0;
       read_apron   <= '0;
-      read_restore <= '0;
       read_advance <= '0;
       word_load_d1 <= 1'b0;
       word_load    <= '0;
@@ -468,12 +466,11 @@ module ftu_row_control #(
         end
       end
 
-      // read register loads: capture in the cycle after the read, the
-      // apron at tick 8, lane A's restore at tick 9, and the upper half of
-      // each word at tick 16m+13
+      // read registers: capture in the cycle after the read, the apron at
+      // tick 9 (lane A) or 8 (lane B), and the upper half of each word
+      // moved down at tick 16m+13
       read_capture <= read_now;
-      read_apron   <= {LANES{running && (tick == 12'd7)}};
-      read_restore <= {(LANES/2){running && (tick == 12'd8)}};
+      read_apron   <= {(LANES/2){running && (tick == 12'd7), running && (tick == 12'd8)}};
       read_advance <= {LANES{running && (tick[3:0] == 4'd12) && (tick < {1'b0, lane_pixels})}};
 
       // words enter the lanes at ticks 9 and 10, then at tick 8w+6
