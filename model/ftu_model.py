@@ -326,10 +326,13 @@ def beat_words(beats):
 # Event-level block
 # ---------------------------------------------------------------------------
 
-# Edges are given as TIMESTAMP values.
+# Edges are given as TIMESTAMP values. lp_step is the multiple to which LP is
+# rounded down when applied: 16 in the wide-memory configuration, whose lane
+# rows start on 256-bit words. The default of 1 applies LP as written.
 class Ftu:
 
-    def __init__(self):
+    def __init__(self, lp_step=1):
+        self.lp_step = lp_step
         self.reg_reset()
         self.reset()
 
@@ -366,7 +369,7 @@ class Ftu:
     # configuration copy, held until a frame start
     def load_config(self, enable, fa, ar, pf, lp):
         self.pending_config = {"enable": enable & 1, "fa": fa & 0xFFF, "ar": ar & 0xFFF,
-                               "pf": pf & 0xF, "lp": lp & 0x7FF}
+                               "pf": pf & 0xF, "lp": lp & 0x7FF & -self.lp_step}
 
     def clear_status(self, mask):
         self.status &= ~mask & STATUS_BITS

@@ -352,6 +352,28 @@ def test_frame():
     check("header with last", block.offer(header(1, 1, 0, 3), []), "malformed")
 
 
+def test_wide_lane_pixels():
+    # the wide-memory configuration applies LP rounded down to a multiple of 16
+    header = model.ingress_header
+    for written, applied in ((24, 16), (1928, 1920), (32, 32)):
+        block = model.Ftu(lp_step=16)
+        block.load_config(1, 0, 8, 0, written)
+        result = block.strobe(0, True)
+        check("LP %d applied" % written, block.config["lp"], applied)
+        check("LP %d in header" % written, (result["words"][0] >> 20) & 0x7FF, applied)
+    block = model.Ftu(lp_step=16)
+    block.load_config(1, 0, 8, 0, 24)
+    block.strobe(0, True)
+    check("beats of the written LP", block.offer(header(1, 0, 0, 0), model.payload_beats([0] * 6)),
+          "malformed")
+    check("beats of the applied LP", block.offer(header(1, 1, 0, 0), model.payload_beats([0] * 4)),
+          "written")
+    block = model.Ftu()
+    block.load_config(1, 0, 8, 0, 24)
+    block.strobe(0, True)
+    check("mission keeps LP 24", block.config["lp"], 24)
+
+
 def read_case(name):
     with open(os.path.join(HERE, "cases", name + ".hex")) as handle:
         words = [int(line, 16) for line in handle if not line.startswith("//")]
@@ -394,6 +416,7 @@ def main():
     test_descriptors()
     test_status()
     test_frame()
+    test_wide_lane_pixels()
     test_case_files()
     print("%d checks, %d failed" % (results["checks"], results["failed"]))
     return 1 if results["failed"] else 0
