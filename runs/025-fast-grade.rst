@@ -168,3 +168,64 @@ worst hold 136.1 ps).
   loses. A separate figure for each gate was not tried.
 - The setup margin of 14 ps rests on one comparison (run a: flow +15.4 ps,
   sign-off +12.5 ps).
+
+5 Path that limits the fast grade
+=================================
+
+The worst setup path of the fast grade runs from the ingress input
+``ing_data[138]`` to ``u_ingress.entry0[130]``. It was read from a sign-off
+run of the release 1.3 database rebuilt at commit ``4b3681c`` (``signoff run
+signoff/foyer_ftu_1500.toml --only slack``, 14 min, setup +7.64 ps and hold
++9.98 ps as in the record), and its hold slack in each scene from timing
+sessions on that run's parasitics, its Liberty copies and the committed
+constraints. The path at SS in func is given below, with the launch clock
+shortened to its reference register.
+
+::
+
+  Startpoint: ing_data[138] (input port clocked by core_clk)
+  Endpoint: u_ingress.entry0[130]$_DFFE_PP_
+      0.3932 ^ g_eye[1].u_line_buffer.g_half[1].row_q[0][117]$_DFF_P_/CLK (reference)
+      0.7132 v input external delay (320 ps)
+      0.7708 v input11713/Y (BUFx2_ASAP7_75t_R)
+      0.8200 v _099951_/Y (AO32x1_ASAP7_75t_SL)
+      0.8978 v hold20454/Y (HB3xp67_ASAP7_75t_R)
+      0.9543 v hold20455/Y (HB2xp67_ASAP7_75t_R)
+      1.0026 ^ u_ingress.entry0[130]$_DFFE_PP_/CLK
+     -0.0200   clock uncertainty
+     -0.0207   library setup time
+      0.0076   slack (MET)
+
+The following table gives the slack that the end keeps in each scene. The
+two hold cells take 134.2 ps of the path at SS and 52.1 ps at FF.
+
+=====  ======  =====================  ===================  ==============================
+Mode   Corner  Setup slack at ``D``   Hold slack at ``D``  Hold slack without the cells
+=====  ======  =====================  ===================  ==============================
+func   SS      +7.6 ps                +123.4 ps
+func   TT      +109.7 ps              +70.8 ps
+func   FF      +167.2 ps              +38.6 ps             -13.4 ps
+shift  SS      not a setup end        +110.7 ps
+shift  TT      not a setup end        +62.5 ps
+shift  FF      not a setup end        +32.3 ps             -19.8 ps
+=====  ======  =====================  ===================  ==============================
+
+The port budgets count from the mean clock arrival of the domain's
+registers. At FF the ingress flops are clocked 42.1 ps after that mean in func
+(275.1 ps against 233.0 ps, the capture late-derated and the reference early)
+and 48.4 ps after it in shift (317.9 ps against 269.5 ps), while the input's
+minimum delay is 0 and its own path, the port buffer and one AO32, takes only
+42 ps. Without padding the end would miss hold by 13.4 ps in func and 19.8 ps
+in shift, both at FF. Shift binds: the scan flop's hold check on ``D`` holds
+whether or not ``scan_en`` selects ``SI``, so sign-off times the functional
+input in shift against scan_clk, whose tree reaches the ingress region 6.3 ps
+later relative to its mean than core_clk's does. To reach the ECO stage's
+13 ps margin in shift the repair needed about 33 ps at FF. One HB3 (29.8 ps)
+fell 3 ps short, so it added an HB2 (22.2 ps), and the end keeps 32.3 ps, 22 ps
+above the aim. At SS the same two cells cost 134.2 ps of setup. With func
+alone binding, one HB3 would have met the margin (+16.4 ps at FF) and left
+about 64 ps of setup at SS.
+
+The scan flop's functional hold check in shift cannot be taken out by an
+exception, because sign-off keeps the hold check of every clocked port. Its
+cost in the derivative is judged there.
