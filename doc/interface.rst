@@ -574,3 +574,26 @@ Reset and a transfer on the same edge          The ready output is already 0 whe
 Early strobe with frame start                  Recorded; applied at the next accepted strobe.
 Inset packet for row Y while bank holds Y-2    Waits until the strobe of row Y-1.
 =============================================  ===================================================
+
+11 Wide-memory configuration
+============================
+
+The derivative ``foyer_ftu_w256`` is built with wider memories inside. Its ports,
+packets, registers, D_ROW and every other timing at the ports are as given in
+sections 1 to 10, except for the items of the following table.
+
+=====================  ==========================  ==========================
+Item                   Mission configuration       ``foyer_ftu_w256``
+=====================  ==========================  ==========================
+LP (section 3.2)       multiple of 8, 16 to 1920   multiple of 16, 16 to 1920
+Largest group G(Y) at  1,650 of 2,000 cycles       1,230 of 2,000 cycles
+full size (4.3)
+=====================  ==========================  ==========================
+
+``LANE_PIXELS`` keeps its offset, width and reset value, and it reads back the
+value written. When the configuration is applied at a frame start (section
+3.3), bits [3:0] of the value are taken as 0, so the applied LP is the written
+value rounded down to a multiple of 16. A written value of 16k+8 therefore
+gives rows of 16k pixels per lane, and the header's pixels field shows 16k. A
+periphery packet must then have LP/8 = 2k payload beats, and one with the 2k+1
+beats of the written value is malformed (section 4.2, step 5).

@@ -24,8 +24,9 @@ the north edge.
 
 The block is one level, ``foyer_ftu``, implemented flat in ASAP7. It is
 planned at about 80,000 cells as placed and contains 28 ``fakeram_256x128``
-macros. Ports, packets, registers and their timing are given in the *FOYER-FTU
-interface* specification, which this document cites by section.
+macros. A derivative with 14 wider macros is given in section 14. Ports,
+packets, registers and their timing are given in the *FOYER-FTU interface*
+specification, which this document cites by section.
 
 The block has two speed grades, given in the following table. One
 layout and one netlist serve both, and parts are sorted by speed at test. The
@@ -807,3 +808,220 @@ table.
 +------------------------------------------------------+----------------------------------------------------------+
 | Control output unknown after reset                   | four-state simulation after each reset                   |
 +------------------------------------------------------+----------------------------------------------------------+
+
+14 Wide-memory derivative
+=========================
+
+14.1 Design
+-----------
+
+The derivative ``foyer_ftu_w256`` builds the same block with 14
+``fakeram7_256x256`` macros (256 words of 256 bits, no write mask) in place of
+the 28 ``fakeram_256x128``. Its top module is ``foyer_ftu``, and its ports,
+packets, register map, D_ROW of 24 cycles and 64-cycle commit window are those
+of the mission configuration, so it fits the same place between the same two
+neighbours. It is closed at the mission grade only and signed off by
+``signoff/foyer_ftu_w256.toml``.
+
+The configuration is chosen by the design file, not by a define.
+``designs/foyer_ftu_w256.json`` lists the shared units of ``rtl/`` and, in place
+of their mission files, the units of ``rtl/w256/``, which keep the module names
+given in the following table. The testbench is the locked one, with
+``tb/fakeram7_256x256.sv`` as the macro model.
+
+==========================  ==========================================================
+Unit in ``rtl/w256/``       Change against the mission unit
+==========================  ==========================================================
+``ftu_sram_256x256``        wrapper of ``fakeram7_256x256`` with 256-bit ports
+``ftu_line_buffer``         one macro per row slot, read by both lanes of the eye,
+                            a left-neighbour register per slot, whole-word read
+                            registers
+``ftu_inset_buffer``        one macro per bank, whole-word reads every 8 cycles
+``ftu_row_control``         16-cycle read schedule, LP rounded to a multiple of 16
+``ftu_ingress``             one write per beat, 240-bit write bus
+``foyer_ftu``               connections of the above, depth checks on all four
+                            lanes
+==========================  ==========================================================
+
+14.2 Memories
+-------------
+
+A 256-bit word holds eight pixels, as one ingress beat does, in bits [239:0].
+Bits [255:240] are written as 0 and never read. The 14 macros are organized as
+the following table gives.
+
++----------------+---------+------------------------------------------------------------------------+
+| Buffer         | Macros  | Organization                                                           |
++================+=========+========================================================================+
+| Line buffers   | 10      | 2 eyes x 5 row slots x 1 macro. Periphery row b of an eye goes to slot |
+|                |         | b mod 5, and both lanes of the eye read the same macro. A register of  |
+|                |         | 30 bits beside each slot holds lane B's left neighbour.                |
++----------------+---------+------------------------------------------------------------------------+
+| Inset buffers  | 4       | 2 eyes x 2 banks x 1 macro. A bank holds one inset row of up to 160    |
+|                |         | words, with the row tag and swap of the mission configuration.         |
++----------------+---------+------------------------------------------------------------------------+
+
+The words of a row slot are given in the following table, for LP periphery
+pixels per row (LP a multiple of 16).
+
+==========================  ======================================================
+Location                    Contents
+==========================  ======================================================
+Words 0 to LP/8-1           periphery pixels 8w to 8w+7, as received in beat w
+Word LP/8                   right apron, eight copies of pixel LP-1
+Left-neighbour register     pixel LP/2-1, the last pixel of lane A's half row
+==========================  ======================================================
+
+At full size a slot uses 241 of its 256 words. Lane A's half row starts at word
+0, and its left apron is a copy of pixel 0 formed from word 0. Lane B's half
+row starts at word q = LP/16. Inset word k (four pixels) lies in half k mod 2 of
+bank word k/2, rounded down.
+
+14.3 Slot frame
+---------------
+
+The slot frame of the line buffers is 16 cycles, restarted at each accepted
+strobe. Eight periphery pixels cover 16 output pixels, so a lane needs one word
+of each of its four rows every 16 cycles. At full width both lanes of an eye
+need their words by the same beat, so they read in adjacent cycles, lane B
+first. Each lane keeps its word in its own read register and shows the lane one
+half at a time, so the lane datapath (``ftu_lane``) sees the same 128-bit words
+at the same cycles as in the mission configuration. Cycles are counted from the
+strobe as in section 4, and a register that loads in a cycle holds the new
+value from the next one. The frame of word m (m from 1 to q) is given in the
+following table.
+
+===========  ===============================================================
+Cycle        Action
+===========  ===============================================================
+k+16m+3      lane B reads word q+m from its eye's four row macros
+k+16m+4      lane A reads word m, and lane B's read register loads
+k+16m+5      lane A's read register loads
+k+16m+6      both lanes take the lower half (pixels 0 to 3 of the word)
+k+16m+13     both read registers move their upper half down
+k+16m+14     both lanes take the upper half (pixels 4 to 7)
+===========  ===============================================================
+
+Lane B's read register thus holds the earlier read one cycle longer than lane
+A's does, which is the only difference between the lanes in steady state. The
+four row macros of the current row are read in 2 of 16 cycles, and at least
+one slot of the eye is not read at all. The ingress may write in all other
+cycles. A write reaches its macro one cycle after it is issued, so the ingress
+holds back an issue only in the cycle before a read of its target.
+
+Each lane of the inset buffer keeps its fixed 4-cycle slot, lane A's on odd
+cycles and lane B's on even ones, so the two lanes never meet on a bank. A lane
+reads the bank for an even inset word, or for the first word that it needs, and
+takes an odd word from the upper half of the last read, so it reads once in 8
+cycles.
+
+The registers of the new read path and their clocks are given in the following
+table.
+
+===========================================  ===================  ====================
+Register                                     Clock                Loads
+===========================================  ===================  ====================
+Line-buffer read register, lane A (4 x 240)  lane A's gate        k+8, k+16m+5
+Line-buffer read register, lane B (4 x 240)  lane B's gate        k+9, k+16m+4
+Left-neighbour register (5 x 30 per eye)     ingress gate         with its beat
+Inset lane word (240 per lane)               inset gate           a cycle after a read
+Inset write register (240 per eye)           free-running tree    with each write
+===========================================  ===================  ====================
+
+The read registers sit at the macro pins, on the gated clock of the lane that
+they feed, as in the mission configuration. The macro clock pins stay on the
+free-running tree.
+
+14.4 Row start
+--------------
+
+At row start a single-port macro gives two reads before the first pixel, as in
+the mission configuration, and the row start is given in the following table.
+
+===========  ===============================================================
+Cycle        Action
+===========  ===============================================================
+k+7          lane A reads word 0
+k+8          lane B reads word q, lane A's read register loads, and lane
+             B's left neighbour loads into pixel 3 of lane B's read register
+k+9          lane B's read register loads, and both lanes take their apron
+             (lane A's shows pixel 0 in the place of pixel 3)
+k+10         both lanes take the lower half of their first word, and pixel
+             0 enters the lanes
+k+13         both read registers move their upper half down
+k+14         both lanes take the upper half
+===========  ===============================================================
+
+The first pixel beat leaves in cycle k+24 and the header in cycle k+23, so
+D_ROW stays 24 cycles. Lane A's last read (word q, lane B's first word, for its
+right neighbours) is in cycle k+LP+4, and lane B's (the right apron) in cycle
+k+LP+3.
+
+14.5 Read-to-port depth
+-----------------------
+
+The depth of each word is counted as in section 4. Pixel n leaves in cycle
+k+24+n, and the first pixel that needs word m of lane A, or word q+m of lane B,
+is pixel 16m-4. The depths are given in the following table.
+
+=====================  ============  ==========================  =====
+Lane and word          Read          Beat of first user          Depth
+=====================  ============  ==========================  =====
+A, word 0              k+7           pixel 0, k+24               17
+A, word m (m >= 1)     k+16m+4       pixel 16m-4, k+16m+20       16
+B, word q              k+8           pixel 0, k+24               16
+B, word q+m (m >= 1)   k+16m+3       pixel 16m-4, k+16m+20       17
+=====================  ============  ==========================  =====
+
+Every depth is at most 17 against the limit of 18. The derivative's own top
+checks every read of all four lanes against this table with assertions, in
+every bench run, and also checks D_ROW on every row. The checks take lane B's
+first word q from the pixels field of the row's header.
+
+14.6 Write path
+---------------
+
+The macros have no write mask, so every write carries a whole word. The ingress
+writes one payload beat as one word: beat w of a periphery packet to word w of
+its slot, and beat w of an inset packet to word w of its bank. The last
+periphery beat is issued twice, and the second issue writes the right apron.
+The beat that holds pixel LP/2-1 (beat LP/16-1) also loads the slot's
+left-neighbour register. An assertion in ``ftu_ingress`` checks at every write
+that both halves of the word come from the payload beat whose number is the
+write address.
+
+The ingress takes at most two beats in three cycles, and 7 cycles pass between
+the last write of a packet and the first write of the next. The periphery
+packet's 360 cycles include the apron write. The time of
+the largest group G(Y) at full size (*FOYER-FTU interface*, section 4.3) is
+given in the following table.
+
+==============================================  ===========
+Item                                            Cycles
+==============================================  ===========
+Strobe to the first write                       11
+Two inset packets of 160 beats, 239 each        478
+Two periphery packets of 240 beats, 360 each    720
+Three gaps between packets, 7 each              21
+Group, of 2,000                                 1,230
+==============================================  ===========
+
+The mission configuration needs two writes for each beat, and its group takes
+up to 1,650 cycles.
+
+14.7 Pixels per lane
+--------------------
+
+A lane's half row must start on a word, so LP is a multiple of 16 in the
+derivative. The row control rounds the LANE_PIXELS value down to a multiple of
+16 when it applies the configuration, as given in *FOYER-FTU interface*,
+section 11. Values that are a multiple of 8 but not of 16, which the mission
+configuration accepts, would put lane B's first pixel in the upper half of a
+word and move its reads by 8 cycles. The derivative does not implement that
+schedule.
+
+14.8 Floorplan
+--------------
+
+The derivative keeps the outline, the pins and their edges, the trunk and the
+regions of section 10.
