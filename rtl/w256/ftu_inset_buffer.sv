@@ -265,11 +265,9 @@ module ftu_inset_buffer #(
   // (lane A) or 14+4g (lane B), and pixel n leaves at tick 18+n
   // -------------------------------------------------------------------------
   // A lane reads the macro for an even inset word, or for the first word it
-  // needs, and takes an odd word from the upper half of the last read.
-  // Each lane keeps the whole macro word and picks its half by the word's
-  // parity.
-  // Lane A's slots fall on odd ticks and lane B's on even ones, so the two
-  // never meet on the read bank.
+  // needs, keeps the whole macro word and takes an odd word from its upper
+  // half. Lane A's slots fall on odd ticks and lane B's on even ones, so the
+  // two never meet on the read bank.
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic               request;
     logic               fetch;
