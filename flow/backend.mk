@@ -167,7 +167,8 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_INPUTS := $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKEND_DIR)/$(TOP).gds \
                   $(call clock_figures,$(SPEED_GRADE)) flow/handoff.tcl flow/backend.tcl scripts/clock_report.py \
-                  scripts/handoff_manifest.py $(FUNC_SDC) $(SHIFT_SDC)
+                  scripts/handoff_manifest.py flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl \
+                  scripts/handoff_sdc.py $(FUNC_SDC) $(SHIFT_SDC)
 VIEWS_DIR ?= $(if $(filter foyer_ftu,$(CONFIG)),views,views/w256)
 VIEWS := $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib $(TOP).lef
 export HANDOFF_DIR HANDOFF_WORK
@@ -204,7 +205,15 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR)/handoff.sha
 	cp $(BACKEND_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).odb
 	cp $(BACKEND_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
 	for grade in $(SPEED_GRADES); do for mode in func shift; do \
-	  { echo "set ::SPEED_GRADE $$grade"; cat $(CONSTRAINTS)/$$mode.sdc; } > $(HANDOFF_DIR)/$(TOP)_$${mode}_$$grade.sdc; \
+	  name=$(TOP)_$${mode}_$$grade; \
+	  HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode HANDOFF_SDC=$(CONSTRAINTS)/$$mode.sdc \
+	    $(call layout_command,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$$name.log) > /dev/null; \
+	  $(PYTHON) scripts/handoff_sdc.py clean $(HANDOFF_WORK)/$$name.written.sdc $(HANDOFF_DIR)/$$name.sdc \
+	    --references $(HANDOFF_WORK)/$$name.references.txt --grade $$grade --mode $$mode; \
+	  HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode \
+	    $(call layout_command,flow/handoff_sdc_check.tcl,$(HANDOFF_WORK)/$$name.check.log) > /dev/null; \
+	  $(PYTHON) scripts/handoff_sdc.py compare $(HANDOFF_WORK)/$$name.source.txt $(HANDOFF_WORK)/$$name.check.txt \
+	    --name $$name; \
 	done; done
 	$(PYTHON) scripts/clock_report.py $(call clock_figures,$(SPEED_GRADE)) > $(HANDOFF_DIR)/$(TOP)_clock.rpt || true
 	@tail -n 1 $(HANDOFF_DIR)/$(TOP)_clock.rpt
@@ -245,3 +254,5 @@ test-backend:
 	$(PYTHON) tests/test_scan_shift_sim.py
 	$(PYTHON) tests/test_check_liberty.py
 	$(PYTHON) tests/test_extraction_gap.py
+	$(PYTHON) tests/test_handoff_sdc.py
+	$(PYTHON) tests/test_compare_constraints.py
