@@ -143,10 +143,25 @@ The block has two speed grades: the mission grade, with core_clk at 1.41 GHz
 serve both, and parts are sorted by speed at test. The functional constraints
 of the two grades differ only in the period of core_clk and its setup
 uncertainty, 3% of the period. They are therefore handed off per grade and
-mode, as the following table gives. Each file is ``constraints/func.sdc`` or
-``constraints/shift.sdc`` with the grade fixed at its top (``set
-::SPEED_GRADE 1410`` or ``1500``). Shift runs on scan_clk alone, so the two
-shift files differ only in that line.
+mode, as the following table gives. Each file is written by ``make handoff``
+from ``constraints/func.sdc`` or ``constraints/shift.sdc`` as the timer reads
+it on the routed database at that grade, with the SPEF files of SS, TT and FF
+loaded, so it holds plain SDC commands and sources nothing. Shift runs on
+scan_clk alone, so the two shift files differ only in their names.
+
+The mean-arrival reference of section 2.3 is carried by a register clock pin.
+Each input and output delay names, with ``-reference_pin``, the register of its
+clock whose clock arrival lies nearest that clock's mean register arrival at
+the three corners together. The header of each file gives the pin and its
+distance from the mean at each corner, at most 0.3 ps on the release 1.3
+database, so the pin stands for the mean at every corner. The chip's timer
+must time the block's netlist with its SPEF and propagated clocks for the
+reference to hold. Against the Liberty models no reference pin is needed,
+since the models' arcs start at the block's clock pins. Sign-off picks its
+reference pin one corner at a time, so it may name another register, within
+the same fraction of a picosecond of the mean. ``make handoff`` reads each
+written file again in a session of its own and requires the worst setup and
+hold slack of the source constraints.
 
 ===========================  =======  =====  ==========================================
 File under build/handoff/    Grade    Mode   core_clk
@@ -362,8 +377,8 @@ wrote the file.
 | Database     | foyer_ftu.odb,                 | make finish        | routed database, and the same layout as DEF     |
 |              | foyer_ftu.def                  |                    |                                                 |
 +--------------+--------------------------------+--------------------+-------------------------------------------------+
-| SDC          | foyer_ftu_func_1410.sdc,       | make handoff       | constraints of both modes at each grade, from   |
-|              | foyer_ftu_shift_1410.sdc,      |                    | constraints/ with the grade fixed (section 2.4) |
+| SDC          | foyer_ftu_func_1410.sdc,       | make handoff       | constraints of both modes at each grade, as     |
+|              | foyer_ftu_shift_1410.sdc,      |                    | read on the routed block (section 2.4)          |
 |              | foyer_ftu_func_1500.sdc,       |                    |                                                 |
 |              | foyer_ftu_shift_1500.sdc       |                    |                                                 |
 +--------------+--------------------------------+--------------------+-------------------------------------------------+
