@@ -85,7 +85,7 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/settings.tcl $(FLOW_CONFIG) flow/c
                     flow/floorplan.tcl flow/macros.tcl flow/sites.tcl flow/pins.tcl flow/scan_swap.tcl $(FUNC_SDC)
 PDN_INPUTS       := $(BUILD_DIR)/floorplan.odb flow/settings.tcl $(FLOW_CONFIG) flow/common.tcl flow/pdn.tcl
 PLACE_INPUTS     := $(BUILD_DIR)/pdn.odb flow/settings.tcl $(FLOW_CONFIG) flow/common.tcl flow/place.tcl \
-                    flow/scan_stitch.tcl $(FUNC_SDC)
+                    flow/scan_stitch.tcl flow/read_registers.tcl flow/sites.tcl $(FUNC_SDC)
 
 $(BUILD_DIR)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -139,12 +139,14 @@ $(BUILD_DIR)/placed.def: $(BUILD_DIR)/place.sha
 # Picture, checks and early sign-off
 # ---------------------------------------------------------------------------
 
-PICTURE_PLACED ?= $(if $(filter foyer_ftu,$(CONFIG)),doc/layout_placed.png,doc/layout_placed_$(CONFIG).png)
+# The derivative's picture colours the registers by unit, to show where the lanes stand
+PICTURE_PLACED  ?= $(if $(filter foyer_ftu,$(CONFIG)),doc/layout_placed.png,doc/layout_placed_$(CONFIG).png)
+PICTURE_OPTIONS ?= $(if $(filter foyer_ftu,$(CONFIG)),,--units)
 
 picture: $(PICTURE_PLACED)
 
 $(PICTURE_PLACED): $(BUILD_DIR)/placed.def flow/picture.py
-	$(PYTHON) flow/picture.py $< $@ --macro-lef $(MACRO_LEF)
+	$(PYTHON) flow/picture.py $< $@ --macro-lef $(MACRO_LEF) $(PICTURE_OPTIONS)
 	@ls -l $@
 
 check-floorplan: $(PLACED_DIR)/placed.def

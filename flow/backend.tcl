@@ -196,6 +196,11 @@ proc report_ends {path} {
 proc set_route_layers {} {
     set_routing_layers -signal $::route_bottom-$::route_top -clock M6-$::route_top
     set_global_routing_layer_adjustment $::route_bottom-$::route_top 0.25
+    if {[info exists ::route_adjustments]} {
+        dict for {layer adjustment} $::route_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
 }
 
 # ---------------------------------------------------------------------------

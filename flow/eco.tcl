@@ -174,7 +174,7 @@ if {[llength $padding]} {
 
 # Sign-off's extraction puts some clock pins later at FF than the flow's does, so hold
 # at those pins is repaired with an allowance over the constraints' uncertainty. The
-# configuration gives it per gate and for the inset macros.
+# configuration gives it per gate and for the line-buffer and inset macros.
 proc gate_region {name} {
     if {[regexp {u_gate_([a-z]+).u_icg$} $name -> region]} { return $region }
     if {[regexp {g_lane\[(\d+)\].u_gate.u_icg$} $name -> lane]} { return lane$lane }
@@ -191,10 +191,12 @@ foreach inst [$block getInsts] {
             dict lappend allowance_groups $region [sta::db_to_sta_pin $iterm]
         }
     }
-    if {[[$inst getMaster] getName] eq $macro_master && [string match *u_inset_buffer* $name] &&
-        [dict exists $hold_allowance inset_macros]} {
-        dict lappend allowance_groups inset_macros [sta::db_to_sta_pin [$inst findITerm clk]]
-        incr inset_count
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        set group [expr {[string match *u_inset_buffer* $name] ? "inset_macros" : "line_macros"}]
+        incr inset_count [expr {$group eq "inset_macros"}]
+        if {[dict exists $hold_allowance $group]} {
+            dict lappend allowance_groups $group [sta::db_to_sta_pin [$inst findITerm clk]]
+        }
     }
 }
 set allowance_count [tcl::mathop::+ 0 {*}[lmap {group pins} $allowance_groups { llength $pins }]]

@@ -52,6 +52,30 @@ set site_pitch   [expr {$site_macros * $macro_width + ($site_macros - 1) * $pair
 # Off the grid, none of its pins has an access point for the router.
 set north_y      [expr {floor(($core_height - $macro_height) / $pin_pitch + 1e-6) * $pin_pitch}]
 
+# A tier turned upside down (MX or R180) puts its pins at the mirrored heights, so it
+# stands just above the bottom edge, where they meet the track grid again.
+if {![info exists south_orientations]} {
+    set south_orientations $macro_orientations
+}
+proc upside_down {orientation} {
+    expr {$orientation in {MX R180}}
+}
+proc flipped_south_y {} {
+    set master [[ord::get_db] findMaster $::macro_master]
+    set pin_y ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        break
+    }
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set track_y [ord::dbu_to_microns [lindex [$grid getGridY] 0]]
+    set offset [expr {fmod($track_y - ($::macro_height - $pin_y), $::pin_pitch)}]
+    expr {$offset < 0 ? $offset + $::pin_pitch : $offset}
+}
+set south_y 0.0
+
 # Macro placement
 # A site holds one macro or a back-to-back pair. In a pair the west macro has its pins
 # to the west and the east one to the east, and a small gap keeps the two macros' M4
@@ -66,8 +90,14 @@ foreach inst [$block getInsts] {
     if {$slot % $site_macros} {
         set x [on_sites [expr {$x + $macro_width + $pair_gap}]]
     }
-    set orientation [lindex $macro_orientations $slot]
-    set y [expr {$eye == 0 ? $north_y : 0.0}]
+    if {$eye == 0} {
+        set orientation [lindex $macro_orientations $slot]
+        set y $north_y
+    } else {
+        set orientation [lindex $south_orientations $slot]
+        set y [expr {[upside_down $orientation] ? [flipped_south_y] : 0.0}]
+        set south_y [expr {max($south_y, $y)}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     dict lappend pairs $eye,$pair $inst
@@ -98,14 +128,14 @@ dict for {key insts} $pairs {
 set sites [expr {$macro_count / 2 / $site_macros}]
 foreach eye {0 1} {
     set y1 [expr {$eye == 0 ? $north_y : 0.0}]
-    set y2 [expr {$eye == 0 ? $core_height : $macro_height}]
+    set y2 [expr {$eye == 0 ? $core_height : $south_y + $macro_height}]
     for {set pair 0} {$pair < $sites - 1} {incr pair} {
         set left  [lindex [dict get $extents $eye $pair] 1]
         set right [lindex [dict get $extents $eye [expr {$pair + 1}]] 0]
         add_blockage [expr {$left + $halo}] $y1 [expr {$right - $halo}] $y2 $channel_density
     }
 }
-set band_low  [expr {$macro_height + $halo}]
+set band_low  [expr {$south_y + $macro_height + $halo}]
 set band_high [expr {$north_y - $halo}]
 set corridor_low  [expr {$core_height / 2 - $corridor_height / 2}]
 set corridor_high [expr {$core_height / 2 + $corridor_height / 2}]

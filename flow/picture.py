@@ -16,6 +16,21 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+
 COLORS = {"background": (255, 255, 255), "cell": (200, 60, 50), "tap": (150, 150, 150), "macro": (50, 90, 190),
           "edge": (0, 0, 0)}
 
+# Colours by unit, for the registers, whose names keep their hierarchy; other cells are
+# drawn pale
+UNIT_COLORS = (
+    (r"g_lane\[0\]\.u_lane\.", (200, 40, 40)),
+    (r"g_lane\[1\]\.u_lane\.", (235, 150, 20)),
+    (r"g_lane\[2\]\.u_lane\.", (140, 40, 170)),
+    (r"g_lane\[3\]\.u_lane\.", (230, 100, 190)),
+    (r"g_eye\[\d\]\.u_line_buffer\.", (30, 150, 60)),
+    (r"g_eye\[\d\]\.u_inset_buffer\.", (20, 175, 195)),
+    (r"u_ingress\.", (130, 85, 40)),
+    (r"(g_lane\[\d\]\.u_stitch|u_packer)\.", (40, 40, 40)),
+)
+OTHER_REGISTER = (130, 130, 130)
+OTHER_CELL = (220, 220, 220)
+
 
 def sizes(platform, macro_lef):
     found = {}
@@ -45,6 +60,7 @@ def main():
     parser.add_argument("definition")
     parser.add_argument("output")
     parser.add_argument("--macro-lef", required=True)
+    parser.add_argument("--units", action="store_true", help="colour the registers by unit")
     args = parser.parse_args()
     definition, output = args.definition, args.output
     text = open(definition).read()
@@ -61,15 +77,26 @@ def main():
         for y in range(max(0, int((die[3] - y2) * scale)), min(height, max(int((die[3] - y1) * scale), int((die[3] - y2) * scale) + 1))):
             pixels[(y * WIDTH + left) * 3:(y * WIDTH + min(right, WIDTH)) * 3] = bytes(color) * (min(right, WIDTH) - left)
 
-    for kind in ("tap", "cell", "macro"):
+    # By units, the pale cells go first, so that no register is drawn over
+    def color_of(name, master, kind):
+        if not args.units or kind != "cell":
+            return COLORS[kind]
+        plain = name.replace("\\", "")
+        return next((c for pattern, c in UNIT_COLORS if re.match(pattern, plain)),
+                    OTHER_REGISTER if re.match(r"(S?DFF|SDF)", master) else OTHER_CELL)
+
+    for kind in ("tap", "pale", "cell", "macro"):
         for name, master, x, y, orient in COMPONENT.findall(section):
             width, tall = masters.get(master, (0.0, 0.0))
             found = "macro" if master.startswith("fakeram") else "tap" if master.startswith("TAPCELL") else "cell"
+            color = color_of(name, master, found)
+            if found == "cell" and color == OTHER_CELL:
+                found = "pale"
             if found != kind:
                 continue
             if orient in ("E", "W", "FE", "FW"):
                 width, tall = tall, width
-            fill(float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + tall, COLORS[kind])
+            fill(float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + tall, color)
     for x1, y1, x2, y2 in ((die[0], die[1], die[2], die[1] + 0.4), (die[0], die[3] - 0.4, die[2], die[3]),
                            (die[0], die[1], die[0] + 0.4, die[3]), (die[2] - 0.4, die[1], die[2], die[3])):
         fill(x1, y1, x2, y2, COLORS["edge"])

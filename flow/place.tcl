@@ -73,6 +73,12 @@ proc fix_beside_pin {port} {
 fix_beside_pin egr_row_strobe
 fix_beside_pin egr_frame_start
 
+# Line-buffer read registers, where the configuration places them
+if {[info exists read_register_channels]} {
+    source flow/sites.tcl
+    source flow/read_registers.tcl
+}
+
 # Global placement
 set_routing_layers -signal $route_bottom-$route_top
 global_placement -timing_driven -density $place_density

@@ -321,7 +321,8 @@ proc trunk_net {x} {
 # Regional gates
 # ---------------------------------------------------------------------------
 
-# A gate stands on the trunk at the centroid of its region's registers, within its zone,
+# A gate stands on the trunk at the centroid of its region's registers, within its zone
+# (the configuration's gate_zones may give a region another zone and side of the trunk),
 # with its clock pin on the trunk net. Its enable register stands beside it on a tap of
 # its own, so that the tree can give the register the latency of the other registers.
 proc centroid_x {icg_inst} {
@@ -353,6 +354,36 @@ proc x_groups {pins} {
     return $groups
 }
 
+# Repeaters along a spine, where the configuration sets spine_repeater_span: one every
+# span from the spine's driver toward its farthest tap on each side. Returns, for each
+# side, the nets of the driver and its repeaters in order of distance.
+proc spine_repeaters {region x y spine centers} {
+    set stages [dict create east [list $spine] west [list $spine]]
+    if {![info exists ::spine_repeater_span] || ![llength $centers]} {
+        return $stages
+    }
+    foreach side {east west} sign {1 -1} {
+        set reach [tcl::mathfunc::max 0.0 {*}[lmap center $centers { expr {$sign * ($center - $x)} }]]
+        set count [expr {int(ceil($reach / $::spine_repeater_span)) - 1}]
+        set input $spine
+        for {set i 1} {$i <= $count} {incr i} {
+            set input [tap $::spine_buffer clk_spine_${region}_${side}_$i \
+                [expr {$x + $sign * $i * $::spine_repeater_span}] $y $input]
+            spaced $input
+            dict lappend stages $side $input
+        }
+    }
+    return $stages
+}
+
+# Net of the spine stage that serves a tap at center
+proc spine_stage {stages x center} {
+    set side [expr {$center >= $x ? "east" : "west"}]
+    set nets [dict get $stages $side]
+    set index [expr {min([llength $nets] - 1, int(abs($center - $x) / ([info exists ::spine_repeater_span] ? $::spine_repeater_span : 1e9)))}]
+    lindex $nets $index
+}
+
 # The flops behind one gate reach up to 330 um along the band (the ingress gate also
 # clocks the line-buffer and inset-buffer write side), which the tree builder crossed
 # with up to seven levels of default-width wire. Each gate therefore drives a spine of
@@ -362,8 +393,13 @@ set spine_taps {}
 foreach {region prefix side} $gates {
     set icg [[dict get $gate_icg $region] getInst]
     set zone [dict get {ingress ingress lane0 laneA lane2 laneA lane1 laneB lane3 laneB inset inset packer packer} $region]
+    if {[info exists gate_zones] && [dict exists $gate_zones $region]} {
+        lassign [dict get $gate_zones $region] zone side
+    }
     set x [centroid_x $icg]
-    if {$zone eq "ingress"} {
+    if {$zone eq "core"} {
+        set x [expr {min(max($x, $core_x1 + 3.0), $core_x2 - 3.0)}]
+    } elseif {$zone eq "ingress"} {
         set x [expr {min($x, [lindex [dict get $span laneA] 0] - 2.0)}]
         set x [expr {max($x, $core_x1 + 3.0)}]
     } elseif {$zone eq "packer"} {
@@ -391,9 +427,11 @@ foreach {region prefix side} $gates {
     set spine [tap $spine_buffer clk_spine_$region [expr {$x + 2.0}] $y $gated]
     spaced $spine
     set spine_y [expr {$trunk_y + $side * $spine_offset}]
+    set groups [x_groups $pins]
+    set stages [spine_repeaters $region [expr {$x + 2.0}] $y $spine [dict keys $groups]]
     set k 0
-    foreach {center group} [x_groups $pins] {
-        set net [tap $spine_tap clk_tap_spine_${region}_$k $center $spine_y $spine]
+    foreach {center group} $groups {
+        set net [tap $spine_tap clk_tap_spine_${region}_$k $center $spine_y [spine_stage $stages [expr {$x + 2.0}] $center]]
         foreach it $group {
             $it connect $net
         }

@@ -146,7 +146,8 @@ def check_macros(report, conf, die, macros):
     report.check("macro count", len(macros) == count, f"{len(macros)} {conf['macro_master']} instances (expected {count})")
     row = float(conf["row_height"])
     site_macros = int(conf["site_macros"])
-    orientations = [DEF_ORIENTATION[name] for name in conf["macro_orientations"]]
+    orientations = {0: [DEF_ORIENTATION[name] for name in conf["macro_orientations"]]}
+    orientations[1] = [DEF_ORIENTATION[name] for name in conf.get("south_orientations", conf["macro_orientations"])]
     wrong = []
     tiers = {0: [], 1: []}
     for macro in macros:
@@ -158,11 +159,11 @@ def check_macros(report, conf, die, macros):
         x1, y1, x2, y2 = macro["box"]
         if eye == 0 and die[3] - y2 >= row:
             wrong.append(f"{macro['name']} is not flush with the north edge")
-        if eye == 1 and y1 - die[1] > 1e-3:
+        if eye == 1 and y1 - die[1] >= row:
             wrong.append(f"{macro['name']} is not flush with the south edge")
         if y2 - y1 < x2 - x1:
             wrong.append(f"{macro['name']} is not upright")
-        expected = orientations[index] if index < len(orientations) else "?"
+        expected = orientations[eye][index] if index < len(orientations[eye]) else "?"
         if macro["orient"] != expected:
             wrong.append(f"{macro['name']} is {macro['orient']}, expected {expected}")
         tiers.setdefault(eye, []).append((x1, index, macro))
@@ -188,30 +189,34 @@ def check_keepouts(report, conf, macros, cells):
                  f"{len(intruders)} cells within {halo:g} um of a macro" + (f", first {intruders[0]}" if intruders else ""))
 
 
-def check_density(report, conf, macros, cells):
+def check_density(report, conf, die, macros, cells):
     limit = float(conf["channel_density"]) / 100
-    north = [m["box"] for m in macros if m["box"][1] > 0]
-    south = [m["box"] for m in macros if m["box"][1] == 0]
+    middle = (die[1] + die[3]) / 2
+    north = [m["box"] for m in macros if m["box"][1] > middle]
+    south = [m["box"] for m in macros if m["box"][1] < middle]
     halo = float(conf["macro_halo"])
     site_macros = int(conf["site_macros"])
     regions = []
     for name, boxes in (("north", north), ("south", south)):
         boxes = sorted(boxes)
         sites = [boxes[k:k + site_macros] for k in range(0, len(boxes), site_macros)]
-        for left, right in zip(sites[:-1], sites[1:]):
+        for index, (left, right) in enumerate(zip(sites[:-1], sites[1:])):
             left, right = left[-1], right[0]
-            regions.append((f"{name} channel", (left[2] + halo, left[1], right[0] - halo, left[3])))
+            regions.append((f"{name} channel {index}-{index + 1}", (left[2] + halo, left[1], right[0] - halo, left[3])))
     if north and south:
         regions.append(("band", (min(b[0] for b in south), max(b[3] for b in south) + halo,
                                  max(b[2] for b in north), min(b[1] for b in north) - halo)))
     worst = (0.0, "")
+    shares = []
     for name, region in regions:
         used = sum(overlap(c["box"], region) for c in cells)
         share = used / ((region[2] - region[0]) * (region[3] - region[1]))
         worst = max(worst, (share, name))
+        shares.append((name, region, share))
     expected = 2 * (int(conf["macro_count"]) // 2 // site_macros - 1) + 1
     report.check("channel density", len(regions) == expected and worst[0] < limit,
                  f"{len(regions)} regions, densest {worst[1]} at {100 * worst[0]:.1f}% (limit {100 * limit:.0f}%)")
+    return shares
 
 
 def check_pins(report, conf, die, pins):
@@ -343,6 +348,7 @@ def main():
     parser.add_argument("--def", dest="definition", required=True)
     parser.add_argument("--settings", required=True, nargs="+",
                         help="the flow's settings and the configuration's, in that order")
+    parser.add_argument("--densities", action="store_true", help="list the cell density of every channel")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                                                              os.path.expandvars("$FLOW_HOME/platforms/asap7")))
     args = parser.parse_args()
@@ -362,13 +368,19 @@ def main():
     check_outline(report, conf, die, components)
     check_macros(report, conf, die, macros)
     check_keepouts(report, conf, macros, cells)
-    check_density(report, conf, macros, cells)
+    shares = check_density(report, conf, die, macros, cells)
     supplies = [p for p in pins if p["supply"]]
     signals = [p for p in pins if not p["supply"]]
     check_pins(report, conf, die, signals)
     check_layers(report, conf, signals, supplies, special, routed)
     check_scan(report, components)
     check_chains(report, conf, nets, components)
+    if args.densities:
+        print()
+        print(f"{'region':<20} {'x from':>8} {'x to':>8} {'y from':>8} {'y to':>8} {'density':>8}")
+        for name, (x1, y1, x2, y2), share in shares:
+            print(f"{name:<20} {x1:>8.1f} {x2:>8.1f} {y1:>8.1f} {y2:>8.1f} {100 * share:>7.1f}%")
+        print()
     print(f"{'FLOORPLAN CHECK FAILED' if report.failures else 'FLOORPLAN CHECK PASSED'} ({report.failures} failed)")
     return 1 if report.failures else 0
 

@@ -7,10 +7,11 @@ import sys
 
 GATED = ["ingress", "lane0", "lane1", "lane2", "lane3", "inset", "packer"]
 REGIONS = GATED + ["ungated"]
+MACROS = ["line_macros", "inset_macros"]
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 HEADER = re.compile(r"^parasitics (\S+)$")
-ARRIVAL = re.compile(rf"^({'|'.join(REGIONS)})\s+{NUMBER}\s+{NUMBER}\s+(\S+)$")
+ARRIVAL = re.compile(rf"^({'|'.join(REGIONS + MACROS)})\s+{NUMBER}\s+{NUMBER}\s+(\S+)$")
 
 
 def parse(path):
@@ -46,7 +47,7 @@ def compare(flow, signoff):
                          f"sign-off's (first {example})")
 
     # Per pin: nominal, early and late difference, sign-off minus flow
-    deltas = {region: [] for region in REGIONS}
+    deltas = {region: [] for region in REGIONS + MACROS}
     for pin, (region, early, late) in flow.items():
         other_region, other_early, other_late = signoff[pin]
         if other_region != region:
@@ -79,11 +80,11 @@ def main():
     print("Rising core_clk arrival at the flop clock pins at FF, in ps. Arrivals are nominal, the")
     print("mean of early and late, and the difference is sign-off's minus the flow's.")
     print()
-    print(f"{'region':<8} {'flops':>6} {'flow':>8} {'sign-off':>9} {'min':>7} {'mean':>7} {'max':>7}")
-    for region in REGIONS:
+    print(f"{'region':<12} {'pins':>6} {'flow':>8} {'sign-off':>9} {'min':>7} {'mean':>7} {'max':>7}")
+    for region in REGIONS + [group for group in MACROS if deltas[group]]:
         rows = deltas[region]
         nominal = [row[0] for row in rows]
-        print(f"{region:<8} {len(rows):>6} {sum(row[4] for row in rows) / len(rows):>8.1f} "
+        print(f"{region:<12} {len(rows):>6} {sum(row[4] for row in rows) / len(rows):>8.1f} "
               f"{sum(row[5] for row in rows) / len(rows):>9.1f} {min(nominal):>7.2f} "
               f"{sum(nominal) / len(nominal):>7.2f} {max(nominal):>7.2f}")
     print()
@@ -110,6 +111,22 @@ def main():
     print()
     print(f"Smallest early difference over every flop: {earliest[1]:.2f} ps at {earliest[3]}")
     print()
+
+    # Macros are written from the ingress region and addressed from several, so a hold
+    # path into one loses its latest capture shift less the earliest launch shift of any
+    # flop
+    groups = [group for group in MACROS if deltas[group]]
+    if groups:
+        flops = [row for region in REGIONS for row in deltas[region]]
+        launch = min(row[1] for row in flops)
+        print("Hold allowance at the macros, in ps: the largest late difference at their clock pins less")
+        print("the smallest early difference of any flop.")
+        print()
+        print(f"{'macros':<12} {'capture':>8} {'launch':>8} {'allowance':>10}  capture pin")
+        for group in groups:
+            capture = max(deltas[group], key=lambda row: row[2])
+            print(f"{group:<12} {capture[2]:>8.2f} {launch:>8.2f} {capture[2] - launch:>10.2f}  {capture[3]}")
+        print()
     print(f"PASS extraction gap: worst hold allowance {worst[1]:.2f} ps, behind the {worst[0]} gate")
     return 0
 

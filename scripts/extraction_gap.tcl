@@ -81,8 +81,24 @@ dict for {name pin} $flops {
     set region [expr {[dict exists $region_of $name] ? [dict get $region_of $name] : "ungated"}]
     puts $file [format "%-8s %9.3f %9.3f %s" $region $early $late [get_full_name $pin]]
 }
+
+# Macro clock pins, as the line-buffer and the inset macros
+set macros 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set group [expr {[string match *u_inset_buffer* [plain_name $inst]] ? "inset_macros" : "line_macros"}]
+    with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+    set head "(core_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "extraction gap: no arrival of core_clk at [get_full_name $pin]"
+    }
+    puts $file [format "%-12s %9.3f %9.3f %s" $group $early $late [get_full_name $pin]]
+    incr macros
+}
 close $file
-puts "extraction gap: [dict size $flops] clock pins written to $output"
+puts "extraction gap: [dict size $flops] flop and $macros macro clock pins written to $output"
 
 # ---------------------------------------------------------------------------
 # Hold into the trunk ends

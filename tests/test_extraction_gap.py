@@ -10,6 +10,8 @@ import tempfile
 FLOW = "tests/cases/extraction_gap_flow.txt"
 SIGNOFF = "tests/cases/extraction_gap_signoff.txt"
 TRUNCATED = "tests/cases/extraction_gap_truncated.txt"
+MACROS_FLOW = "tests/cases/extraction_gap_macros_flow.txt"
+MACROS_SIGNOFF = "tests/cases/extraction_gap_macros_signoff.txt"
 
 
 def run(flow, signoff):
@@ -25,6 +27,14 @@ def main():
         print("FAIL: the good arrivals do not give 7.25 ps behind the ingress gate")
         return 1
 
+    # Macro clock pins: inset 4.20 ps late against -0.95 ps early at the row control
+    code, output = run(MACROS_FLOW, MACROS_SIGNOFF)
+    if code != 0 or not any(line.split()[:4] == ["inset_macros", "4.20", "-0.95", "5.15"] for line in output.splitlines()
+                            if line.strip()):
+        print(output)
+        print("FAIL: the macro arrivals do not give 5.15 ps at the inset macros")
+        return 1
+
     lines = open(SIGNOFF).read().splitlines()
     flow_lines = open(FLOW).read().splitlines()
     without_inset = [line for line in lines if not line.startswith("inset ")]
@@ -32,6 +42,7 @@ def main():
         "missing pin": (flow_lines, [line for line in lines if "crc_q[1]" not in line]),
         "empty region": ([line for line in flow_lines if not line.startswith("inset ")], without_inset),
         "region changed": (flow_lines, [line.replace("lane3  ", "lane2  ") for line in lines]),
+        "macro only once": (open(MACROS_FLOW).read().splitlines(), lines),
     }
     failures = 0
     with tempfile.TemporaryDirectory() as folder:

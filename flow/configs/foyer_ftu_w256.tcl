@@ -24,11 +24,46 @@ set site_macros       1
 set line_buffer_index {0 g_slot 1}
 set inset_index       {5 g_bank 1}
 
-# Orientation by index: R0 puts the pins to the west, MY to the east
-set macro_orientations {MY R0 MY R0 MY R0 MY}
+# Orientation by index, north tier and south tier. R0 puts the pins to the west and MY
+# to the east. The row macros all face east, so that channels 0-1 to 4-5 each take one
+# pin edge: with sites 2 and 3 facing each other, channel 2-3 overflowed (run 027). The
+# inset banks face each other across channel 5-6, next to the stitch and packer zone.
+# The south tier stands upside down (R180, MX), so that the read data pins, which fill
+# the lower 37 um of the pin edge, face the band in both tiers.
+set macro_orientations {MY MY MY R0 R0 MY R0}
+set south_orientations {R180 R180 R180 MX MX R180 MX}
 
 # Columns that the trunk's gates and SRAM taps serve, by index
-set macro_columns {laneA {0 2} laneB {3 4} inset {5 6}}
+set macro_columns {laneA {0 1} laneB {2 4} inset {5 6}}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# Both lanes of an eye read every row macro of its tier, so every read bit must reach
+# both lanes, and nothing in the netlist ties a lane to one part of the tier: free
+# placement put lanes in the other eye's tier. The read registers of both lanes are
+# therefore placed first, in the three middle channels of the row macros (channel k
+# lies between sites k and k+1), so that each read bit travels once to one place, which
+# both lanes' registers of that bit share. Lane A's logic gathers west of them and lane
+# B's east. Split by lane (A in channels 0-1 and 1-2, B in 2-3 and 3-4) the read words
+# crossed site 2 to reach both lanes, and all in channel 2-3 they crowded it (run 027):
+# both overflowed on M6 over the macros.
+set read_register_pattern  {^g_eye\[(\d)\]\.u_line_buffer\.g_half\[(\d)\]\.word_q\[(\d)\]\[(\d+)\]}
+set read_register_channels {1 2 3}
+set read_register_half     120
+set read_register_fill     0.7
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Over the macros M6 is the only horizontal signal layer, and it carries the tier's
+# 240-bit write bus and its read buses. It holds no cell pins, so the global router
+# keeps 10% of its tracks in reserve there rather than the 25% of the other layers.
+# With 25% the placement of run 027 left 3,985 edges of overflow, nearly all on M6
+# over the middle macros, and with 10% 54.
+set route_adjustments {M6 0.10}
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -52,6 +87,15 @@ set scan_regions   {core_clk {ingress lane2 packer inset lane0 lane1 lane3 ungat
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
+
+# The ingress region reaches from the west zone to the inset banks: its write side and
+# the row slots' state and left neighbour registers stand by the read registers and the
+# row control. From a gate in the west zone its spine ran some 400 um east, after the
+# trunk's west half, and its far taps came 100 ps later than any other region's (run
+# 027). Its gate therefore stands at the centroid of its registers, north of the trunk,
+# and a repeater every 100 um along a spine cuts the far taps' wire delay.
+set gate_zones          {ingress {core 1}}
+set spine_repeater_span 100.0
 
 # The SRAMs' taps aim this far ahead of the registers, for the 50 ps hold of the macro
 # inputs (typical-only model)
