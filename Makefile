@@ -183,7 +183,7 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
-.PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci ci-layout ci-signoff digests
+.PHONY: model-test bench-run signoff-function signoff-full signoff own-checks ci digests
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -227,30 +227,38 @@ signoff: clean
 	$(MAKE) equivalence THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 	$(MAKE) signoff-full
 
-# Continuous integration. Once placed, the flow goes on to detailed routing, its gates
-# and the equivalence proof on cores 0 to 7, while the function checks and early
-# sign-off of both grades run on cores 8 to 14.
-CI_SIGNOFF_CPUS := 8-14
+# Continuous integration. The flows of both configurations run through detailed
+# routing, the ECO stage and their gates side by side, while the function checks of
+# both run on the last three cores.
+CI_THREADS          := 6
+CI_CPUS_foyer_ftu   := 0-5
+CI_CPUS_foyer_ftu_w256 := 6-11
+CI_FUNCTION_CPUS    := 12-14
+
+.PHONY: ci-tests ci-function flow-gate
 
 ci:
 	$(MAKE) model-test
-	$(MAKE) place THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
-	$(MAKE) -j 2 ci-layout ci-signoff
+	$(MAKE) ci-tests
+	$(MAKE) -j 3 ci-layout-foyer_ftu ci-layout-foyer_ftu_w256 ci-function
 
-ci-layout:
-	$(MAKE) finish THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
-	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
-	$(MAKE) check-floorplan
+ci-tests:
 	$(MAKE) check-floorplan-test
-	$(MAKE) check-bumps
 	$(PYTHON) tests/test_flow_gate.py
 	$(PYTHON) tests/test_gds_digest.py
 	$(MAKE) test-backend
-	$(MAKE) equivalence THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 
-ci-signoff:
-	taskset -c $(CI_SIGNOFF_CPUS) $(MAKE) signoff-function SIGNOFF_JOBS=3
-	taskset -c $(CI_SIGNOFF_CPUS) $(MAKE) early-run THREADS=3
+ci-layout-%:
+	$(MAKE) CONFIG=$* finish THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
+	$(MAKE) CONFIG=$* flow-gate check-floorplan check-bumps
+	$(MAKE) CONFIG=$* equivalence THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
+
+ci-function:
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) CONFIG=foyer_ftu signoff-function SIGNOFF_JOBS=3
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) CONFIG=foyer_ftu_w256 signoff-function SIGNOFF_JOBS=3
+
+flow-gate:
+	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
 
 # Digests that a rebuild of a release is compared with; the GDS's write dates are cleared
 digests: $(BACKEND_DIR)/$(TOP).gds
