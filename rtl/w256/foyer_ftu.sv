@@ -619,4 +619,169 @@ module foyer_ftu #(
              && {1'b0, egress_beat} == {$past(read_address[8*n +: 8], 17) - {1'b0, row_pairs}, 4'd0} - 12'd4));
   end
 
+  // -------------------------------------------------------------------------
+  // Assertions: rows decided from the pins, and each lane's reads in a row
+  // -------------------------------------------------------------------------
+  // A second row decision is made here from the strobe pins and the pending
+  // configuration, so that a row that is decided but never sent is caught
+  // as well as a packet that leaves unasked. row_tick counts the cycles
+  // after the strobe edge k, and the header is on the port in cycle k+23.
+  logic        check_strobe;
+  logic        check_frame;
+  logic        check_reset;
+  logic        check_first;
+  logic [10:0] check_gap;
+  logic [12:0] check_number;
+  logic        check_pending;
+  logic        check_started;
+  logic        check_enable;
+  logic [11:0] check_first_active;
+  logic [11:0] check_active_rows;
+  logic [10:0] check_lane_pixels;
+
+  logic               strobe_seen;
+  logic               accept_seen;
+  logic               apply_seen;
+  logic [12:0]        number_next;
+  logic               started_next;
+  logic               enable_next;
+  logic [11:0]        first_active_next;
+  logic [11:0]        active_rows_next;
+  logic [10:0]        lane_pixels_next;
+  logic signed [13:0] offset_next;
+  logic               send_next;
+
+  logic        row_open;
+  logic [11:0] row_tick;
+  logic [11:0] row_output;
+  logic [10:0] row_pixels;
+  logic [6:0]  first_word_b;
+  logic        row_end;
+  logic [7:0]  lane_reads [LANES];
+
+  always_ff @(posedge core_clock) begin
+    check_strobe <= egr_row_strobe;
+    check_frame  <= egr_frame_start;
+    check_reset  <= core_reset;
+  end
+
+  // acceptance, row number and applied configuration of interface 3.3
+  assign strobe_seen = check_strobe & ~check_reset;
+  assign accept_seen = strobe_seen & (check_first | (check_gap >= 11'd2000));
+  assign apply_seen  = accept_seen & (check_frame | check_pending);
+
+  always_comb begin
+    if (check_frame) begin
+      number_next = '0;
+    end else if (check_number == 13'h1FFF) begin
+      number_next = check_number;
+    end else begin
+      number_next = check_number + 13'd1;
+    end
+    started_next      = check_started | apply_seen;
+    enable_next       = apply_seen ? pending_enable : check_enable;
+    first_active_next = apply_seen ? pending_first_active : check_first_active;
+    active_rows_next  = apply_seen ? pending_active_rows : check_active_rows;
+    lane_pixels_next  = apply_seen ? {pending_lane_pixels[10:4], 4'd0} : check_lane_pixels;
+    offset_next       = $signed({1'b0, number_next}) - $signed({2'b00, first_active_next});
+    send_next         = accept_seen && started_next && enable_next && !offset_next[13]
+                        && (offset_next[12:0] < {1'b0, active_rows_next});
+  end
+
+  assign first_word_b = row_pixels[10:4];
+  assign row_end     = row_open && (row_tick == {1'b0, row_pixels} + 12'd24);
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      check_first        <= 1'b1;
+      check_gap          <= '0;
+      check_number       <= '0;
+      check_pending      <= 1'b0;
+      check_started      <= 1'b0;
+      check_enable       <= 1'b0;
+      check_first_active <= 12'd8;
+      check_active_rows  <= 12'd3840;
+      check_lane_pixels  <= 11'd1920;
+      row_open           <= 1'b0;
+      row_tick           <= '0;
+    end else begin
+      if (accept_seen) begin
+        check_first <= 1'b0;
+        check_gap   <= 11'd1;
+      end else if (check_gap != 11'h7FF) begin
+        check_gap <= check_gap + 11'd1;
+      end
+
+      if (strobe_seen) begin
+        check_number       <= number_next;
+        check_started      <= started_next;
+        check_enable       <= enable_next;
+        check_first_active <= first_active_next;
+        check_active_rows  <= active_rows_next;
+        check_lane_pixels  <= lane_pixels_next;
+        check_pending      <= apply_seen ? 1'b0 : (check_pending | check_frame);
+      end
+
+      if (send_next) begin
+        row_open   <= 1'b1;
+        row_tick   <= 12'd1;
+        row_output <= offset_next[11:0];
+        row_pixels <= lane_pixels_next;
+      end else if (row_end) begin
+        row_open <= 1'b0;
+      end else if (row_open) begin
+        row_tick <= row_tick + 12'd1;
+      end
+    end
+
+    for (int n = 0; n < LANES; n++) begin
+      if (send_next) begin
+        lane_reads[n] <= '0;
+      end else if (read_now[n]) begin
+        lane_reads[n] <= lane_reads[n] + 8'd1;
+      end
+    end
+  end
+
+  // header of every decided row, and no other
+  assert property (@(posedge core_clock) disable iff (!depth_check)
+    (row_open && row_tick == 12'd23)
+      |-> (egr_valid && egr_sop && egr_data[11:0] == row_output && egr_data[30:20] == row_pixels));
+
+  assert property (@(posedge core_clock) disable iff (!depth_check)
+    egr_sop |-> (row_open && row_tick == 12'd23));
+
+  assert property (@(posedge core_clock) disable iff (!depth_check)
+    row_end |-> (egr_valid && egr_eop));
+
+  // Lane A reads words 0 to q and lane B words q to 2q, each once and in
+  // order, so a read that never happens fails at the row end.
+  for (genvar n = 0; n < LANES; n++) begin : g_row_reads
+    logic [7:0] first_word;
+
+    assign first_word = (n % 2 == 0) ? 8'd0 : {1'b0, first_word_b};
+
+    assert property (@(posedge core_clock) disable iff (!depth_check)
+      read_now[n] |-> (row_open && read_address[8*n +: 8] == first_word + lane_reads[n]));
+
+    assert property (@(posedge core_clock) disable iff (!depth_check)
+      row_end |-> (lane_reads[n] == {1'b0, first_word_b} + 8'd1));
+
+    // read register ticks: capture after each read, upper half moved down
+    // at 16m+13 for m < q
+    assert property (@(posedge core_clock) disable iff (!depth_check)
+      read_capture[n] == $past(read_now[n]));
+
+    assert property (@(posedge core_clock) disable iff (!depth_check)
+      read_advance[n] == (row_open && row_tick[3:0] == 4'd13 && row_tick < {1'b0, row_pixels}));
+
+    // apron: lane B's left neighbour loads at k+8, and both lanes take
+    // their apron at k+9 and their first word at k+10
+    assert property (@(posedge core_clock) disable iff (!depth_check)
+      read_apron[n] == (row_open && row_tick == ((n % 2 == 0) ? 12'd9 : 12'd8)));
+
+    assert property (@(posedge core_clock) disable iff (!depth_check)
+      (row_open && (row_tick == 12'd9 || row_tick == 12'd10)) |-> word_load[n]);
+  end
+
 endmodule

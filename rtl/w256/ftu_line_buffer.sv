@@ -163,6 +163,21 @@ module ftu_line_buffer #(
 
     assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_a && read_b));
     assert property (@(posedge clk) disable iff (reset !== 1'b0) !((read_a || read_b) && write_hit));
+
+    // each lane read reaches the macro pins of every slot it selects
+    for (genvar h = 0; h < 2; h++) begin : g_pins
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        (read_now[h] && read_slots[5*h + s])
+          |-> (u_sram.ce && !u_sram.we && u_sram.addr == read_address[8*h +: 8]));
+    end
+  end
+
+  // both lanes read the slots of the four source rows
+  for (genvar h = 0; h < 2; h++) begin : g_slots
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      read_now[h]
+        |-> (read_slots[5*h +: 5] == (slot_select[4:0] | slot_select[9:5] | slot_select[14:10] | slot_select[19:15])
+             && read_select[20*h +: 20] == slot_select));
   end
 
   // -------------------------------------------------------------------------
@@ -202,6 +217,14 @@ module ftu_line_buffer #(
         end else if (read_apron[h] && h == 1) begin
           word_q[j][119:90] <= left[j];
         end
+      end
+    end
+
+    // lane B's left neighbour is in pixel 3 in the cycle after its load
+    if (h == 1) begin : g_apron
+      for (genvar j = 0; j < 4; j++) begin : g_row
+        assert property (@(posedge clk) disable iff (reset !== 1'b0)
+          read_apron[1] |=> (word_q[j][119:90] == $past(left[j])));
       end
     end
 
