@@ -472,4 +472,31 @@ module ftu_ingress (
   assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
     (issue && header_periphery && edge_step) |-> (beat_index == last_beat));
 
+  // An entry holds word 2n of its beat in the lower half and word 2n+1 in
+  // the upper half, and a write takes each half from the head entry.
+  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+    $past(push && !tail_select)
+      |-> (entry0 == {$past(ing_last), $past(ing_data[247:128]), $past(ing_data[119:0])}));
+
+  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+    $past(push && tail_select)
+      |-> (entry1 == {$past(ing_last), $past(ing_data[247:128]), $past(ing_data[119:0])}));
+
+  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+    $past(issue && !(header_periphery && edge_step))
+      |-> (write_address == $past(beat_index)
+           && write_data[119:0] == $past(head_select ? entry1[119:0] : entry0[119:0])
+           && write_data[239:120] == $past(head_select ? entry1[239:120] : entry0[239:120])));
+
+  // the apron write holds eight copies of the last pixel of the last beat
+  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+    $past(issue && header_periphery && edge_step)
+      |-> (write_address == $past(lane_words)
+           && write_data == {8{$past(head_select ? entry1[239:210] : entry0[239:210])}}));
+
+  // the left neighbour is written from beat LP/16-1 alone
+  assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+    $past(issue)
+      |-> (write_left == $past(header_periphery && !edge_step && {beat_index, 1'b0} == lane_words - 8'd2)));
+
 endmodule
