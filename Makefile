@@ -270,5 +270,40 @@ clean:
 
 FORCE:
 
+# ---------------------------------------------------------------------------
+# Directed tests of the wide-memory derivative
+# ---------------------------------------------------------------------------
+
+# Each test is built on its own with the derivative's RTL and passes when its
+# log ends in TEST PASS with no failure or assertion message.
+W256_DIRECTED     := lp24 late48
+W256_DIRECTED_DIR ?= build/w256/directed
+W256_RTL          ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/foyer_ftu_w256.json"))["files"]))')
+W256_TEST_FILES   := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+                     tb/fakeram7_256x256.sv tb/ftu_ref_pkg.sv tests/w256/ftu_directed_host.sv
+
+.PHONY: w256-directed
+w256-directed:
+	@mkdir -p $(W256_DIRECTED_DIR)
+	@failed=0; \
+	for test in $(W256_DIRECTED); do \
+	  log=$(W256_DIRECTED_DIR)/$$test.log; \
+	  if ! $(PIN) verilator --binary --timing -j $(THREADS) --Mdir $(W256_DIRECTED_DIR)/$$test -o V$$test \
+	      --top-module $${test}_tb --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-style \
+	      $(W256_TEST_FILES) $(W256_RTL) tests/w256/$${test}_tb.sv > $(W256_DIRECTED_DIR)/$$test.build.log 2>&1; then \
+	    echo "FAIL $$test: build, see $(W256_DIRECTED_DIR)/$$test.build.log"; \
+	    failed=1; \
+	    continue; \
+	  fi; \
+	  $(PIN) $(W256_DIRECTED_DIR)/$$test/V$$test > $$log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "TEST PASS $$test" ] && ! grep -q -E 'TEST FAIL|%Error|Assertion failed' $$log; then \
+	    echo "PASS $$test"; \
+	  else \
+	    echo "FAIL $$test: $$(grep -m 1 -E 'TEST FAIL|%Error|Assertion' $$log || tail -n 1 $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 include flow/backend.mk
 include eco/eco.mk
