@@ -42,7 +42,9 @@ fast       1.5 GHz (667 ps)             ``signoff/foyer_ftu_1500.toml``
 The grade changes core_clk alone. Every cycle count at the ports is the same in
 both grades: D_ROW of 24 cycles, the read-to-port depth of 16 cycles (17 for
 the apron word) against the limit of 18 (section 4), and the 64-cycle commit
-window of the descriptor swap (section 6).
+window of the descriptor swap (section 6). The derivative of section 14 keeps
+D_ROW and the commit window, but its depths differ between its two lanes and
+are given in section 14.5.
 
 2 Rates
 =======
@@ -808,6 +810,15 @@ table.
 +------------------------------------------------------+----------------------------------------------------------+
 | Control output unknown after reset                   | four-state simulation after each reset                   |
 +------------------------------------------------------+----------------------------------------------------------+
+| LANE_PIXELS written as 16k+8 in the derivative       | directed test lp24 (section 14.9)                        |
++------------------------------------------------------+----------------------------------------------------------+
+| Late periphery row written under the lane reads of   | directed test late48 (section 14.9)                      |
+| its slot in the derivative                           |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
+| Line-buffer read that never happens, misplaced       | RTL assertions of the derivative, in every bench run     |
+| apron, or decided row that is not sent, in the       | (section 14.5)                                           |
+| derivative                                           |                                                          |
++------------------------------------------------------+----------------------------------------------------------+
 
 14 Wide-memory derivative
 =========================
@@ -839,8 +850,8 @@ Unit in ``rtl/w256/``       Change against the mission unit
 ``ftu_inset_buffer``        one macro per bank, whole-word reads every 8 cycles
 ``ftu_row_control``         16-cycle read schedule, LP rounded to a multiple of 16
 ``ftu_ingress``             one write per beat, 240-bit write bus
-``foyer_ftu``               connections of the above, depth checks on all four
-                            lanes
+``foyer_ftu``               connections of the above, depth, read and row checks
+                            on all four lanes
 ==========================  ==========================================================
 
 14.2 Memories
@@ -888,19 +899,21 @@ first. Each lane keeps its word in its own read register and shows the lane one
 half at a time, so the lane datapath (``ftu_lane``) sees the same 128-bit words
 at the same cycles as in the mission configuration. Cycles are counted from the
 strobe as in section 4, and a register that loads in a cycle holds the new
-value from the next one. The frame of word m (m from 1 to q) is given in the
-following table.
+value from the next one. The frame of word m is given in the following table.
 
-===========  ===============================================================
-Cycle        Action
-===========  ===============================================================
-k+16m+3      lane B reads word q+m from its eye's four row macros
-k+16m+4      lane A reads word m, and lane B's read register loads
-k+16m+5      lane A's read register loads
-k+16m+6      both lanes take the lower half (pixels 0 to 3 of the word)
-k+16m+13     both read registers move their upper half down
-k+16m+14     both lanes take the upper half (pixels 4 to 7)
-===========  ===============================================================
+===========  ===========  ===============================================================
+Cycle        m            Action
+===========  ===========  ===============================================================
+k+16m+3      1 to q       lane B reads word q+m from its eye's four row macros
+k+16m+4      1 to q       lane A reads word m, and lane B's read register loads
+k+16m+5      1 to q       lane A's read register loads
+k+16m+6      1 to q       both lanes take the lower half (pixels 0 to 3 of the word)
+k+16m+13     1 to q-1     both read registers move their upper half down
+k+16m+14     1 to q-1     both lanes take the upper half (pixels 4 to 7)
+===========  ===========  ===============================================================
+
+The last frame (m = q) has no upper half. Lane A needs only the lower half of
+word q, its right neighbours, and lane B only that of the right apron word 2q.
 
 Lane B's read register thus holds the earlier read one cycle longer than lane
 A's does, which is the only difference between the lanes in steady state. The
@@ -925,12 +938,15 @@ Line-buffer read register, lane A (4 x 240)  lane A's gate        k+8, k+16m+5
 Line-buffer read register, lane B (4 x 240)  lane B's gate        k+9, k+16m+4
 Left-neighbour register (5 x 30 per eye)     ingress gate         with its beat
 Inset lane word (240 per lane)               inset gate           a cycle after a read
-Inset write register (240 per eye)           free-running tree    with each write
+Inset write register (249 per eye)           free-running tree    every cycle
 ===========================================  ===================  ====================
 
 The read registers sit at the macro pins, on the gated clock of the lane that
 they feed, as in the mission configuration. The macro clock pins stay on the
-free-running tree.
+free-running tree. The inset write register holds the bank, address and data
+of the write bus and has no enable, so it follows every periphery and inset
+beat of either eye. A registered write flag marks the cycles in which it
+writes its eye's bank.
 
 14.4 Row start
 --------------
@@ -978,6 +994,16 @@ checks every read of all four lanes against this table with assertions, in
 every bench run, and also checks D_ROW on every row. The checks take lane B's
 first word q from the pixels field of the row's header.
 
+The top also decides from the strobe pins and the pending configuration which
+rows must be sent (*FOYER-FTU interface*, sections 3.3 and 3.4). Its
+assertions require, for each such row and for no other, the header in cycle
+k+23 with the row and pixels fields and the CRC beat in cycle k+LP+24. Each
+lane must read exactly q+1 words in order (0 to q for lane A, q to 2q for
+lane B), and every read must reach the pins of the macros of the four source
+rows. The read register cycles of sections 14.3 and 14.4 are checked too:
+capture a cycle after each read, the upper-half moves, lane B's left
+neighbour at k+8, the aprons at k+9 and the first word at k+10.
+
 14.6 Write path
 ---------------
 
@@ -986,9 +1012,18 @@ writes one payload beat as one word: beat w of a periphery packet to word w of
 its slot, and beat w of an inset packet to word w of its bank. The last
 periphery beat is issued twice, and the second issue writes the right apron.
 The beat that holds pixel LP/2-1 (beat LP/16-1) also loads the slot's
-left-neighbour register. An assertion in ``ftu_ingress`` checks at every write
-that both halves of the word come from the payload beat whose number is the
-write address.
+left-neighbour register.
+
+Assertions in ``ftu_ingress`` follow each word from the port to the write bus.
+A skid entry must hold word 2n of its beat in its lower half and word 2n+1 in
+its upper half, as received. Each entry carries the number of its beat in the
+packet, and at every issue the head entry's number must equal the write
+address. The write bus must then carry both halves of that entry, the apron
+write must carry eight copies of pixel 7 of the last beat to word LP/8, and
+only the write of beat LP/16-1 may load the left-neighbour register. What the
+macros and the left-neighbour registers hold after the write bus is not
+asserted. A wrong word shows as wrong pixels in the testbench's compare, and
+the directed test ``late48`` reads the words back for one row (section 14.9).
 
 The ingress takes at most two beats in three cycles, and 7 cycles pass between
 the last write of a packet and the first write of the next. The periphery
@@ -1025,3 +1060,31 @@ schedule.
 
 The derivative keeps the outline, the pins and their edges, the trunk and the
 regions of section 10.
+
+14.9 Directed tests
+-------------------
+
+The testbench's runs apply LP of 16, 32 and 1920 only, and in none of them is
+an ingress write held back for a lane read. Two directed tests of the
+derivative cover these cases. Each builds with the derivative's RTL and the
+behavioural macro model, checks every row packet against the testbench's
+reference functions (header, D_ROW, beat count, CRC and the pixels of every
+eye not marked as underrun) and ends with TEST PASS or TEST FAIL.
+``make w256-directed`` builds and runs both and fails if either fails. The
+tests are given in the following table.
+
+==========  ==============================================  ==================================================
+Test        Case                                            Further checks
+==========  ==============================================  ==================================================
+``lp24``    LANE_PIXELS written as 24, two frames of four   header pixels field 16 and 16 pixel beats on every
+            rows, and in the second frame one periphery     row, MALFORMED_COUNT 1, eye 1 underrun in all four
+            packet of eye 1 with the 3 beats of the         rows of the second frame, UNDERRUN_COUNT 4,
+            written value                                   LANE_PIXELS reads back 24
+``late48``  LP 48, periphery row 3 of eye 1 sent at the     at least one issue held for a lane read, row 2
+            strobe of output row 2, whose reads use its     underrun in eye 1 alone, the pixels of eye 1 in
+            slot                                            rows 3 to 7, macro words 0 to 6 and the
+                                                            left-neighbour register of the late row
+==========  ==============================================  ==================================================
+
+The held issues and the macro words are read from inside the block, since the
+port shows only ``ing_ready``.
