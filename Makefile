@@ -229,7 +229,7 @@ signoff: clean
 
 # Continuous integration. The flows of both configurations run through detailed
 # routing, the ECO stage and their gates side by side, while the function checks of
-# both run on the last three cores.
+# both and the derivative's directed tests run on the last three cores.
 CI_THREADS          := 6
 CI_CPUS_foyer_ftu   := 0-5
 CI_CPUS_foyer_ftu_w256 := 6-11
@@ -256,6 +256,7 @@ ci-layout-%:
 ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) CONFIG=foyer_ftu signoff-function SIGNOFF_JOBS=3
 	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) CONFIG=foyer_ftu_w256 signoff-function SIGNOFF_JOBS=3
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) w256-directed
 
 flow-gate:
 	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
