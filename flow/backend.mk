@@ -23,7 +23,7 @@ PLACEMENT := $(if $(wildcard $(BUILD_DIR)/place.odb),,$(BUILD_DIR)/placed.def)
 $(BACKEND_DIR)/trunk.sha: FORCE $(PLACEMENT)
 	$(call stamp,$(BUILD_DIR)/place.odb flow/trunk.tcl flow/sites.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/cts.sha: FORCE $(BACKEND_DIR)/trunk.odb
-	$(call stamp,$(BACKEND_DIR)/trunk.odb flow/cts.tcl $(BACKEND_COMMON))
+	$(call stamp,$(BACKEND_DIR)/trunk.odb flow/cts.tcl flow/scan_clock.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/route.sha: FORCE $(BACKEND_DIR)/cts.odb
 	$(call stamp,$(BACKEND_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON))
 $(BACKEND_DIR)/eco.sha: FORCE $(BACKEND_DIR)/route.odb

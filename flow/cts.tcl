@@ -46,7 +46,11 @@ foreach clock {desc_clk reg_clk} {
 }
 
 # scan_clk reaches only the three test clock muxes, so one buffer is its tree
-insert_buffer -net scan_clk -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clk_scan_buf -net_name clk_scan_net
+if {![info exists scan_clock_direct]} {
+    insert_buffer -net scan_clk -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name clk_scan_buf -net_name clk_scan_net
+} else {
+    source flow/scan_clock.tcl
+}
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins off the tree builder

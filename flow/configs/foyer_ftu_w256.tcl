@@ -101,21 +101,42 @@ set spine_repeater_span 100.0
 # inputs (typical-only model)
 set sram_lead 30.0
 
+# scan_clk reaches the test clock muxes through two buffers of flow/scan_clock.tcl alone,
+# not through placement's port buffer and repair chains. Those stood some 80 ps ahead of
+# the core_clk mux, timed early at launch and late at capture for the port budgets in
+# shift, which padded every input-fed end for 12 ps more hold than func needs (run 027).
+set scan_clock_direct 1
+
 # ---------------------------------------------------------------------------
 # ECO stage
 # ---------------------------------------------------------------------------
 
-# Margins of the repair on extraction, the mission configuration's until measured on
-# this database
-set eco_setup_margin 14.0
+# Margins of the repair on extraction. Over the 1,834 ends that both sign-off and the
+# flow count among their 2,000 worst at SS on run 027b, sign-off read setup up to 12.3 ps
+# worse than the flow's extraction (an ingress end) and 5.1 ps better on average, so the
+# setup margin is 12.5 ps. The hold margin stays the mission configuration's.
+set eco_setup_margin 12.5
 set eco_hold_margin  13.0
 
-# Hold allowance over the constraints' 8 ps, by group of clock pins, the mission
-# configuration's until measured on this database
+# Hold allowance over the constraints' 8 ps, by group of clock pins. Each is the latest
+# clock arrival at FF in the group on sign-off's extraction less the earliest launch, both
+# against the flow's extraction, rounded up to 0.5 ps (scripts/extraction_gap.py on run
+# 027b, whose ECO stage still took the mission configuration's 7 ps at the ingress and
+# packer flops and the inset macros).
 set hold_uncertainty 8.0
-set hold_allowance   {ingress 7.0 packer 7.0 inset_macros 7.0}
+set hold_allowance {
+    ingress      6.5
+    lane0        4.0
+    lane1        4.5
+    lane2        4.0
+    lane3        5.0
+    inset        3.5
+    packer       6.5
+    line_macros  4.0
+    inset_macros 4.5
+}
 
 # The groups must hold at least this many clock pins, and the inset banks this many
 # macros
-set allowance_pins   2000
+set allowance_pins   25000
 set inset_macros     4
