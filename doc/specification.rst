@@ -1059,7 +1059,109 @@ schedule.
 --------------
 
 The derivative keeps the outline, the pins and their edges, the trunk and the
-regions of section 10.
+regions of section 10. The outline is the mission configuration's, 427.14 x
+213.57 um, fixed in ``flow/configs/foyer_ftu_w256.tcl`` rather than derived
+from the cell area, and the cells with their hold-cell reserve fill it to
+64.3% with the macros counted. Each tier holds seven macros, one on each site
+where the mission configuration stands a back-to-back pair. The width beside
+the macros is divided as in section 10.2, which gives a site pitch of 56.12 um,
+a 22.87 um ingress zone, six inner channels of 22.87 um and a 34.30 um stitch
+and packer zone. Channel k lies between sites k and k+1.
+
+The sites are given in the following table. A macro in R0 has its pins on its
+west edge and one in MY on its east edge. The south tier stands upside down
+(MX, R180).
+
+====  =========  ======================  ======================  ===============
+Site  x (um)     North tier (eye 0)      South tier (eye 1)      Pin edge faces
+====  =========  ======================  ======================  ===============
+0     22.896     row slot 0, MY          row slot 0, R180        channel 0-1
+1     79.002     row slot 1, MY          row slot 1, R180        channel 1-2
+2     135.108    row slot 2, MY          row slot 2, R180        channel 2-3
+3     191.268    row slot 3, R0          row slot 3, MX          channel 2-3
+4     247.374    row slot 4, R0          row slot 4, MX          channel 3-4
+5     303.480    inset bank 0, MY        inset bank 0, R180      channel 5-6
+6     359.586    inset bank 1, R0        inset bank 1, MX        channel 5-6
+====  =========  ======================  ======================  ===============
+
+The north tier stands at y = 129.552 um and the south tier at y = 0.024 um, so
+that the pins of both tiers lie on the M4 track grid. The pin edge of a
+``fakeram7_256x256`` holds the read data on its lower 37 um, the write data on
+the next 37 um and the address, enables and clock at its far end. Turned
+upside down, the south tier puts its read pins next to the band, as the north
+tier does, and its address and clock pins at the die edge. The row macros
+face the middle of the tier, and the inset banks face each other across
+channel 5-6, beside the stitch and packer zone.
+
+Both lanes of an eye read every row macro of its tier, so every read bit must
+reach both lanes. The 1,920 read registers of each eye (4 row words of 240
+bits for each of its two lanes) are therefore placed before the rest of the
+logic, in channels 1-2, 2-3 and 3-4 (``flow/read_registers.tcl``). Bit b of
+every row word of both lanes stands in channel (b mod 120) mod 3, in the row
+at the height of read pin b, which every macro of the tier has at the same
+height. Each read bit thus runs as one horizontal wire from the five macros to
+one place, and bits b and b + 120 share a channel, because the upper half word
+moves into the lower one.
+
+Data flows from west to east. The ingress at the west edge writes each tier
+through a 240-bit bus along the write pins. The read data of the row macros
+meets in the three middle channels, lane A's logic stands west of its read
+registers and lane B's east of them, each in its own tier's channels and its
+half of the band, and the lanes send their pixels east to the stitch and
+packer zone. The following table gives the register positions of each unit
+on the placement of run 027 (runs b and c), in um, as the mean and the range
+of the middle 80% of its registers.
+
+============================  ========  ===============  ========  ===============
+Unit                          Mean x    x range          Mean y    y range
+============================  ========  ===============  ========  ===============
+Lane 0 (eye 0, lane A)        78.4      14.3 to 147.3    149.3     114.5 to 195.8
+Lane 1 (eye 0, lane B)        275.9     185.5 to 363.1   134.4     104.8 to 184.9
+Lane 2 (eye 1, lane A)        76.3      8.7 to 150.6     62.8      17.3 to 98.5
+Lane 3 (eye 1, lane B)        285.0     187.7 to 400.2   64.4      19.7 to 98.5
+Eye 0 read registers          174.2     114.8 to 233.8   146.7     132.8 to 160.7
+Eye 1 read registers          174.2     114.8 to 233.8   66.6      52.9 to 80.5
+Ingress                       100.9     13.1 to 235.7    101.9     14.6 to 168.8
+Packer                        421.5     414.9 to 425.2   76.2      14.0 to 165.5
+============================  ========  ===============  ========  ===============
+
+The ingress region also holds the row slots' state and left-neighbour
+registers, which stand by the read registers and the row control, so it
+reaches from the west zone to the inset banks. Its gate therefore stands on
+the trunk at the centroid of its registers, north of the trunk, and every
+spine has a repeater each 100 um. The other six gates stand as in section
+7.2, and 14 macro clock pins replace the 28 on the free-running tree.
+
+The logic density of each channel and of the band on the same placement is
+given in the following table. Every region stays under the 70% limit.
+
+===================  =========  =========
+Region               North      South
+===================  =========  =========
+Channel 0-1          39.7%      39.9%
+Channel 1-2          47.2%      49.1%
+Channel 2-3          42.8%      40.3%
+Channel 3-4          47.5%      46.6%
+Channel 4-5          37.2%      40.1%
+Channel 5-6          39.1%      32.1%
+Band                 35.4%
+===================  =========  =========
+
+Over a macro, M6 is the only horizontal signal layer, and it carries the
+tier's write bus and its read wires. The global router keeps 10% of the M6
+tracks in reserve, against 25% on the other layers, because M6 holds no cell
+pins. The placement then routes globally with 54 gcell edges over the
+adjusted capacity and none short of tracks, and the router closed it with no
+violation.
+
+The placed derivative is shown below, drawn by ``flow/picture.py`` (``make
+picture CONFIG=foyer_ftu_w256``). Macros are blue, and the registers are
+coloured by unit: lanes 0 to 3 red, orange, purple and pink, read registers
+green, inset buffers teal, ingress brown, stitch and packer black and all
+others grey. Other cells are pale grey.
+
+.. image:: layout_placed_foyer_ftu_w256.png
+   :width: 600
 
 14.9 Directed tests
 -------------------

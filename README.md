@@ -145,6 +145,13 @@ builds the database from the RTL to GDS with its hand-off views, runs the
 project's own checks and the equivalence proof, and signs off both grades:
 `signoff/foyer_ftu.toml` at 709 ps and `signoff/foyer_ftu_1500.toml` at 667 ps.
 
+The block builds in two configurations, which `CONFIG` chooses: `foyer_ftu`
+(the default, the mission configuration) and `foyer_ftu_w256` (the wide-memory
+derivative of specification section 14). Each takes its design file,
+constraints and flow settings (`flow/configs/CONFIG.tcl`) from it and builds
+in `build/` or in `build/w256/`, for example `make finish gds
+CONFIG=foyer_ftu_w256 THREADS=8 CPUS=0-7`.
+
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs the
 function checks, the flow through detailed routing, the gate on router
 violations and slack against `signoff/pending`, the floorplan and bump-table
