@@ -54,3 +54,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025c,e09d45d,eco,-38.2,-111.7,11.2,210,0,,flow figures; delay cells at ends the repair left; three port-fed ends broke setup by up to 31.8 ps
 025d,0ccc087,finish,11.5,0.0,13.1,210,0,56946,flow figures; port-fed ends left to the repair; three ends mended; 2048 hold cells; SLVT 13.5%
 026,13e05d0,signoff,7.6,0.0,9.98,210,0,56946,release 1.3 from a clean checkout: build steps at f0b2acd then signoff run --release at both grades; SIGNOFF PASS 30 checks each; mission setup +48.4 ps
+027,3665d53,place,0.0,0.0,,54,,,wide-memory derivative placement: read registers dealt over channels 1-2 to 3-4; review global route 54 edges over the adjusted capacity (M6 reserve 10%) and none short of tracks
+027a,(working tree),route,1.5,0.0,8.1,82,0,,derivative with the ingress gate in the west zone; tap balance target 452.1 ps; finish not run
+027b,3665d53,finish,25.1,0.0,13.1,82,0,59127,derivative with the mission hold allowances and setup margin; ingress gate at its centroid and spine repeaters (target 360.6 ps); 2154 hold cells; sign-off slack +24.96 / +11.07 ps
+027c,8b8732c,finish,23.5,0.0,10.1,71,0,59207,derivative with derived allowances (3.5 to 6.5 ps) and 12.5 ps setup margin; scan_clk straight to the muxes; 2583 hold cells; SLVT 12.9%
