@@ -234,15 +234,31 @@ at FF), +10.11 ps in the flow and +9.87 ps at sign-off, 0.13 ps under the
 aim: the ungated flops have no allowance, and the repair left these ends
 under its 13 ps margin. The scan shift simulation of run c's netlist
 (``scripts/scan_shift_sim.py`` with the kit's model of the wide macro) passed
-all 16 chains, 27,390 flops, the longest 1,943 flops.
+all 16 chains, 27,390 flops, the longest 1,943 flops, and the four-state
+reset simulation (``tools/reset_sim.py``) passed on it.
 
-8 Not done and open
+8 Mission configuration
+=======================
+
+The settings of both configurations moved into ``flow/configs/`` at commit
+``7cb7fb1``, and every change of this run is gated by a setting that only the
+derivative's file sets. The mission configuration was rebuilt from scratch
+at eight threads at ``7cb7fb1`` and again at ``8b8732c`` (``make finish gds
+THREADS=8 CPUS=0-7`` into scratch folders). Both gave release 1.3's final DEF
+(sha256 ``cfc7f09b15f29945cd3e1a0dfac4e7d458b8c12547c1cd3caa03e8f59bbdb8f8``)
+and GDS (``scripts/gds_digest.py``,
+``58b5b5361e07cb92727f819b9f9014b3eef063cbc9b6898333bf86615c426448``).
+
+One change reaches the mission configuration's checks: the floorplan check
+takes a south tier within one row of the die edge, as it takes the north tier,
+since the upside-down tier stands 0.024 um above it.
+
+9 Not done and open
 ===================
 
 - Sign-off ran with ``--only slack`` on runs b and c. No other check of the
   derivative's layout ran (electrical, clocks, ir, drc, lvs and the rest), and
-  the derivative has no hand-off, clock report, reset simulation or
-  equivalence proof yet.
+  the derivative has no hand-off, clock report or equivalence proof yet.
 - The allowances rest on one comparison (run b). Run c was not measured again.
   The ungated region has no allowance, and run c misses the hold aim of +10 ps
   by 0.13 ps there at sign-off (hold itself is met).
