@@ -1127,10 +1127,12 @@ Packer                        421.5     414.9 to 425.2   76.2      14.0 to 165.5
 
 The ingress region also holds the row slots' state and left-neighbour
 registers, which stand by the read registers and the row control, so it
-reaches from the west zone to the inset banks. Its gate therefore stands on
-the trunk at the centroid of its registers, north of the trunk, and every
-spine has a repeater each 100 um. The other six gates stand as in section
-7.2, and 14 macro clock pins replace the 28 on the free-running tree.
+reaches from the west zone to the inset banks. Its gate therefore stands at
+the centroid of its registers, north of the trunk at x = 168 um, between the
+lane A gates (x = 94 um) and the lane B gates (x = 258 and 266 um), rather
+than first from the west. Every spine has a repeater each 100 um. The other
+six gates stand as in section 7.2, and 14 macro clock pins replace the 28 on
+the free-running tree.
 
 The logic density of each channel and of the band on the same placement is
 given in the following table. Every region stays under the 70% limit.
