@@ -199,6 +199,22 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The free-running core_clk flops form a group of their own where the configuration
+# gives one
+if {[dict exists $hold_allowance ungated]} {
+    set grouped {}
+    dict for {group pins} $allowance_groups {
+        foreach pin $pins { dict set grouped [get_full_name $pin] 1 }
+    }
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {![dict exists $grouped [get_full_name $pin]]} {
+            dict lappend allowance_groups ungated $pin
+        }
+    }
+}
+
 set allowance_count [tcl::mathop::+ 0 {*}[lmap {group pins} $allowance_groups { llength $pins }]]
 if {[dict size $allowance_groups] != [dict size $hold_allowance] || $allowance_count < $allowance_pins ||
     ([dict exists $hold_allowance inset_macros] && $inset_count != $inset_macros)} {

@@ -94,13 +94,13 @@ def main():
     # shift among the ungated flops and those of R, late arrival at capture and early at
     # launch as the hold check takes them. The lanes also feed the packer, so the
     # earliest launch shift over every flop is given below the table.
-    print("Hold allowance by gated region, in ps: the largest late difference in the region less the")
+    print("Hold allowance by region, in ps: the largest late difference in the region less the")
     print("smallest early difference among the ungated flops and the region's own.")
     print()
     print(f"{'region':<8} {'capture':>8} {'launch':>8} {'allowance':>10}  capture pin")
     worst = None
     ungated_launch = min(row[1] for row in deltas["ungated"])
-    for region in GATED:
+    for region in GATED + ["ungated"]:
         capture = max(deltas[region], key=lambda row: row[2])
         launch = min([ungated_launch] + [row[1] for row in deltas[region]])
         allowance = capture[2] - launch

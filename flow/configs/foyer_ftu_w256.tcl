@@ -122,7 +122,8 @@ set eco_hold_margin  13.0
 # clock arrival at FF in the group on sign-off's extraction less the earliest launch, both
 # against the flow's extraction, rounded up to 0.5 ps (scripts/extraction_gap.py on run
 # 027b, whose ECO stage still took the mission configuration's 7 ps at the ingress and
-# packer flops and the inset macros).
+# packer flops and the inset macros). The free-running flops joined in run 027d, after
+# sign-off read 9.87 ps of hold on a scan hop between two of them in run 027c.
 set hold_uncertainty 8.0
 set hold_allowance {
     ingress      6.5
@@ -132,6 +133,7 @@ set hold_allowance {
     lane3        5.0
     inset        3.5
     packer       6.5
+    ungated      5.0
     line_macros  4.0
     inset_macros 4.5
 }
