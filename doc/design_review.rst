@@ -316,3 +316,142 @@ therefore stands on the new tree and is met by the same fix.
 The gating slacks of both grades are given in the specification, section 7.4.
 For G2, the fast grade's sign-off counts 221.7 mW in the macros and 304.8 mW in
 all, and reads a worst static drop of 2.12% (runs 025 and 026, estimates).
+
+6 Wide-memory derivative review
+===============================
+
+Release 1.4 adds the derivative ``foyer_ftu_w256``, which builds the block with
+14 ``fakeram7_256x256`` macros in place of the 28 ``fakeram_256x128``
+(*FOYER-FTU specification*, section 14). Its plan was reviewed against the
+requirements, the released RTL, flow and bench make file and both macros'
+views before the RTL was written. The findings W1 to W5 and what covers each
+are given in the following table.
+
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                     |
++======+================================================+==========+================================================+================================+
+| W1   | At full width both lanes of an eye first need  | high     | The two lanes read in adjacent cycles of a     | the derivative's depth checks  |
+|      | their words by the same beat, so with slots    |          | 16-cycle frame. Lane A's left apron is formed  | on all four lanes in every     |
+|      | eight cycles apart one lane reads eight cycles |          | from word 0 and lane B's left neighbour is     | bench run (12 of 12 pass), and |
+|      | early and its depth is 24 against 18. At row   |          | kept in a 30-bit register per row slot, so row | hand-made mutants that move    |
+|      | start each row macro would have to give four   |          | start needs two reads per macro. The RTL holds | lane 1's or lane 3's steady    |
+|      | words before beat 0.                           |          | the earlier read one cycle longer in lane B's  | read two cycles early: correct |
+|      |                                                |          | own read register, which loads a cycle         | data at a depth of 18, caught  |
+|      |                                                |          | earlier, in place of an added register         | only by the lane B depth       |
+|      |                                                |          | (specification, section 14.3). Depths are 16   | checks                         |
+|      |                                                |          | and 17.                                        |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| W2   | The depth checks of the mission's top expect   | high     | The derivative's top (rtl/w256/foyer_ftu.sv)   | every derivative bench run,    |
+|      | narrow-word beats, treat only address 0 as an  |          | checks every read of all four lanes with wide- | each new check seen failing    |
+|      | apron and watch lane 0 only.                   |          | word addresses and aprons, each lane's reads   | once on a scratch mutant, and  |
+|      |                                                |          | of a row, and a header 24 cycles after every   | hand-made mutants that move    |
+|      |                                                |          | decided row. The mission's checks stay as      | one lane's read a cycle late:  |
+|      |                                                |          | released.                                      | 12 of 12 runs fail in both     |
+|      |                                                |          |                                                | configurations, for lanes 0, 1 |
+|      |                                                |          |                                                | and 3 (lane 2 not tried)       |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| W3   | A wrapper with 128-bit ports and no write mask | medium   | ftu_sram_256x256 has 256-bit ports. The        | the bench's pixel compare on   |
+|      | erases the other half of the word, and a merge |          | ingress writes one payload beat as one whole   | the derivative (edge and inset |
+|      | keyed on the half written copies the outer     |          | word, and a second issue of the last beat      | cases), and assertions in      |
+|      | apron over pixels 0 to 3.                      |          | writes the right apron. Its row group takes    | ftu_ingress on the data of     |
+|      |                                                |          | 1,230 of 2,000 cycles.                         | both halves, the apron word    |
+|      |                                                |          |                                                | and the left-neighbour write   |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| W4   | The flow's settings, scripts and the shared    | medium   | Per-configuration flow settings                | the mission rebuilt from       |
+|      | layout configuration name fakeram_256x128 or   |          | (flow/configs/), a layout configuration of the | scratch at 7cb7fb1 and 8b8732c |
+|      | its count, so the derivative stops at the      |          | derivative's own, CONFIG in make, and the      | with the release 1.3 DEF and   |
+|      | floorplan.                                     |          | mission rebuilt to release 1.3's digests.      | GDS digests, and CI's flows of |
+|      |                                                |          |                                                | both configurations through    |
+|      |                                                |          |                                                | detailed routing               |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| W5   | Pixels per lane that are a multiple of 8 but   | medium   | Multiples of 16 only. The row control rounds   | the model's test of the        |
+|      | not of 16 put lane B's first pixel in mid-word |          | LANE_PIXELS down to a multiple of 16, the      | rounding                       |
+|      | and move its reads by 8 cycles; the bench      |          | register reads back as written and the header  | (tests/test_model.py), the     |
+|      | never applies such a value.                    |          | gives the applied value (interface, section    | directed test lp24 (make       |
+|      |                                                |          | 11).                                           | w256-directed), and the top's  |
+|      |                                                |          |                                                | check of the header's pixels   |
+|      |                                                |          |                                                | field in every bench run       |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+The derivative's RTL was then reviewed from the specification and the
+derivative's files alone, by working six cases through them cycle by cycle:
+both lanes' first words at row start, a row at the minimum strobe spacing with
+an inset across the lanes' boundary, an underrun row, a descriptor swap at a
+row, the last word of a row with the apron, and the whole-word write path. The
+review ran the locked bench with a read monitor of its own (every line-buffer
+read of 387 rows at the cycle of section 14.5), three scratch mutants and two
+directed cases. It found the RTL correct in every case and the findings R1 to
+R7, which are given in the following table.
+
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                     |
++======+================================================+==========+================================================+================================+
+| R1   | The rounding of LANE_PIXELS is never applied   | medium   | Directed test tests/w256/lp24_tb.sv writes 24  | lp24, seen failing on scratch  |
+|      | by the locked bench, which writes 16, 32 and   |          | and checks the header, beats, pixels, CRC, the | copies without the rounding    |
+|      | 1,920 only.                                    |          | malformed 3-beat packet and the read-back.     |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| R2   | The ingress never holds a write back for a     | medium   | Directed test tests/w256/late48_tb.sv sends a  | late48, seen failing on a      |
+|      | lane read in the locked bench: at 16 and 32    |          | late periphery row at 48 pixels a lane and     | scratch copy without the hold  |
+|      | pixels a lane every packet has written before  |          | requires writes held for reads, the pixels of  |                                |
+|      | the first read that blocks a write.            |          | every row and the macro words.                 |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| R3   | The depth and D_ROW checks are implications    | low      | Assertions on each lane's reads of a row, the  | every derivative bench run;    |
+|      | from the row control, so a read that never     |          | apron and read-register cycles, the macro      | each assertion seen failing    |
+|      | happens, the macro pins, lane B's left-        |          | pins, lane B's left neighbour, and a header    | once on a scratch mutant       |
+|      | neighbour load and a row that is never sent    |          | for every decided row.                         |                                |
+|      | pass them.                                     |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| R4   | The whole-word assertion compared beat numbers | low      | Assertions on the data of both halves in the   | every derivative bench run;    |
+|      | only, not the data of the two halves.          |          | skid entries and on the write bus, the apron   | the synthesized netlist equal  |
+|      |                                                |          | word and the left-neighbour flag, with sampled | byte for byte                  |
+|      |                                                |          | values only, so synthesis adds nothing;        |                                |
+|      |                                                |          | section 14.6 says what they check.             |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| R5   | The slot-frame table gave the upper-half rows  | low      | Table limited to m < q; section 1 points to    | specification; the read-       |
+|      | for every word, and section 1 gave the         |          | section 14.5.                                  | advance assertion checks m < q |
+|      | mission's depths for both configurations.      |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| R6   | The inset write register loads in every cycle, | low      | Table corrected. The RTL is unchanged, because | specification; the extra       |
+|      | not with each write as the register table      |          | the netlist was frozen for layout.             | toggling is not measured       |
+|      | said.                                          |          |                                                |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+| R7   | Section 14.8 kept the floorplan of section 10, | low      | Section 14.8 gives the derivative's site map,  | specification, section 14.8,   |
+|      | which is written for 28 macros.                |          | pin edges, read registers, gates and channel   | and run 027                    |
+|      |                                                |          | densities.                                     |                                |
++------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
+
+The cases worked through gave these figures. Lane A reads word 0 in cycle k+7
+and lane B word q in cycle k+8, with depths 17 and 16, and the header leaves in
+cycle k+23, so D_ROW is 24. At 2,000-cycle spacing with eye 0's inset at x 300,
+w 320 and 1,920 pixels a lane, lane A reads the inset bank on odd cycles and
+lane B on even ones, and the next row's inset is written to the other bank in
+cycles k+12 to k+251. An underrun row leaves on time with its eye bit set. A
+descriptor committed 63 or 64 cycles ahead takes effect as in the mission
+configuration. Lane B reads the right apron in cycle k+LP+3 and lane A its last
+word in cycle k+LP+4, depths 17 and 16. The largest ingress row group at full
+size takes 1,230 of 2,000 cycles.
+
+Sign-off draws the derivative's mutants from its own file list. Two survive,
+5 (the packer's ``term_valid`` reset, the mission's survivor 4) and 91 (eye 0
+lane A's inset ``groups_left``, the analogue of the mission's survivor 91). No
+legal port sequence tells either apart from the design: mutant 5 differs only
+between the third and fourth edge of a reset, when the egress registers are in
+reset, and mutant 91 adds at most one inset read a row after the row's last
+pixel, which no write can meet and no later pixel uses. Both were run side by
+side with the design in a scratch bench on the twelve locked runs and on
+directed sweeps (resets of 1 to 3 cycles at every offset of a row packet, and
+inset regions past lane A at six offsets), with no difference at the ports
+except for a one-cycle reset, which the interface forbids.
+
+The following weaknesses of the derivative's verification remain:
+
+- Only one value that is not a multiple of 16 (24) is tried.
+- No locked run lands a write on an inset bank while it is read, so the write
+  hold-back on which mutant 91's argument rests is exercised by a directed run
+  only.
+- The locked bench's panel sink rejects a legal three-cycle core reset that
+  takes effect on a header edge, because it excuses a stopped packet only
+  within a fixed window. The locked runs hold every reset for at least five
+  cycles, so no run meets the case.
+- The derivative's row check in the top reads the same configuration copies as
+  the design, so a fault in those copies is not caught by it.
