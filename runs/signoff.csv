@@ -27,3 +27,17 @@ foyer_ftu_1500,setup_slack_ns,0.007642
 foyer_ftu_1500,synth_cells,91215
 foyer_ftu_1500,timed_endpoints,104843
 foyer_ftu_1500,wire_length_um,1.35017e+06
+foyer_ftu_w256,bench_pixels_per_cycle,3.8494
+foyer_ftu_w256,cell_area_um2,20087.1
+foyer_ftu_w256,core_area_um2,91224.3
+foyer_ftu_w256,die_area_um2,91224.3
+foyer_ftu_w256,excepted_endpoints,592
+foyer_ftu_w256,exceptions,20
+foyer_ftu_w256,hold_slack_ns,0.010863
+foyer_ftu_w256,max_delays_ns,14.709
+foyer_ftu_w256,period_ns,0.709
+foyer_ftu_w256,power_mw,241.526
+foyer_ftu_w256,setup_slack_ns,0.028528
+foyer_ftu_w256,synth_cells,105095
+foyer_ftu_w256,timed_endpoints,116939
+foyer_ftu_w256,wire_length_um,1.74643e+06
