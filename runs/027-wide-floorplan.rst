@@ -253,15 +253,57 @@ One change reaches the mission configuration's checks: the floorplan check
 takes a south tier within one row of the die edge, as it takes the north tier,
 since the upside-down tier stands 0.024 um above it.
 
-9 Not done and open
-===================
+9 Run d and sign-off
+====================
 
-- Sign-off ran with ``--only slack`` on runs b and c. No other check of the
-  derivative's layout ran (electrical, clocks, ir, drc, lvs and the rest), and
-  the derivative has no hand-off, clock report or equivalence proof yet.
-- The allowances rest on one comparison (run b). Run c was not measured again.
-  The ungated region has no allowance, and run c misses the hold aim of +10 ps
-  by 0.13 ps there at sign-off (hold itself is met).
+Run c missed the +10 ps hold aim by 0.13 ps at sign-off (hold +9.87 ps in
+func and shift at FF), on a scan hop between two free-running row-control
+registers, ``u_row_control.read_select[52]`` to ``[53]``. The free-running
+flops were the one group that the ECO stage repaired without an allowance.
+On run b's parasitics ``scripts/extraction_gap.py`` gives them 4.57 ps, so run
+d gives them 5.0 ps and changes nothing else. The flow reran from the trunk,
+since every stage stamps the configuration file. Its trunk, tree and route
+databases came out equal to run c's, and the ECO stage then laid the hold
+cells with the new group.
+
+A full sign-off with ``--record`` on run d (53 min, ``-j 8``) ended SIGNOFF
+PASS with 29 checks passed and frozen, antenna, levels, faults and record not
+applicable. The derivative was then rebuilt from scratch at eight threads in a
+scratch folder, and its final DEF (sha256 ``9f92eb6d…06ef8``) and GDS equal
+those of run d. The figures are given in the following table, against the
+mission configuration's release 1.3 at the mission grade (run 025d).
+
+==========================================  ======================  ======================
+Figure                                      Mission, release 1.3    Derivative, run 027d
+==========================================  ======================  ======================
+Setup slack, func, SS, sign-off             +48.4 ps                +28.5 ps
+Hold slack, worst scene, sign-off           +9.98 ps                +10.86 ps (func and
+                                                                    shift, FF)
+Static drop, worst rail (estimate)          2.00%                   1.84%
+Power at TT, workload (estimate)            287.1 mW                241.5 mW
+Cells, synthesized / routed                 91,215 / 103,571        105,095 / 122,661
+Cell area                                   17,620.2 um2            20,087.1 um2
+Hold cells                                  2,048                   2,260
+SLVT share                                  13.5%                   13.0%
+Utilization, macros counted (sign-off)      62.8%                   65.3%
+Wire length                                 1.350 m                 1.746 m
+core_clk insertion delay, SS, nominal       354.0 to 372.4 ps       315.2 to 335.6 ps
+core_clk skew, SS / FF                      18.4 / 50.6 ps          20.4 / 29.8 ps
+Flops behind a regional gate                93.7%                   93.4%
+Enables, worst setup / hold slack           228.8 / 136.1 ps        129.0 / 135.4 ps
+Scan chains, longest                        16, 1,721 flops         16, 1,943 flops
+==========================================  ======================  ======================
+
+The project's own checks passed on the rebuilt database: floorplan (channel
+density at most 49.1%), bump table, clock report, scan shift of all 16 chains
+(27,390 flops), four-state reset, cell counts and the Liberty check. Both
+equivalence proofs of ``make equivalence`` ended EQUIVALENT.
+
+10 Not done and open
+====================
+
+- The allowances rest on one comparison (run b). Runs c and d were not
+  measured again.
 - The ingress capture flops stand at the west end of the ingress spine, and
   the port-fed ends stay padded to a median of +27 ps at FF.
 - The longest scan chain holds 1,943 flops, against the mission
