@@ -2,9 +2,9 @@
 .. 028-wide-verification.rst : function checks of the wide-memory derivative
 .. ---------------------------------------------------------------------------
 
-==============================================
+=================================================
 028 Function checks of the wide-memory derivative
-==============================================
+=================================================
 
 The derivative ``foyer_ftu_w256`` (*FOYER-FTU specification*, section 14) was
 checked against the locked testbench, sign-off's coverage and mutant draws
@@ -28,8 +28,8 @@ Derivative, 12 runs, Verilator (commit 94789c7)      12 of 12 pass, 36 to 39 s t
                                                      ``FIGURE pixels_per_cycle 3.8494``
 Derivative, 12 runs, four-state simulator            12 of 12 pass
 Mission configuration, 12 runs, unchanged            12 of 12 pass, ``FIGURE 3.8494``
-``signoff run signoff/foyer_ftu_w256.toml --only     lock 3/3, design 14/14, bench 18/18
-lock,design,bench`` (commit 4f79d76)                 passed, 73 s
+Sign-off, lock, design and bench (commit 4f79d76)    lock 3/3, design 14/14, bench 18/18
+                                                     passed, 73 s
 ``make w256-directed`` (lp24, late48)                both pass
 ===================================================  ==================================
 
