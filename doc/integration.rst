@@ -633,3 +633,59 @@ core_clk insertion delay    Mean nominal arrival 364.7 ps at SS and 250.1 ps at
                             (section 2.1). The chip tree is balanced again.
 LEF abstract                Unchanged.
 ==========================  ====================================================
+
+13 Wide-memory derivative
+=========================
+
+The derivative ``foyer_ftu_w256`` is a second configuration of the block, built
+with 14 ``fakeram7_256x256`` macros in place of the 28 ``fakeram_256x128``
+(*FOYER-FTU specification*, section 14). It has the same top module, ports,
+pins and their edges, outline, register map and cycle counts at the ports, so
+it takes the place of the mission configuration between the same neighbours.
+It is closed and signed off at the mission grade only (709 ps), by
+``signoff/foyer_ftu_w256.toml``. What differs for the chip is given in the
+following table, from the derivative's database of run 027d.
+
+==========================  ====================================================
+Item                        Derivative
+==========================  ====================================================
+Build                       ``make ... CONFIG=foyer_ftu_w256``. Its hand-off is
+                            written to ``build/w256/handoff`` and its committed
+                            models and abstract are in ``views/w256``.
+Constraints                 One func and one shift file, at the mission grade
+                            (``foyer_ftu_func_1410.sdc``,
+                            ``foyer_ftu_shift_1410.sdc``), written as in
+                            section 2.4 from ``constraints/w256/``. These
+                            differ from the mission configuration's only in the
+                            macro named by the 10% derate.
+Port budgets                As in section 2.3. The reference pins are
+                            ``u_ingress.write_data[143]`` (core_clk, and
+                            scan_clk in shift),
+                            ``u_descriptor.hold_data[28]`` (desc_clk) and
+                            ``u_registers.u_sync_frame_request.stage``
+                            (reg_clk), each within 0.41 ps of its clock's mean
+                            arrival at SS, TT and FF.
+core_clk insertion delay    Mean nominal arrival 327.0 ps at SS and 226.6 ps at
+                            FF, 315.2 to 335.6 ps and 209.5 to 239.3 ps over
+                            the flops, skew 20.4 and 29.8 ps. The chip tree is
+                            balanced to the derivative's own figures.
+Macro clock pins            14 on the free-running tree, in place of 28.
+Scan chains                 16 chains by clock region: chains 0 to 12 of 1,943
+                            flops, chain 13 of 1,931, chain 14 (desc_clk) of 57
+                            and chain 15 (reg_clk) of 143, 27,390 flops in all
+                            with 7 region crossings. Patterns are generated for
+                            the derivative's own netlist.
+Power                       241.5 mW at TT on the workload (estimate), with the
+                            specification's 7.0 mW for each macro. Static drop
+                            1.84% on the worst rail (estimate), on the same
+                            bump sites as the mission configuration.
+Timing models               Written and checked as in sections 8.2 to 8.4, for
+                            the derivative's database.
+==========================  ====================================================
+
+The derivative's netlist has 122,661 standard cells against 103,571 in the
+mission configuration, mostly the 240-bit read and write registers of the
+wide words, so its utilization is 65.3% of the same outline. Lane B's
+read-to-port depth is 17 cycles in steady state and lane A's 16 (section 14.5
+of the specification), both within the 18 cycles that the panel adapter's
+buffering assumes.
