@@ -687,5 +687,4 @@ The derivative's netlist has 122,661 standard cells against 103,571 in the
 mission configuration, mostly the 240-bit read and write registers of the
 wide words, so its utilization is 65.3% of the same outline. Lane B's
 read-to-port depth is 17 cycles in steady state and lane A's 16 (section 14.5
-of the specification), both within the 18 cycles that the panel adapter's
-buffering assumes.
+of the specification), both within the specification's limit of 18 cycles.
