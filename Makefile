@@ -229,7 +229,8 @@ signoff: clean
 
 # Continuous integration. The flows of both configurations run through detailed
 # routing, the ECO stage and their gates side by side, while the function checks of
-# both and the derivative's directed tests run on the last three cores.
+# both and the derivative's directed tests run on the last three cores. The tests of
+# the back-end checks read the mission's placement, so they come last.
 CI_THREADS          := 6
 CI_CPUS_foyer_ftu   := 0-5
 CI_CPUS_foyer_ftu_w256 := 6-11
@@ -239,8 +240,8 @@ CI_FUNCTION_CPUS    := 12-14
 
 ci:
 	$(MAKE) model-test
-	$(MAKE) ci-tests
 	$(MAKE) -j 3 ci-layout-foyer_ftu ci-layout-foyer_ftu_w256 ci-function
+	$(MAKE) ci-tests
 
 ci-tests:
 	$(MAKE) check-floorplan-test
