@@ -249,14 +249,20 @@ ci-tests:
 	$(PYTHON) tests/test_gds_digest.py
 	$(MAKE) test-backend
 
+# A make for another configuration must not inherit this one's exported folders and
+# files, which it would take in place of its own defaults
+CONFIG_VARIABLES := DESIGN_JSON FLOW_CONFIG FUNC_SDC SHIFT_SDC BUILD_DIR PLACED_DIR BACKEND_DIR \
+                    HANDOFF_DIR HANDOFF_WORK PICTURE_FILE VIEWS_DIR LAYOUT_TOML
+config_make = env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) CONFIG=$(1)
+
 ci-layout-%:
-	$(MAKE) CONFIG=$* finish THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
-	$(MAKE) CONFIG=$* flow-gate check-floorplan check-bumps
-	$(MAKE) CONFIG=$* equivalence THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
+	$(call config_make,$*) finish THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
+	$(call config_make,$*) flow-gate check-floorplan check-bumps
+	$(call config_make,$*) equivalence THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
 
 ci-function:
-	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) CONFIG=foyer_ftu signoff-function SIGNOFF_JOBS=3
-	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) CONFIG=foyer_ftu_w256 signoff-function SIGNOFF_JOBS=3
+	taskset -c $(CI_FUNCTION_CPUS) $(call config_make,foyer_ftu) signoff-function SIGNOFF_JOBS=3
+	taskset -c $(CI_FUNCTION_CPUS) $(call config_make,foyer_ftu_w256) signoff-function SIGNOFF_JOBS=3
 	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) w256-directed
 
 flow-gate:
