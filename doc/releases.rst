@@ -11,7 +11,8 @@ FOYER-FTU releases
 
 A release of FOYER-FTU is a routed database that a clean checkout of its commit
 built and that ``signoff run signoff/foyer_ftu.toml --release`` signed off
-(from release 1.3 also ``signoff/foyer_ftu_1500.toml``, the fast grade).
+(from release 1.3 also ``signoff/foyer_ftu_1500.toml``, the fast grade, and
+from release 1.4 ``signoff/foyer_ftu_w256.toml`` for the derivative).
 Releases 1.0 and 1.1 were built from the RTL in ``rtl/``. Release 1.2 added a
 frame-start interrupt to the database of release 1.1 as a functional ECO. From
 release 1.3 on, the head of the repository builds one database from ``rtl/``
@@ -29,18 +30,75 @@ Release  Commit       Content                                             Record
                       release 1.1 database
 1.3      ``13e05d0``  release 1.2 merged into ``rtl/``, one database      run 026
                       signed off at 709 ps and at 667 ps
+1.4      ``d37039c``  wide-memory derivative ``foyer_ftu_w256`` beside    run 029
+                      the mission configuration of release 1.3
 =======  ===========  ==================================================  ========
 
 To rebuild a release, make ``build/`` a link to an empty scratch folder, run
 ``git checkout`` on the release's commit and then the build line that section
-2.2, 3.2, 4.1 or 5.1 gives for it. The flow is deterministic at a pinned thread
+2.2, 3.2, 4.2, 5.1 or 6.1 gives for it. The flow is deterministic at a pinned thread
 count, so the final DEF and GDS must come out with the digests given there.
 Sign-off then compares its figures with ``runs/signoff.csv`` of that commit.
 
-2 Release 1.3
+2 Release 1.4
 =============
 
 2.1 Change
+----------
+
+Release 1.4 adds the wide-memory derivative ``foyer_ftu_w256``
+(*FOYER-FTU specification*, section 14), a second configuration built from
+the same commit with 14 ``fakeram7_256x256`` macros in place of the 28
+``fakeram_256x128``. It keeps the ports, pins and their edges, the outline,
+the register map and every cycle count at the ports, and is closed at the
+mission grade. Its units that differ are in ``rtl/w256/``, listed only in
+``designs/foyer_ftu_w256.json``. The flow takes each configuration's settings
+from ``flow/configs/``, chosen by ``CONFIG``. The mission configuration's
+RTL, bench, constraints and sign-off configurations are those of release 1.3,
+and its database is release 1.3's, digest for digest. The hand-off
+constraints of both configurations are now written from the constraints as
+read on the routed database (*FOYER-FTU integration notes*, section 2.4).
+
+2.2 Release data
+----------------
+
+The release is identified by the items in the following table.
+
+===================  ==============================================================================
+Item                 Value
+===================  ==============================================================================
+Commit               ``d37039c``
+Sign-off             ``signoff run signoff/foyer_ftu_w256.toml --release``, running at the time of writing
+                     (run 029). The mission configuration keeps release 1.3's sign-off (run 026),
+                     since none of the files that its sign-off reads changed.
+Build (run 029)      clean checkout at eight threads: ``make finish gds clock-report handoff``,
+                     ``own-checks`` and ``equivalence`` for each configuration, then ``make
+                     signoff-full CONFIG=foyer_ftu_w256 SIGNOFF_FLAGS=--release``
+Rebuild, mission     ``git checkout d37039c``, then ``make finish gds THREADS=8 CPUS=0-7`` and
+                     ``make digests``
+Rebuild, derivative  ``git checkout d37039c``, then ``make signoff CONFIG=foyer_ftu_w256
+                     THREADS=8 CPUS=0-7 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``
+Mission DEF, sha256  ``cfc7f09b15f29945cd3e1a0dfac4e7d458b8c12547c1cd3caa03e8f59bbdb8f8``
+Mission GDS, sha256  ``58b5b5361e07cb92727f819b9f9014b3eef063cbc9b6898333bf86615c426448``
+                     (write dates cleared), both equal to release 1.3
+Derivative DEF       ``9f92eb6d673c9697d88b5bc689b9cb2e5318c765be32c8d903ff598125a06ef8``
+Derivative GDS       ``eec921978de7d61bd782b2a818f0f52f19645a2488a23fbcb717a3195794ea92``
+                     (write dates cleared)
+Committed views      ``views/`` (mission, unchanged) and ``views/w256/`` (derivative)
+===================  ==============================================================================
+
+2.3 Results
+-----------
+
+The derivative's figures against the targets and against release 1.3 are
+given in the README and in run 027, section 9, from its record run on the
+database that the clean checkout reproduced. Its function checks are given in
+run 028 and its review in the *FOYER-FTU design review*, section 6.
+
+3 Release 1.3
+=============
+
+3.1 Change
 ----------
 
 Release 1.3 takes the frame-start interrupt of release 1.2 into ``rtl/`` and
@@ -55,7 +113,7 @@ ECO stage's repair with a 7 ps allowance at the ingress and packer gates and
 at the inset macros (run 025). The outline, 427.14 x 213.57 um, and the pins
 are those of release 1.2.
 
-2.2 Release data
+3.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -86,7 +144,7 @@ Constraints          one hand-off SDC file a grade and mode (``foyer_ftu_func_14
 The final DEF and GDS of the clean checkout equal those of the working build
 of run 025d. Nothing stood in ``signoff/pending``.
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of release 1.3 come from the record runs on the database of run
@@ -119,10 +177,10 @@ The hold aim of +10 ps is missed by 0.02 ps in shift at FF, on the pin
 registers of ``egr_frame_start`` and ``egr_row_strobe``. The path that limits
 the fast grade's setup is given in run 025, section 6.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 adds STATUS bit 4 (FRAME) and IRQ_ENABLE bit 4 (*FOYER-FTU
@@ -144,7 +202,7 @@ base database: 32 cells of the change and 2 hold cells that its timing needed.
 No base cell is moved, removed or resized. The outline, 427.14 x 213.57 um, and
 the pins are those of release 1.1. The record of the work is run 023.
 
-3.2 Release data
+4.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -177,7 +235,7 @@ checks and the equivalence proof, and signs off. The ECO's DEF of the clean
 checkout equals the working one byte for byte, and its hand-off models equal
 the committed views. Nothing stood in ``signoff/pending``.
 
-3.3 Results
+4.3 Results
 -----------
 
 The sign-off figures of release 1.2 come from the record run on the ECO
@@ -221,7 +279,7 @@ Cells as placed                             about 80,000         91,280 synthesi
 The clock report of this database is committed as ``runs/022-clock-report.txt``
 and that of release 1.0 as ``runs/018-clock-report.txt``.
 
-3.4 Comparison with release 1.1
+4.4 Comparison with release 1.1
 -------------------------------
 
 The following table compares release 1.2 with release 1.1. The figures of
@@ -250,12 +308,12 @@ Line and branch coverage                                        99.54% / 98.92% 
 Mutants caught, all / control                                   96.7% / 90.0%           96.7% / 90.0%
 ==============================================================  ======================  ===========================================
 
-3.5 Open points of the ECO
+4.5 Open points of the ECO
 --------------------------
 
 The following points of release 1.2 concern its ECO:
 
-- The tables of sections 3.3 and 3.4 quote the record run on the working
+- The tables of sections 4.3 and 4.4 quote the record run on the working
   database (run 023). The release run on the same DEF (run 024) gave the same
   setup and hold slack and static drop, and its record check found every main
   figure within 2% of run 023's.
@@ -266,10 +324,10 @@ The following points of release 1.2 concern its ECO:
   simulation and by sign-off's timing in shift, where the reg_clk to core_clk
   synchronizer input needed two hold cells.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release data
+5.1 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -290,7 +348,7 @@ Final GDS, sha256    ``452032a7a8c5f68a9bc8a7922cf1bf006b7352c160057413eb3c555ad
 Committed views      ``views/``: Liberty models at SS, TT and FF and the LEF abstract of release 1.1
 ===================  ==============================================================================
 
-4.2 Comparison with release 1.0
+5.2 Comparison with release 1.0
 -------------------------------
 
 The following table compares release 1.1 with release 1.0. Sign-off figures
@@ -314,7 +372,7 @@ Scan region crossings along the chains    2,377                   7
 SLVT share                                9.0%                    8.2%
 ========================================  ======================  ======================
 
-4.3 Breakdown by kind
+5.3 Breakdown by kind
 ---------------------
 
 The breakdown by kind of release 1.1 is given in the following table. Cells
@@ -338,7 +396,7 @@ Macros (estimate)           28       39,325.4    110.75 in the SRAM model,      
                                                  specification's 3.5 mW each
 ==========================  =======  ==========  =============================  ==========
 
-4.4 Notes
+5.4 Notes
 ---------
 
 The clock tree has 1,841 cells against 1,559 in release 1.0, because the tree
@@ -351,10 +409,10 @@ ends of the trunk up to 6 ps earlier at FF than sign-off's does. The flow's ECO
 stage therefore repairs hold behind the ingress and packer gates with a fixed
 allowance of 7 ps (run 021).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release data
+6.1 Release data
 ----------------
 
 The release is identified by the items in the following table.
