@@ -68,9 +68,10 @@ The release is identified by the items in the following table.
 Item                 Value
 ===================  ==============================================================================
 Commit               ``d37039c``
-Sign-off             ``signoff run signoff/foyer_ftu_w256.toml --release``, running at the time of writing
-                     (run 029). The mission configuration keeps release 1.3's sign-off (run 026),
-                     since none of the files that its sign-off reads changed.
+Sign-off             ``signoff run signoff/foyer_ftu_w256.toml --release``, SIGNOFF PASS, 30 checks
+                     passed, nothing open (run 029, 57 min). The mission configuration keeps
+                     release 1.3's sign-off (run 026), since none of the files that its sign-off
+                     reads changed.
 Build (run 029)      clean checkout at eight threads: ``make finish gds clock-report handoff``,
                      ``own-checks`` and ``equivalence`` for each configuration, then ``make
                      signoff-full CONFIG=foyer_ftu_w256 SIGNOFF_FLAGS=--release``

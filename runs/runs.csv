@@ -59,3 +59,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027b,3665d53,finish,25.1,0.0,13.1,82,0,59127,derivative with the mission hold allowances and setup margin; ingress gate at its centroid and spine repeaters (target 360.6 ps); 2154 hold cells; sign-off slack +24.96 / +11.07 ps
 027c,8b8732c,finish,23.5,0.0,10.1,71,0,59207,derivative with derived allowances (3.5 to 6.5 ps) and 12.5 ps setup margin; scan_clk straight to the muxes; 2583 hold cells; SLVT 12.9%
 027d,8f9fbb6,finish,28.0,0.0,11.3,71,0,59189,derivative with a 5.0 ps allowance for the free-running flops; sign-off --record SIGNOFF PASS 29 checks; setup +28.5 ps hold +10.86 ps; rebuilt from scratch to the same DEF 9f92eb6d
+029,d37039c,signoff,28.5,0.0,10.86,,0,59189,release 1.4 from a clean checkout: both configurations rebuilt to their digests; derivative signoff --release SIGNOFF PASS 30 checks; mission keeps release 1.3's sign-off

@@ -25,13 +25,12 @@ The block builds in two configurations from one commit, chosen by `CONFIG`:
 
 ## Status
 
-Release 1.4 adds the derivative. Its record run on the database of run 027d
-(`signoff run signoff/foyer_ftu_w256.toml --record`) ended SIGNOFF PASS, 29
-checks passed. A clean checkout of commit `d37039c` rebuilt both
-configurations at eight threads to the digests below, and its own checks and
-equivalence proofs passed for both; the derivative's `--release` sign-off of
-that checkout is running and is not yet recorded here. Derivative: final DEF
-sha256 `9f92eb6d…06ef8`, GDS (write dates cleared) `eec92197…ea92`.
+Release 1.4 adds the derivative and is commit `d37039c`. A clean checkout
+built both configurations at eight threads, ran the own checks and both
+equivalence proofs of each, and `signoff run signoff/foyer_ftu_w256.toml
+--release` ended SIGNOFF PASS, 30 checks passed, nothing open (run 029).
+Derivative: final DEF sha256 `9f92eb6d…06ef8`, GDS (write dates cleared)
+`eec92197…ea92`.
 
 The mission configuration rebuilt at the release commit gives release 1.3's
 final DEF (`cfc7f09b…bb8f8`) and date-cleared GDS (`58b5b536…6448`). None of
@@ -123,7 +122,7 @@ release is rebuilt from its own commit.
 | 1.1 | `10ea11f` | SIGNOFF PASS (run 022) |
 | 1.2 | `6c4bbff` | SIGNOFF PASS (run 024) |
 | 1.3 | `13e05d0` | SIGNOFF PASS at both grades (run 026) |
-| 1.4 | `d37039c` | derivative: record run SIGNOFF PASS (run 027d), release sign-off running; mission: release 1.3's database and sign-off |
+| 1.4 | `d37039c` | derivative SIGNOFF PASS (run 029); mission configuration: release 1.3's database and SIGNOFF PASS |
 
 ## Documents
 
