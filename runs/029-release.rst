@@ -55,3 +55,19 @@ empty), and its database is release 1.3's, so the SIGNOFF PASS of run 026
 stands at both grades. ``doc/interface.rst`` and ``model/ftu_model.py``, which
 ``design.json`` names, gained the derivative's sections; sign-off checks only
 that they exist.
+
+3 CI
+====
+
+``.ci/run`` ran end to end with an empty HOME on a fresh clone of ``a9f445c``,
+whose later commits change documents only, on an otherwise idle machine. It
+passed in 1,320 s (22 min), against the aim of 30 minutes: the model test,
+both configurations' flows through finish at six threads side by side (flow
+gate, floorplan and bump checks and both equivalence proofs of each), the
+function checks of both configurations one after the other on cores 12 to 14
+(lock, design, bench, mutants, coverage), the derivative's directed tests and
+the back-end check tests. Two earlier attempts failed and led to fixes: the
+floorplan check's test ran before any placement existed (``6fe01ea``), and the
+derivative's flow inherited the mission's exported build folder (``320aea2``).
+A third attempt, started beside the release sign-off, was stopped by a memory
+watch when less than 5 GB were left.

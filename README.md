@@ -160,9 +160,8 @@ model and back-end tests, then both configurations' flows through detailed
 routing, the ECO stage and finish side by side, each with its gate on router
 violations and slack against `signoff/pending`, its floorplan and bump-table
 checks and its equivalence proof, beside sign-off's function checks of both
-configurations and the derivative's directed tests.  The first end-to-end run of
-`.ci/run` found two faults in the new CI targets, both fixed (runs/027); its
-time on the fixed targets is not yet recorded.
+configurations and the derivative's directed tests. `.ci/run` passed with an empty HOME on a fresh clone of `a9f445c` in 1,320 s
+(22 min) against the aim of 30 minutes (run 029).
 
 | Target | Does |
 |---|---|
