@@ -265,8 +265,14 @@ ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(call config_make,foyer_ftu_w256) signoff-function SIGNOFF_JOBS=3
 	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) w256-directed
 
+# The flow is timed at SPEED_GRADE, so its misses are keyed under the sign-off
+# configuration of that grade
+FLOW_GATE_CONFIG = $(shell grep -l 'SPEED_GRADE = "$(SPEED_GRADE)"' $(SIGNOFF_CONFIGS))
+
 flow-gate:
-	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending
+	@test $(words $(FLOW_GATE_CONFIG)) -eq 1 || { echo "grade $(SPEED_GRADE) is in no single sign-off configuration"; exit 1; }
+	$(PYTHON) scripts/flow_gate.py --reports $(BACKEND_DIR)/reports --pending signoff/pending \
+	  --name $(basename $(notdir $(FLOW_GATE_CONFIG)))
 
 # Digests that a rebuild of a release is compared with; the GDS's write dates are cleared
 digests: $(BACKEND_DIR)/$(TOP).gds
