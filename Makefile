@@ -162,16 +162,19 @@ check-bumps: $(PLACED_DIR)/pdn.odb
 	sed -n '/^\[power\]/,$$p' $(LAYOUT_TOML) | diff - $(PLACED_DIR)/power_sources.toml
 	@echo "bump sites match the power grid"
 
-# Every grade of the configuration, on the one placement. early-run leaves the stages
-# alone, so that CI can run it beside the flow.
+# Every grade of the configuration side by side, on the one placement, each with
+# THREADS jobs. early-run leaves the stages alone, so that CI can run it beside the flow.
+EARLY_GRADES := $(foreach config,$(SIGNOFF_CONFIGS),early-grade-$(basename $(notdir $(config))))
+
 early: $(PLACED_DIR)/placed.def
 	$(MAKE) early-run
 
 early-run:
 	@test -s $(PLACED_DIR)/placed.def || { echo "missing $(PLACED_DIR)/placed.def"; exit 1; }
-	grades=($(SPEED_GRADES)); index=0; for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run $$config --early $(PLACED_DIR)/placed.def --out $(BUILD_DIR)/early_$${grades[$$index]} -j $(THREADS); \
-	  index=$$((index + 1)); done
+	$(MAKE) -j $(words $(EARLY_GRADES)) $(EARLY_GRADES)
+
+early-grade-%:
+	$(PIN) $(SIGNOFF) run signoff/$*.toml --early $(PLACED_DIR)/placed.def --out $(BUILD_DIR)/early_$* -j $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
@@ -227,20 +230,30 @@ signoff: clean
 	$(MAKE) equivalence THREADS=$(SIGNOFF_THREADS) CPUS=$(SIGNOFF_CPUS)
 	$(MAKE) signoff-full
 
-# Continuous integration. The flows of both configurations run through detailed
-# routing, the ECO stage and their gates side by side, while the function checks of
-# both and the derivative's directed tests run on the last three cores. The tests of
-# the back-end checks read the mission's placement, so they come last.
-CI_THREADS          := 6
-CI_CPUS_foyer_ftu   := 0-5
+# Continuous integration. Once placed, the flows of both configurations run through
+# detailed routing, the ECO stage and their gates side by side, while early sign-off
+# of every grade runs on the placements and the function checks of both, with the
+# derivative's directed tests, run on the last three cores. The tests of the back-end
+# checks read the mission's placement, so they come last.
+CI_CONFIGS             := foyer_ftu foyer_ftu_w256
+CI_THREADS             := 6
+CI_CPUS_foyer_ftu      := 0-5
 CI_CPUS_foyer_ftu_w256 := 6-11
-CI_FUNCTION_CPUS    := 12-14
+CI_FUNCTION_CPUS       := 12-14
 
-.PHONY: ci-tests ci-function flow-gate
+# Every other core is taken, so early sign-off shares the flows' cores
+CI_EARLY_JOBS          := 2
+CI_EARLY_CPUS          := 0-11
+
+CI_PLACE  := $(addprefix ci-place-,$(CI_CONFIGS))
+CI_LAYOUT := $(addprefix ci-layout-,$(CI_CONFIGS))
+CI_EARLY  := $(addprefix ci-early-,$(CI_CONFIGS))
+
+.PHONY: ci-tests ci-function flow-gate $(CI_PLACE) $(CI_LAYOUT) $(CI_EARLY)
 
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j 3 ci-layout-foyer_ftu ci-layout-foyer_ftu_w256 ci-function
+	$(MAKE) -j 5 $(CI_LAYOUT) $(CI_EARLY) ci-function
 	$(MAKE) ci-tests
 
 ci-tests:
@@ -255,10 +268,16 @@ CONFIG_VARIABLES := DESIGN_JSON FLOW_CONFIG FUNC_SDC SHIFT_SDC BUILD_DIR PLACED_
                     HANDOFF_DIR HANDOFF_WORK PICTURE_FILE VIEWS_DIR LAYOUT_TOML
 config_make = env $(addprefix -u ,$(CONFIG_VARIABLES)) $(MAKE) CONFIG=$(1)
 
-ci-layout-%:
+$(CI_PLACE): ci-place-%:
+	$(call config_make,$*) place THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
+
+$(CI_LAYOUT): ci-layout-%: ci-place-%
 	$(call config_make,$*) finish THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
 	$(call config_make,$*) flow-gate check-floorplan check-bumps
 	$(call config_make,$*) equivalence THREADS=$(CI_THREADS) CPUS=$(CI_CPUS_$*)
+
+$(CI_EARLY): ci-early-%: ci-place-%
+	$(call config_make,$*) early-run THREADS=$(CI_EARLY_JOBS) CPUS=$(CI_EARLY_CPUS)
 
 ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(call config_make,foyer_ftu) signoff-function SIGNOFF_JOBS=3
