@@ -282,7 +282,7 @@ $(CI_EARLY): ci-early-%: ci-place-%
 ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(call config_make,foyer_ftu) signoff-function SIGNOFF_JOBS=3
 	taskset -c $(CI_FUNCTION_CPUS) $(call config_make,foyer_ftu_w256) signoff-function SIGNOFF_JOBS=3
-	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) w256-directed
+	$(MAKE) w256-directed THREADS=3 CPUS=$(CI_FUNCTION_CPUS)
 
 # The flow is timed at SPEED_GRADE, so its misses are keyed under the sign-off
 # configuration of that grade
