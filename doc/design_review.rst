@@ -446,8 +446,8 @@ except for a one-cycle reset, which the interface forbids.
 The following weaknesses of the derivative's verification remain:
 
 - Only one value that is not a multiple of 16 (24) is tried.
-- No locked run lands a write on an inset bank while it is read, so the write
-  hold-back on which mutant 91's argument rests is exercised by a directed run
+- No locked run makes an inset packet meet the swap of its bank, so the
+  discard on which mutant 91's argument rests is exercised by directed tests
   only.
 - The locked bench's panel sink rejects a legal three-cycle core reset that
   takes effect on a header edge, because it excuses a stopped packet only

@@ -234,7 +234,9 @@ word 0, and the ingress is held off in those cycles. The inset banks give each
 lane of the eye one word every 4 cycles in fixed slots. The ingress writes in
 the remaining slots, so reads have a fixed latency and writes never delay them.
 When the target slot or bank is still in use, the ingress holds the link
-controller off, as given in *FOYER-FTU interface*, section 4.2.
+controller off, as given in *FOYER-FTU interface*, section 4.2. An inset packet
+whose bank becomes the read bank at the strobe of its row has lost that row, so
+the ingress discards the rest of it and never writes a bank that is being read.
 
 The macro clock pins are on the free-running core_clk tree, because the ingress
 and the lanes share every macro. ``ce_in`` is low in every slot without an
@@ -551,12 +553,20 @@ before the logic behind it enters reset, so no beat is taken into logic in reset
 and no ready changes on another clock. Every regional gate is open during reset,
 so that the control flops behind it see the reset.
 
-The configuration copy and the core register reads are cleared by the reset of
-either side, the core reset reaching the register side as the synchronized
-settling flag. The status and frame-start handshakes reset each side with its
-own reset only. The core starts a new one only after the synchronized
-acknowledge has fallen, and the frame-start handshake also waits out the
-settling time after a core reset. Configuration held in
+Every multi-bit crossing carries its word in a held register, which is loaded
+before the request that announces it and is stable until the other side has
+taken it, whichever side is reset. The acknowledges of the configuration copy
+and of the core register reads follow their synchronized requests alone and
+keep their value through a core reset, so no held word is taken or loaded
+again under a handshake that a reset meets. The register side drops a copy or
+a read that is under way when it sees the synchronized settling flag, and
+starts it again once the core has settled. A core register read that a core
+reset meets thus returns either the value loaded before the reset or a value
+loaded after the copy that follows it. The status and frame-start handshakes
+reset each side with its own reset only. The held status set has no reset, and
+the core starts a status or frame-start handshake only after the synchronized
+acknowledge has fallen and outside the settling time, so that a handshake cut
+by a core reset has drained on the register side first. Configuration held in
 the core is reset by ``core_rst_n`` only, reloaded from the register file once
 both sides are out of reset, and applied at the next frame start. A reset of
 reg_clk alone therefore leaves the current frame running. What each reset does

@@ -170,7 +170,6 @@ module foyer_ftu #(
   logic [3*LANES-1:0]  pixel_x;
   logic         phase_y;
   logic         inset_start;
-  logic         inset_busy;
   logic         beat_valid;
   logic [1:0]   beat_kind;
   logic [127:0] header;
@@ -259,7 +258,6 @@ module foyer_ftu #(
     .pixel_x              (pixel_x),
     .phase_y              (phase_y),
     .inset_start          (inset_start),
-    .inset_busy           (inset_busy),
     .beat_valid           (beat_valid),
     .beat_kind            (beat_kind),
     .header               (header),
@@ -373,7 +371,6 @@ module foyer_ftu #(
     .lane_words        (ingress_words),
     .read_next         (read_next),
     .slot_mask         (slot_mask),
-    .inset_busy        (inset_busy),
     .slot_free         (slot_free),
     .write_bank        (write_bank),
     .write_bank_free   (write_bank_free),

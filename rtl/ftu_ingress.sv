@@ -24,7 +24,6 @@ module ftu_ingress (
   input  logic [7:0]   lane_words,
   input  logic         read_next,
   input  logic [4:0]   slot_mask,
-  input  logic         inset_busy,
 
   // buffer state, eye 1 in the upper bits
   input  logic [9:0]   slot_free,
@@ -244,6 +243,7 @@ module ftu_ingress (
   logic        beat_over;
   logic        edge_next;
   logic        conflict;
+  logic        dropped;
   logic        issue;
   logic        advance;
   logic        finish;
@@ -255,8 +255,12 @@ module ftu_ingress (
   assign last_word  = {lane_words, 1'b0} - 9'd1;
   assign beat_over  = header_periphery ? ({1'b0, beat_index} >= half_words) : (beat_index >= 8'd160);
   assign edge_next  = header_periphery && !edge_step && ((word_index == 9'd0) || (word_index == last_word));
-  assign conflict   = header_periphery ? (read_next & |(slot_mask & slot_bit))
-                                       : (inset_busy & (claimed_bank != write_bank[packet_eye]));
+  assign conflict   = header_periphery & read_next & |(slot_mask & slot_bit);
+
+  // An inset packet whose row has been strobed can no longer be shown, and its
+  // bank becomes the read bank at the swap that follows. The rest of it is
+  // discarded, so that no write reaches a bank under read and no packet waits.
+  assign dropped    = (claimed_tag != frame_tag) || (!header_periphery && row_late);
 
   // word_half is a copy of word_index[0] for the 120 word multiplexers
   assign word_data  = word_half ? head[239:120] : head[119:0];
@@ -271,7 +275,7 @@ module ftu_ingress (
         pop = head_valid;
       end
       WRITE: begin
-        if (claimed_tag == frame_tag && head_valid) begin
+        if (!dropped && head_valid) begin
           if (beat_over) begin
             pop    = 1'b1;
             finish = head_last;
@@ -380,7 +384,7 @@ module ftu_ingress (
         end
 
         WRITE: begin
-          if (claimed_tag != frame_tag) begin
+          if (dropped) begin
             state <= DISCARD;
           end else begin
             if (issue) begin

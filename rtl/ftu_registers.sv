@@ -121,13 +121,18 @@ module ftu_registers (
     .q   (status_acknowledge_sync)
   );
 
+  // A core reset can cut a request that the register side still samples, so
+  // the held set has no reset and no request starts while the core settles.
+  logic status_start;
+
+  assign status_start = !status_request && !status_acknowledge_sync && !core_settling
+                        && status_gathered != 4'd0;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       status_gathered <= '0;
-      status_hold     <= '0;
       status_request  <= 1'b0;
-    end else if (!status_request && !status_acknowledge_sync && status_gathered != 4'd0) begin
-      status_hold     <= status_gathered;
+    end else if (status_start) begin
       status_gathered <= status_event;
       status_request  <= 1'b1;
     end else begin
@@ -135,6 +140,12 @@ module ftu_registers (
       if (status_request && status_acknowledge_sync) begin
         status_request <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (status_start && !core_reset) begin
+      status_hold <= status_gathered;
     end
   end
 
@@ -180,18 +191,23 @@ module ftu_registers (
     .q   (config_request_sync)
   );
 
+  // The acknowledges of the configuration copy and of core-register reads
+  // follow their requests alone. A core reset leaves them as they are, so
+  // that the register side's handshake ends as it began and no held word is
+  // taken or loaded again under it. The register side sends a new copy once
+  // the core has settled.
+  always_ff @(posedge core_clk) begin
+    config_acknowledge <= config_request_sync;
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      config_acknowledge   <= 1'b0;
       pending_enable       <= 1'b0;
       pending_first_active <= 12'd8;
       pending_active_rows  <= 12'd3840;
       pending_prefill_rows <= 4'd4;
       pending_lane_pixels  <= 11'd1920;
-    end else if (!config_request_sync) begin
-      config_acknowledge <= 1'b0;
-    end else if (!config_acknowledge) begin
-      config_acknowledge   <= 1'b1;
+    end else if (config_request_sync && !config_acknowledge) begin
       pending_enable       <= config_hold[39];
       pending_first_active <= config_hold[38:27];
       pending_active_rows  <= config_hold[26:15];
@@ -231,13 +247,7 @@ module ftu_registers (
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      read_acknowledge <= 1'b0;
-    end else if (!read_request_sync) begin
-      read_acknowledge <= 1'b0;
-    end else if (!read_acknowledge) begin
-      read_acknowledge <= 1'b1;
-    end
+    read_acknowledge <= read_request_sync;
   end
 
   always_ff @(posedge core_clk) begin

@@ -59,7 +59,6 @@ module ftu_row_control #(
 
   // inset read side
   output logic         inset_start,
-  output logic         inset_busy,
 
   // packer
   output logic         beat_valid,
@@ -471,7 +470,6 @@ module ftu_row_control #(
       underrun_event <= 1'b0;
       row_sent_event <= 1'b0;
       inset_start    <= 1'b0;
-      inset_busy     <= 1'b0;
     end else begin
       if (running && tick == 12'd8) begin
         for (int e = 0; e < 2; e++) begin
@@ -486,7 +484,6 @@ module ftu_row_control #(
       underrun_event <= running && (tick == 12'd9) && (|underrun);
       row_sent_event <= header_beat;
       inset_start    <= running && (tick == 12'd7);
-      inset_busy     <= running && inset_any && (tick >= 12'd10) && (tick <= lane_stop);
     end
   end
 

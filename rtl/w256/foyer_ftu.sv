@@ -173,7 +173,6 @@ module foyer_ftu #(
   logic [3*LANES-1:0]  pixel_x;
   logic         phase_y;
   logic         inset_start;
-  logic         inset_busy;
   logic         beat_valid;
   logic [1:0]   beat_kind;
   logic [127:0] header;
@@ -265,7 +264,6 @@ module foyer_ftu #(
     .pixel_x              (pixel_x),
     .phase_y              (phase_y),
     .inset_start          (inset_start),
-    .inset_busy           (inset_busy),
     .beat_valid           (beat_valid),
     .beat_kind            (beat_kind),
     .header               (header),
@@ -376,7 +374,6 @@ module foyer_ftu #(
     .lane_words        (ingress_words),
     .read_next         (read_next),
     .slot_mask         (slot_mask),
-    .inset_busy        (inset_busy),
     .slot_free         (slot_free),
     .write_bank        (write_bank),
     .write_bank_free   (write_bank_free),

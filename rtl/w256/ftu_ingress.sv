@@ -24,7 +24,6 @@ module ftu_ingress (
   input  logic [7:0]   lane_words,
   input  logic         read_next,
   input  logic [4:0]   slot_mask,
-  input  logic         inset_busy,
 
   // buffer state, eye 1 in the upper bits
   input  logic [9:0]   slot_free,
@@ -240,6 +239,7 @@ module ftu_ingress (
   logic        beat_over;
   logic        edge_next;
   logic        conflict;
+  logic        dropped;
   logic        issue;
   logic        advance;
   logic        finish;
@@ -250,8 +250,12 @@ module ftu_ingress (
   assign left_beat  = {1'b0, lane_words[7:1]} - 8'd1;
   assign beat_over  = header_periphery ? ({1'b0, beat_index} >= beat_limit) : (beat_index >= 8'd160);
   assign edge_next  = header_periphery && !edge_step && (beat_index == last_beat);
-  assign conflict   = header_periphery ? (read_next & |(slot_mask & slot_bit))
-                                       : (inset_busy & (claimed_bank != write_bank[packet_eye]));
+  assign conflict   = header_periphery & read_next & |(slot_mask & slot_bit);
+
+  // An inset packet whose row has been strobed can no longer be shown, and its
+  // bank becomes the read bank at the swap that follows. The rest of it is
+  // discarded, so that no write reaches a bank under read and no packet waits.
+  assign dropped    = (claimed_tag != frame_tag) || (!header_periphery && row_late);
 
   always_comb begin
     issue   = 1'b0;
@@ -263,7 +267,7 @@ module ftu_ingress (
         pop = head_valid;
       end
       WRITE: begin
-        if (claimed_tag == frame_tag && head_valid) begin
+        if (!dropped && head_valid) begin
           if (beat_over) begin
             pop    = 1'b1;
             finish = head_last;
@@ -370,7 +374,7 @@ module ftu_ingress (
         end
 
         WRITE: begin
-          if (claimed_tag != frame_tag) begin
+          if (dropped) begin
             state <= DISCARD;
           end else begin
             if (issue) begin

@@ -217,10 +217,9 @@ module ftu_inset_buffer #(
 
   // The write bus comes 300 um from the ingress, so a write takes one more
   // register here and reaches its macro a cycle after a line-buffer write.
-  // A write issued just before the row control's busy window opens still
-  // lands two cycles before the first read of the row. The register runs on
-  // the free-running clock, like the macros, so that a closing ingress gate
-  // can not hold a write back.
+  // A write issued before the bank swap still lands by tick 5, ahead of the
+  // row's first read at tick 14. The register runs on the free-running clock,
+  // like the macros, so that a closing ingress gate can not hold a write back.
   always_ff @(posedge clk) begin
     if (reset) begin
       macro_write <= 1'b0;
