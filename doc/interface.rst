@@ -116,7 +116,8 @@ The PHY adapter pulses ``egr_row_strobe`` for one cycle at each row slot,
 blanking rows included, and raises ``egr_frame_start`` in the same cycle for
 row 0. ``egr_frame_start`` without ``egr_row_strobe`` is ignored. The row number
 of a strobe is the number of strobes since the last strobe with frame start.
-Rows FA to FA+AR-1 are active, and row FA+Y carries output row Y.
+Before the first frame start after a core reset it counts the strobes since the
+reset. Rows FA to FA+AR-1 are active, and row FA+Y carries output row Y.
 
 A strobe sampled on rising edge k is *accepted* if no strobe was accepted in the
 1,999 edges before it (k - k_prev >= 2000), and is *early* otherwise. The first
@@ -190,8 +191,8 @@ down to bit 0. It uses the polynomial 0x04C11DB7 with an initial value of
 
 A packet is one header beat followed by payload beats. ``ing_last`` is 1 on the
 last beat. A beat is transferred on a rising edge with ``ing_valid`` and
-``ing_ready`` both 1. The header holds the following fields. Other bits are
-ignored.
+``ing_ready`` both 1. A beat that has not been transferred may be withdrawn or
+changed. The header holds the following fields. Other bits are ignored.
 
 =========  ===========  =====================================================
 Bits       Field        Meaning
@@ -232,12 +233,24 @@ output row of the last strobe, early or accepted (its row number minus FA), and
 
 A waiting packet is decided again from step 2 in every cycle. While a packet
 waits, ``ing_ready`` is 0. Packets are taken in order, so a waiting packet holds
-back all packets behind it. Packets are taken only while ``CONTROL.ENABLE`` is
-applied as 1, from the strobe of row FA-PF up to the strobe of row FA+AR.
-Outside this window ``ing_ready`` is 0. The window closes only between
-packets: a packet in transfer when it ends is taken to its last beat. After a
-core reset the next beat is taken as a header, so the link controller must
-restart at a packet boundary.
+back all packets behind it. No decision from step 2 on is made on the 7 edges
+from k+2 to k+8 after a strobe sampled on edge k, early or accepted, so strobes
+fewer than 8 cycles apart hold the ingress until they stop.
+
+Packets are taken only while ``CONTROL.ENABLE`` is applied as 1, from the
+strobe of row FA-PF up to the strobe of row FA+AR. Outside this window
+``ing_ready`` is 0. The window follows the row number of every strobe, early or
+accepted, taken against the applied configuration. The window closes only
+between packets: a packet in transfer when it ends is taken to its last beat.
+After a core reset the next beat is taken as a header, so the link controller
+must restart at a packet boundary.
+
+A packet that is being written when a frame start is applied is discarded up
+to its last beat without a count, and its row is not present in the new frame.
+An inset packet of row Y that is being written when a strobe, early or
+accepted, makes Y_s reach Y is discarded in the same way. Its row is then not
+present (section 5.3), so its eye underruns if row Y is sent. The packets behind
+it are not held, so no other row is affected.
 
 4.3 Packet order
 ----------------
@@ -284,12 +297,15 @@ Y > Y_s. Bank contents are forgotten at each frame start.
 5.3 Underrun
 ------------
 
-At an accepted strobe of output row Y, an eye underruns if one of its four
-periphery rows is not present three cycles after the strobe, or if row Y lies in that eye's active inset and
-its read bank does not hold a present inset row Y. The packet is still sent at
-D_ROW from whatever the buffers hold. Its header marks the eye, ``STATUS.UNDERRUN``
-is set and ``UNDERRUN_COUNT`` increments once per row. Pixel values of an
-underrun eye are not specified.
+At an accepted strobe of output row Y, sampled on edge k, an eye underruns if
+one of its four periphery rows is not present, or if row Y lies in that eye's
+active inset and its read bank does not hold a present inset row Y. A periphery
+row whose last beat is transferred on edge k-3 or earlier is present, and one
+whose last beat is transferred on edge k or later is not. For an inset row the
+two edges are k-1 and k+1. The packet is still sent at D_ROW from whatever the
+buffers hold. Its header marks the eye, ``STATUS.UNDERRUN`` is set and
+``UNDERRUN_COUNT`` increments once per row. Pixel values of an underrun eye are
+not specified.
 
 6 Pixel processing
 ==================
@@ -368,7 +384,8 @@ A feather code of 0 gives a hard edge. Code 4 ramps alpha over 16 pixels.
 ----------
 
 A descriptor is transferred on a rising edge of ``desc_clk`` with ``desc_valid``
-and ``desc_ready`` both 1. It carries one eye's whole region set.
+and ``desc_ready`` both 1. A descriptor that has not been transferred may be
+withdrawn or changed. It carries one eye's whole region set.
 
 =========  =========  ===============================================
 Bits       Field      Meaning
@@ -418,6 +435,14 @@ never gives ``reg_ack`` in two consecutive cycles. Addresses are byte addresses
 of 32-bit registers (``reg_addr[1:0]`` is ignored). An unmapped address reads 0,
 ignores writes, and is acknowledged.
 
+Counted from the edge that first samples ``reg_req``, a write, or a read of any
+address but a core register, is done on the next edge. A read of a core
+register is done on the fourth edge, or on the fifth when it directly follows
+another core register read, once the configuration copy that follows a reset
+has arrived (sections 8.3 and 9.1). The crossing latencies of this section hold
+for reg_clk at 10 ns and core_clk at 709 or 667 ps, where four core_clk cycles
+are shorter than one reg_clk cycle.
+
 8.2 Register map
 ----------------
 
@@ -425,6 +450,8 @@ The registers are listed in the following table. RW registers live in the
 reg_clk domain and are reset by ``reg_rst_n``. Core registers live in the
 core_clk domain, are reset by ``core_rst_n``, and are read through a crossing,
 so their access takes longer. Counters are 16 bits wide and saturate at 0xFFFF.
+Bits outside a register's fields read as 0. Writes to them, to ID and to the
+core registers are ignored.
 
 =======  ==================  =====  ===========  ======================================
 Offset   Name                Type   Reset        Bits
@@ -442,7 +469,7 @@ Offset   Name                Type   Reset        Bits
 0x028    MALFORMED_COUNT     core   0            [15:0] malformed packets
 0x02C    LATE_COUNT          core   0            [15:0] late packets discarded
 0x030    ROW_STATE           core   0            [11:0] row number of the last strobe, [15:12] frame tag, [16] frame started
-0x034    TIMESTAMP           core   0            [31:0] core_clk edges since core reset
+0x034    TIMESTAMP           core   0            [31:0] core_clk edges since the core reset ended (section 9.1)
 0x038    STROBE_TIME         core   0            [31:0] TIMESTAMP at the last accepted strobe
 0x03C    COMMIT_TIME_0       core   0            [31:0] TIMESTAMP at eye 0's last commit
 0x040    COMMIT_TIME_1       core   0            [31:0] TIMESTAMP at eye 1's last commit
@@ -453,8 +480,10 @@ A STATUS bit is set by its event in the core (a row with an underrun, an early
 strobe, a malformed packet, a late packet, an applied frame start) and cleared
 by writing 1 to it. An event in the same cycle as the clearing write leaves the
 bit set. ``reg_irq`` is 1 while any STATUS bit with its IRQ_ENABLE bit is 1.
-Status events reach STATUS a few reg_clk cycles after they happen. Section 8.4
-gives the timing of FRAME.
+A status event sets its bit within 10 reg_clk cycles of the core_clk edge on
+which it occurs, a handshake already in progress included. An event while the
+core settles after a core reset waits until the settling ends (section 8.4).
+Section 8.4 gives the timing of FRAME.
 
 8.3 Configuration transfer
 --------------------------
@@ -464,8 +493,17 @@ one set to the core after each write to any of them, and once after both
 reg_clk and core_clk are out of reset. The core holds the copy as pending, and
 applies it as described in section 3.3. A write made while a copy is in
 flight starts another copy when the first is done, so the core always ends up
-with the last values written. After a core reset the applied values are the
-reset values until the first frame start, so ``CONTROL.ENABLE`` is 0.
+with the last values written. A write whose ``reg_ack`` rises at least 7
+reg_clk cycles before the edge that samples the strobe applying a frame start
+is applied at it, a copy already in flight included.
+
+After a core reset the applied values are the reset values until the first
+frame start, so ``CONTROL.ENABLE`` is 0. The copy after the reset reaches the
+core only after the settling time and a crossing each way. The first frame
+start must therefore come at least 72 core_clk cycles and 4 reg_clk cycles
+after ``core_rst_n`` rises (129 core_clk cycles at 709 ps, 132 at 667 ps). An
+earlier one applies the reset values, so its frame sends no rows, although
+FRAME is set.
 
 8.4 Frame-start event
 ---------------------
@@ -524,7 +562,9 @@ Resets, each alone:
 Each reset is asserted and released in its own clock domain, two to three
 cycles after the port changes, so a ready output only ever changes on its own
 clock. A reset must be held for at least three cycles of its clock, with that
-clock running. The following table says what a reset of one domain alone does.
+clock running. The core logic leaves reset on the second core_clk edge after
+the first one that samples ``core_rst_n`` high, and ``TIMESTAMP`` counts the
+edges after it. The following table says what a reset of one domain alone does.
 
 ==============  =======================================================================
 Reset           Effect
@@ -535,7 +575,8 @@ core_rst_n      ``ing_ready`` falls first, then the core logic resets. A row pac
                 descriptor not yet committed is discarded. The register file keeps its
                 values and sends them again once the core is out of reset, and
                 accesses to core registers wait for that copy. No row is sent before
-                the next frame start.
+                the next frame start, nor in its frame if it comes earlier than
+                section 8.3 allows.
 desc_rst_n      ``desc_ready`` falls first. A descriptor not yet committed is
                 discarded. Region sets already in the core are kept.
 reg_rst_n       The register file returns to its reset values, and no ``reg_ack`` is
@@ -547,9 +588,17 @@ reg_rst_n       The register file returns to its reset values, and no ``reg_ack`
 
 ``desc_ready`` is also 0 while the core is in reset. No port accepts a transfer
 while the logic behind it is in reset. The core reset reaches the desc_clk side
-two to three desc_clk cycles after it starts in the core, so a descriptor taken
-in that interval is held on the desc_clk side and discarded, like any descriptor
-not yet committed.
+two to three desc_clk cycles after it starts in the core, so a descriptor can
+still be transferred in that interval. One transferred while ``core_rst_n`` is
+low is discarded, like any descriptor not yet committed, and one transferred
+after ``core_rst_n`` rises is committed after the reset. Within one core_clk
+cycle of the rise either outcome can occur.
+
+A core register read that a core reset meets returns either the value that the
+core loaded for it before the reset was seen on the reg_clk side (the reset
+value, if the core was already in reset), or, if the reset cuts its handshake
+first, the value read once the configuration copy after the reset has arrived.
+The bits of the two are never mixed.
 
 10 Requests that meet
 =====================
@@ -588,6 +637,10 @@ Item                   Mission configuration       ``foyer_ftu_w256``
 LP (section 3.2)       multiple of 8, 16 to 1920   multiple of 16, 16 to 1920
 Largest group G(Y) at  1,650 of 2,000 cycles       1,230 of 2,000 cycles
 full size (4.3)
+Row present (5.3)      periphery last beat by      periphery last beat by
+                       edge k-3, inset by k-1      edge k, inset by k+1
+Row not present (5.3)  periphery last beat from    periphery last beat from
+                       edge k, inset from k+1      edge k+1, inset from k+2
 =====================  ==========================  ==========================
 
 ``LANE_PIXELS`` keeps its offset, width and reset value, and it reads back the
