@@ -200,12 +200,15 @@ so one late packet does not delay the rows after it.
 ===================
 
 A descriptor transferred on desc_clk is committed once it has crossed into
-core_clk. A set committed at least 64 core cycles (45.4 ns at the mission
-grade, 42.7 ns at the fast grade) before an accepted row strobe is active for
-that whole row, and a later one waits for the next strobe. The sensor hub
-should therefore send a descriptor 64 core cycles plus the crossing latency
-ahead of the strobe of the row that should use it. ``COMMIT_TIME_0``, ``COMMIT_TIME_1`` and ``STROBE_TIME`` let software
-measure that margin on the running chip.
+core_clk. The crossing takes at most 4 core_clk cycles from the desc_clk edge
+that transfers the descriptor, with the eye's staging register free. A set
+committed at least 64 core cycles (45.4 ns at the mission grade, 42.7 ns at the
+fast grade) before an accepted row strobe is active for that whole row, and a
+later one waits for the next strobe. The sensor hub should therefore transfer a
+descriptor at least 68 core cycles (48.2 ns at the mission grade, 45.4 ns at
+the fast grade) ahead of the strobe of the row that should use it.
+``COMMIT_TIME_0``, ``COMMIT_TIME_1`` and ``STROBE_TIME`` let software measure
+that margin on the running chip.
 
 One descriptor per eye is committed every 64 core cycles at most. A second one
 for the same eye waits in the crossing with ``desc_ready`` low, and holds the
@@ -222,6 +225,13 @@ running and may be released in any order. The register file sends its
 configuration to the core once core_clk and reg_clk are both out of reset.
 Software then writes the frame geometry and ``CONTROL.ENABLE``, which take
 effect at the next frame start.
+
+The configuration reaches the core only after the core has settled from its
+reset. The first frame start after a core reset must therefore come at least
+72 core_clk cycles and 4 reg_clk cycles after core_rst_n rises (129 core_clk
+cycles at the mission grade, 132 at the fast grade, with reg_clk at 10 ns). An
+earlier frame start applies the reset values (CONTROL.ENABLE = 0), so its frame
+sends no rows, although FRAME is set.
 
 A reset of one domain alone has the effects given in the following table. The
 full rules are in *FOYER-FTU interface*, section 9.
