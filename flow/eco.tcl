@@ -290,15 +290,51 @@ puts "hold ends mended: $count"
 
 check_antennas -report_file [stage_report antenna_eco.rpt]
 
+proc violation_report {path} {
+    if {![file exists $path]} {
+        return ""
+    }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
+
 # Extraction drops the router's patches, so a last pass puts them back before the
 # database is written.
 set violations [stage_report eco_drc.rpt]
 detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $violations]} {
-    set file [open $violations]
-    set markers [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
+set markers [regexp -all -line {^\s*violation type} [violation_report $violations]]
+
+# A violation that the router keeps through its iterations lies on the path of its
+# global route, as a cut-spacing pair at the die edge did. Its nets lose their wires
+# and get a new global route, which one pin taken off and put back asks for, and the
+# router tries again, at most three times.
+set rounds 0
+while {$markers > 0 && $rounds < 3} {
+    set names [lsort -unique [regexp -all -inline {net:\S+} [violation_report $violations]]]
+    if {![llength $names]} {
+        break
+    }
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL"} {
+            error "router violation on $name, which the database does not hold"
+        }
+        puts "routing $name again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set iterm [lindex [$net getITerms] end]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1
+    set markers [regexp -all -line {^\s*violation type} [violation_report $violations]]
+    incr rounds
 }
 
 write_db $backend/eco.odb
