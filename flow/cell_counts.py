@@ -291,7 +291,7 @@ def next_stops(design, net):
         for name, pin in design.loads[net]:
             if design.kind[name] == "flop" and pin == "SI":
                 stops.append(name)
-            elif re.match(r"(BUF|INV|HB\d)", design.master[name].name):
+            elif re.match(r"(BUF|INV|CKINV|HB\d)", design.master[name].name):
                 stack.extend(out for _, out in design.outputs[name])
     return stops
 

@@ -59,6 +59,11 @@ expect_fail("tests/cases/flow_gate_pass/eco.txt", "no cells found", "25")
 expect_fail("tests/cases/unknown_master.v", "FAIL no LEF macro for NAND2xp5_ASAP7_75t_R")
 expect_fail("tests/cases/unknown_pin.v", "FAIL pin Z of BUFx2_ASAP7_75t_R is not in the LEF")
 expect_fail("tests/cases/cell_kinds.v", "instances without power: 1", "--power", "tests/cases/cell_kinds_power_short.tsv")
+# a chain may leave through a clock inverter that timing repair put in
+code, lines = run("tests/cases/chain_clock_inverter.v", "--chains")
+if code != 0 or "chains 1, flops on chains 2 of 2, crossings 0" not in lines or any("MISS" in line for line in lines):
+    failures.append("tests/cases/chain_clock_inverter.v: a chain through a clock inverter was not traced")
+
 expect_fail("tests/cases/chain_broken.v", "MISS chain 0 (scan_in[0]) ends after first without a scan_out", "--chains")
 expect_fail("tests/cases/chain_orphan.v", "MISS flops on no chain: 1, first orphan", "--chains")
 expect_fail("tests/cases/flop_unclocked.v", "MISS flop second has no clock", "--chains")

@@ -71,6 +71,19 @@ MACRO INVx1_ASAP7_75t_SL
   END Y
 END INVx1_ASAP7_75t_SL
 
+MACRO CKINVDCx20_ASAP7_75t_L
+  CLASS CORE ;
+  SIZE 1.000 BY 1.000 ;
+  PIN A
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END Y
+END CKINVDCx20_ASAP7_75t_L
+
 MACRO HB1xp67_ASAP7_75t_R
   CLASS CORE ;
   SIZE 4.000 BY 1.000 ;
