@@ -283,6 +283,7 @@ ci-function:
 	taskset -c $(CI_FUNCTION_CPUS) $(call config_make,foyer_ftu) signoff-function SIGNOFF_JOBS=3
 	taskset -c $(CI_FUNCTION_CPUS) $(call config_make,foyer_ftu_w256) signoff-function SIGNOFF_JOBS=3
 	$(MAKE) w256-directed THREADS=3 CPUS=$(CI_FUNCTION_CPUS)
+	$(MAKE) directed THREADS=3 CPUS=$(CI_FUNCTION_CPUS)
 
 # The flow is timed at SPEED_GRADE, so its misses are keyed under the sign-off
 # configuration of that grade
@@ -338,5 +339,6 @@ w256-directed:
 	done; \
 	exit $$failed
 
+include tests/directed.mk
 include flow/backend.mk
 include eco/eco.mk

@@ -9,7 +9,9 @@ DIRECTED_TESTS  ?= inset_pause:foyer_ftu:1,2,3 \
                    inset_pause:foyer_ftu_w256:1,2,3 \
                    early_strobe:foyer_ftu:1,2,3 \
                    early_strobe:foyer_ftu_w256:1,2,3 \
+                   read_reset:foyer_ftu:1 \
                    read_reset:foyer_ftu_w256:1 \
+                   handshake_reset:foyer_ftu:1 \
                    handshake_reset:foyer_ftu_w256:1
 DIRECTED_DIR    ?= $(or $(BUILD_ROOT),build)/directed
 DIRECTED_RTL    ?= rtl
