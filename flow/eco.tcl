@@ -215,6 +215,17 @@ if {[dict exists $hold_allowance ungated]} {
     }
 }
 
+# The register and descriptor domains' flops form a group each where the configuration
+# gives one. In shift, their clocks come from scan_clk through their own muxes, whose
+# long input nets sign-off's extraction puts later than the flow's.
+foreach domain {reg_clk desc_clk} {
+    if {[dict exists $hold_allowance $domain]} {
+        foreach pin [all_registers -clock $domain -edge_triggered -clock_pins] {
+            dict lappend allowance_groups $domain $pin
+        }
+    }
+}
+
 set allowance_count [tcl::mathop::+ 0 {*}[lmap {group pins} $allowance_groups { llength $pins }]]
 if {[dict size $allowance_groups] != [dict size $hold_allowance] || $allowance_count < $allowance_pins ||
     ([dict exists $hold_allowance inset_macros] && $inset_count != $inset_macros)} {

@@ -123,7 +123,10 @@ set eco_hold_margin  13.0
 # against the flow's extraction, rounded up to 0.5 ps (scripts/extraction_gap.py on run
 # 027b, whose ECO stage still took the mission configuration's 7 ps at the ingress and
 # packer flops and the inset macros). The free-running flops joined in run 027d, after
-# sign-off read 9.87 ps of hold on a scan hop between two of them in run 027c.
+# sign-off read 9.87 ps of hold on a scan hop between two of them in run 027c. The
+# reg_clk flops joined in run 030, where sign-off read 2.87 ps in shift on the path from
+# status_request to its synchronizer against 16.9 ps in the flow: the capture clock
+# through the reg_clk mux comes 12.8 to 14.0 ps later on sign-off's extraction.
 set hold_uncertainty 8.0
 set hold_allowance {
     ingress      6.5
@@ -134,6 +137,7 @@ set hold_allowance {
     inset        3.5
     packer       6.5
     ungated      5.0
+    reg_clk      14.0
     line_macros  4.0
     inset_macros 4.5
 }
