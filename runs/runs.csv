@@ -60,3 +60,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027c,8b8732c,finish,23.5,0.0,10.1,71,0,59207,derivative with derived allowances (3.5 to 6.5 ps) and 12.5 ps setup margin; scan_clk straight to the muxes; 2583 hold cells; SLVT 12.9%
 027d,8f9fbb6,finish,28.0,0.0,11.3,71,0,59189,derivative with a 5.0 ps allowance for the free-running flops; sign-off --record SIGNOFF PASS 29 checks; setup +28.5 ps hold +10.86 ps; rebuilt from scratch to the same DEF 9f92eb6d
 029,d37039c,signoff,28.5,0.0,10.86,,0,59189,release 1.4 from a clean checkout: both configurations rebuilt to their digests; derivative signoff --release SIGNOFF PASS 30 checks; mission keeps release 1.3's sign-off
+030a,acdbd6a,finish,14.4,0.0,13.0,277,0,56689,mission from the repaired RTL (inset discard; crossings keep held words through a core reset); flow at 667 ps; 2098 hold cells; rebuilt from the trunk at 2c7c95c to the same DEF 4c6ed229
+030b,acdbd6a,eco,16.7,0.0,5.6,71,1,,derivative from the repaired RTL; one VIA56 cut-spacing violation on a lane 3 scan net at the south die edge kept through both detailed routes
+030c,2c7c95c,finish,16.8,0.0,14.4,71,0,59408,derivative with the ECO stage's second route of violating nets; tree balance target 398.0 ps (lane 0 and 2 spine taps); 8715 hold cells; SLVT 10.6%
+030d,d941815,signoff-record,52.0,0.0,9.42,,0,56689,mission record runs at both grades: setup +52.0 ps at 709 ps and +11.3 ps at 667 ps; hold +9.42 ps; power 286.3 / 304.1 mW
+030e,08288ef,finish,16.7,0.0,14.1,71,0,59053,derivative with a 14.0 ps hold allowance for the reg_clk flops after the record run on 030c read +2.87 ps in shift into the status_request synchronizer; same tree; 2623 hold cells; SLVT 11.2%

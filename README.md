@@ -162,8 +162,8 @@ by its gate on router violations and on setup and hold slack of both modes at
 every corner against `signoff/pending`, its floorplan and bump-table checks and
 its equivalence proof. Beside the flows, early sign-off (`signoff run --early`)
 judges each placement at every grade of its configuration, and sign-off's
-function checks of both configurations and the derivative's directed tests run
-on the last three cores. The back-end check tests come last, and CI fails when
+function checks of both configurations and the directed tests (`make
+w256-directed` and `make directed`) run on the last three cores. The back-end check tests come last, and CI fails when
 any of these steps fails. `.ci/run` passed with an empty HOME on a fresh clone
 of `a9f445c` in 1,320 s (22 min) against the aim of 30 minutes (run 029). That
 run was made before early sign-off joined CI, and CI has not been timed with it.
@@ -173,6 +173,7 @@ run was made before early sign-off joined CI, and CI has not been timed with it.
 | `make synth`, `place`, `route`, `finish`, `gds` | stages of the flow |
 | `make bench-run` | the bench runs in the simulator |
 | `make w256-directed` | the derivative's two directed tests |
+| `make directed` | the directed tests of both configurations ([tests/README.rst](tests/README.rst)) |
 | `make own-checks` | clock report, scan shift, four-state reset, floorplan, bump table, cell counts and Vt shares |
 | `make equivalence` | final netlist against the RTL, and the packer's registers one by one |
 | `make handoff`, `views` | hand-off views, and the committed models in `views/` or `views/w256/` |
