@@ -32,18 +32,74 @@ Release  Commit       Content                                             Record
                       signed off at 709 ps and at 667 ps
 1.4      ``d37039c``  wide-memory derivative ``foyer_ftu_w256`` beside    run 029
                       the mission configuration of release 1.3
+1.5      ``f8e2a2d``  inset discard at the strobe of its row and held     run 031
+                      words kept through a core reset, both
+                      configurations laid out again
 =======  ===========  ==================================================  ========
 
 To rebuild a release, make ``build/`` a link to an empty scratch folder, run
 ``git checkout`` on the release's commit and then the build line that section
-2.2, 3.2, 4.2, 5.1 or 6.1 gives for it. The flow is deterministic at a pinned thread
+2.2, 3.2, 4.2, 5.2, 6.1 or 7.1 gives for it. The flow is deterministic at a pinned thread
 count, so the final DEF and GDS must come out with the digests given there.
 Sign-off then compares its figures with ``runs/signoff.csv`` of that commit.
 
-2 Release 1.4
+2 Release 1.5
 =============
 
 2.1 Change
+----------
+
+Release 1.5 repairs two faults of the RTL in both configurations. An inset
+packet that is still being written when the strobe of its row comes is now
+discarded to its last beat, so it costs its own row only and no longer holds
+the ingress for the read window. The configuration copy and the core register
+reads keep their acknowledges and held words through a core reset, and the
+held status set has no reset and waits out the settling time, so no held word
+changes while the other side can take it (*FOYER-FTU specification*, sections
+5 and 9). Both configurations were laid out again from the new RTL. The
+ports, pins, outline, register map and cycle counts are unchanged.
+
+2.2 Release data
+----------------
+
+The release is identified by the items in the following table.
+
+===================  ==============================================================================
+Item                 Value
+===================  ==============================================================================
+Commit               ``f8e2a2d``
+Sign-off             ``signoff run --release`` of ``signoff/foyer_ftu.toml`` (at ``d941815``),
+                     ``signoff/foyer_ftu_1500.toml`` (at ``5a89fe7``) and
+                     ``signoff/foyer_ftu_w256.toml`` (at ``f8e2a2d``), each SIGNOFF PASS with 30
+                     checks passed and nothing open (run 031). No
+                     file that the mission's sign-off reads changed between ``d941815`` and
+                     ``f8e2a2d``.
+Build (run 030)      ``make finish gds clock-report handoff``, ``own-checks`` and ``equivalence``
+                     at eight threads for each configuration, in the working tree; the mission
+                     was rebuilt from the trunk at ``08288ef`` to the same digests
+Rebuild, mission     ``git checkout f8e2a2d``, then ``make finish gds THREADS=8 CPUS=0-7`` and
+                     ``make digests``
+Rebuild, derivative  ``git checkout f8e2a2d``, then ``make finish gds CONFIG=foyer_ftu_w256
+                     THREADS=8 CPUS=0-7`` and ``make digests CONFIG=foyer_ftu_w256``
+Mission DEF, sha256  ``4c6ed2296be282ecc19fac78ac9f451dddace84b470e366ecba17c5d31ef3933``
+Mission GDS, sha256  ``70f52418f69b4f95bdfdacbae5a5b1b80f7233d7a8e6c904dedcda12c89cbabc``
+                     (write dates cleared)
+Derivative DEF       ``047c0f8a6ada66f5a6c6a3df1466fadfd372223ca45b9b93f54412ed585a0abb``
+Derivative GDS       ``abd08c8651d11dd2043e53db57ab098cb08d0dd126de4c2c68bfbce7d0f40329``
+                     (write dates cleared)
+Committed views      ``views/`` and ``views/w256/``
+===================  ==============================================================================
+
+2.3 Results
+-----------
+
+The figures against the targets are given in the README, from the record runs
+of run 030 and the release runs of run 031.
+
+3 Release 1.4
+=============
+
+3.1 Change
 ----------
 
 Release 1.4 adds the wide-memory derivative ``foyer_ftu_w256``
@@ -59,7 +115,7 @@ and its database is release 1.3's, digest for digest. The hand-off
 constraints of both configurations are now written from the constraints as
 read on the routed database (*FOYER-FTU integration notes*, section 2.4).
 
-2.2 Release data
+3.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -88,7 +144,7 @@ Derivative GDS       ``eec921978de7d61bd782b2a818f0f52f19645a2488a23fbcb717a3195
 Committed views      ``views/`` (mission, unchanged) and ``views/w256/`` (derivative)
 ===================  ==============================================================================
 
-2.3 Results
+3.3 Results
 -----------
 
 The derivative's figures against the targets and against release 1.3 are
@@ -96,10 +152,10 @@ given in the README and in run 027, section 9, from its record run on the
 database that the clean checkout reproduced. Its function checks are given in
 run 028 and its review in the *FOYER-FTU design review*, section 6.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 takes the frame-start interrupt of release 1.2 into ``rtl/`` and
@@ -114,7 +170,7 @@ ECO stage's repair with a 7 ps allowance at the ingress and packer gates and
 at the inset macros (run 025). The outline, 427.14 x 213.57 um, and the pins
 are those of release 1.2.
 
-3.2 Release data
+4.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -145,7 +201,7 @@ Constraints          one hand-off SDC file a grade and mode (``foyer_ftu_func_14
 The final DEF and GDS of the clean checkout equal those of the working build
 of run 025d. Nothing stood in ``signoff/pending``.
 
-3.3 Results
+4.3 Results
 -----------
 
 The figures of release 1.3 come from the record runs on the database of run
@@ -178,10 +234,10 @@ The hold aim of +10 ps is missed by 0.02 ps in shift at FF, on the pin
 registers of ``egr_frame_start`` and ``egr_row_strobe``. The path that limits
 the fast grade's setup is given in run 025, section 6.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 adds STATUS bit 4 (FRAME) and IRQ_ENABLE bit 4 (*FOYER-FTU
@@ -203,7 +259,7 @@ base database: 32 cells of the change and 2 hold cells that its timing needed.
 No base cell is moved, removed or resized. The outline, 427.14 x 213.57 um, and
 the pins are those of release 1.1. The record of the work is run 023.
 
-4.2 Release data
+5.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -236,7 +292,7 @@ checks and the equivalence proof, and signs off. The ECO's DEF of the clean
 checkout equals the working one byte for byte, and its hand-off models equal
 the committed views. Nothing stood in ``signoff/pending``.
 
-4.3 Results
+5.3 Results
 -----------
 
 The sign-off figures of release 1.2 come from the record run on the ECO
@@ -280,7 +336,7 @@ Cells as placed                             about 80,000         91,280 synthesi
 The clock report of this database is committed as ``runs/022-clock-report.txt``
 and that of release 1.0 as ``runs/018-clock-report.txt``.
 
-4.4 Comparison with release 1.1
+5.4 Comparison with release 1.1
 -------------------------------
 
 The following table compares release 1.2 with release 1.1. The figures of
@@ -309,7 +365,7 @@ Line and branch coverage                                        99.54% / 98.92% 
 Mutants caught, all / control                                   96.7% / 90.0%           96.7% / 90.0%
 ==============================================================  ======================  ===========================================
 
-4.5 Open points of the ECO
+5.5 Open points of the ECO
 --------------------------
 
 The following points of release 1.2 concern its ECO:
@@ -325,10 +381,10 @@ The following points of release 1.2 concern its ECO:
   simulation and by sign-off's timing in shift, where the reg_clk to core_clk
   synchronizer input needed two hold cells.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release data
+6.1 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -349,7 +405,7 @@ Final GDS, sha256    ``452032a7a8c5f68a9bc8a7922cf1bf006b7352c160057413eb3c555ad
 Committed views      ``views/``: Liberty models at SS, TT and FF and the LEF abstract of release 1.1
 ===================  ==============================================================================
 
-5.2 Comparison with release 1.0
+6.2 Comparison with release 1.0
 -------------------------------
 
 The following table compares release 1.1 with release 1.0. Sign-off figures
@@ -373,7 +429,7 @@ Scan region crossings along the chains    2,377                   7
 SLVT share                                9.0%                    8.2%
 ========================================  ======================  ======================
 
-5.3 Breakdown by kind
+6.3 Breakdown by kind
 ---------------------
 
 The breakdown by kind of release 1.1 is given in the following table. Cells
@@ -397,7 +453,7 @@ Macros (estimate)           28       39,325.4    110.75 in the SRAM model,      
                                                  specification's 3.5 mW each
 ==========================  =======  ==========  =============================  ==========
 
-5.4 Notes
+6.4 Notes
 ---------
 
 The clock tree has 1,841 cells against 1,559 in release 1.0, because the tree
@@ -410,10 +466,10 @@ ends of the trunk up to 6 ps earlier at FF than sign-off's does. The flow's ECO
 stage therefore repairs hold behind the ingress and packer gates with a fixed
 allowance of 7 ps (run 021).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release data
+7.1 Release data
 ----------------
 
 The release is identified by the items in the following table.

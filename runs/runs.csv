@@ -65,3 +65,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030c,2c7c95c,finish,16.8,0.0,14.4,71,0,59408,derivative with the ECO stage's second route of violating nets; tree balance target 398.0 ps (lane 0 and 2 spine taps); 8715 hold cells; SLVT 10.6%
 030d,d941815,signoff-record,52.0,0.0,9.42,,0,56689,mission record runs at both grades: setup +52.0 ps at 709 ps and +11.3 ps at 667 ps; hold +9.42 ps; power 286.3 / 304.1 mW
 030e,08288ef,finish,16.7,0.0,14.1,71,0,59053,derivative with a 14.0 ps hold allowance for the reg_clk flops after the record run on 030c read +2.87 ps in shift into the status_request synchronizer; same tree; 2623 hold cells; SLVT 11.2%
+031,f8e2a2d,signoff,36.5,0.0,9.01,,0,59053,release 1.5: signoff --release SIGNOFF PASS 30 checks for foyer_ftu (709 ps at d941815; setup +52.0 hold +9.42) foyer_ftu_1500 (667 ps at 5a89fe7; setup +11.3) and foyer_ftu_w256 (setup +36.5 hold +9.01)

@@ -16,7 +16,7 @@ The block builds in two configurations from one commit, chosen by `CONFIG`:
 
 - `foyer_ftu`, the mission configuration, with 28 `fakeram_256x128` macros.
   One layout serves the mission grade at 1.41 GHz (709 ps) and the fast grade
-  at 1.5 GHz (667 ps). Its database is release 1.3's.
+  at 1.5 GHz (667 ps).
 - `foyer_ftu_w256`, the wide-memory derivative, with 14 `fakeram7_256x256`
   macros, the same ports, pins, outline, registers and cycle counts, closed at
   the mission grade ([specification](doc/specification.rst), section 14).
@@ -25,28 +25,27 @@ The block builds in two configurations from one commit, chosen by `CONFIG`:
 
 ## Status
 
-Release 1.4 adds the derivative and is commit `d37039c`. A clean checkout
-built both configurations at eight threads, ran the own checks and both
-equivalence proofs of each, and `signoff run signoff/foyer_ftu_w256.toml
---release` ended SIGNOFF PASS, 30 checks passed, nothing open (run 029).
-Derivative: final DEF sha256 `9f92eb6d…06ef8`, GDS (write dates cleared)
-`eec92197…ea92`.
+Release 1.5 repairs two faults of the RTL in both configurations and lays
+both out again. An inset packet that is still being written when the strobe
+of its row comes is discarded, so it costs its own row only, and the held
+words of the register crossings no longer change under a core reset
+([specification](doc/specification.rst), sections 5 and 9). The release is
+commit `f8e2a2d`. `signoff run --release` ended SIGNOFF PASS, 30 checks
+passed and nothing open, for `signoff/foyer_ftu.toml` (709 ps),
+`signoff/foyer_ftu_1500.toml` (667 ps) and `signoff/foyer_ftu_w256.toml`
+(run 031). Every own check and both equivalence proofs of each
+configuration pass.
 
-The mission configuration rebuilt at the release commit gives release 1.3's
-final DEF (`cfc7f09b…bb8f8`) and date-cleared GDS (`58b5b536…6448`). None of
-the files that its sign-off reads changed since release 1.3 (`rtl/*.sv`,
-`design.json`, the bench files and `tb/bench.mk`, `constraints/func.sdc` and
-`shift.sdc`, `signoff/foyer_ftu.toml`, `foyer_ftu_1500.toml`,
-`foyer_ftu.layout.toml`, both limits files, and the mission's rows of
-`runs/signoff.csv` and its views), so release 1.3's SIGNOFF PASS at both
-grades stands. The interface and the model file that `design.json` names gained
-the derivative's sections; sign-off checks only that they exist.
+| Configuration | Final DEF, sha256 | GDS, write dates cleared |
+|---|---|---|
+| Mission (both grades) | `4c6ed229…3933` | `70f52418…babc` |
+| Derivative | `047c0f8a…0abb` | `abd08c86…0329` |
 
-The derivative's figures come from its database of run 027d (commit
-`8f9fbb6`), which a clean checkout rebuilt byte for byte: sign-off's record
-run and the project's own scripts ([runs/027](runs/027-wide-floorplan.rst),
-[runs/028](runs/028-wide-verification.rst)). The mission's figures are release
-1.3's (run 025d).
+The figures below come from sign-off's record runs on these databases (run
+030, commits `acdbd6a` for the mission and `08288ef` for the derivative, both
+equal in what they build to `f8e2a2d`) and from the project's own checks on
+them. The full digests and build lines are in
+[doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
@@ -56,24 +55,24 @@ model.
 
 | Target | Limit | Mission, 709 ps | Mission, 667 ps | Derivative, 709 ps |
 |---|---|---|---|---|
-| Setup slack, func, SS | at least 0 | +48.4 ps | +7.6 ps | +28.5 ps |
-| Hold slack, worst scene | at least 0, aim +10 ps | +9.98 ps (shift, FF) | +9.98 ps | +10.86 ps (FF) |
-| core_clk insertion delay, SS and FF, nominal | at most 380 ps | 354.0 to 372.4 ps (SS) | same tree | 315.2 to 335.6 ps (SS), 209.5 to 239.3 ps (FF) |
-| core_clk skew, SS / FF | at most 60 ps | 18.4 / 50.6 ps | same tree | 20.4 / 29.8 ps |
+| Setup slack, func, SS | at least 0 | +52.0 ps | +11.3 ps | +36.5 ps |
+| Hold slack, worst scene | at least 0, aim +10 ps | +9.42 ps (func, FF) | +9.42 ps | +9.01 ps (shift, FF) |
+| core_clk insertion delay, nominal | at most 380 ps | 331.1 to 355.9 ps (SS), 220.7 to 266.6 ps (FF) | same tree | 357.6 to 376.6 ps (SS), 233.5 to 273.8 ps (FF) |
+| core_clk skew, SS / FF | at most 60 ps | 24.8 / 45.9 ps | same tree | 19.0 / 40.3 ps |
 | Flops behind a regional gate | at least 85% | 93.7% | 93.7% | 93.4% |
-| Enables at their gates, worst setup / hold | met, register within 15 um | 228.8 / 136.1 ps, 1.86 um | 188.1 / 136.1 ps | 129.0 / 135.4 ps, 2.08 um |
-| SLVT share of cells | at most 25% | 13.5% | 13.5% | 13.0% |
+| Enables at their gates, worst setup / hold | met, register within 15 um | 153.7 / 128.4 ps, 1.80 um | 113.0 / 128.4 ps | 121.0 / 162.0 ps, 1.61 um |
+| SLVT share of cells | at most 25% | 14.3% | 14.3% | 11.2% |
 | Die area, outline | at most 91,225 um2 | 91,224.3 um2 | same | 91,224.3 um2, same outline and pins |
-| Utilization, macros counted | reported | 62.8% | same | 65.3% |
-| Cell area | reported | 17,620.2 um2 | same | 20,087.1 um2 |
-| Cells, synthesized / routed | reported | 91,215 / 103,571 | same | 105,095 / 122,661 |
-| Static drop, worst rail (estimate) | at most 3% | 2.00% | 2.12% | 1.84% |
-| Power at TT, workload (estimate) | reported | 287.1 mW | 304.8 mW | 241.5 mW |
+| Utilization, macros counted | reported | 62.7% | same | 65.3% |
+| Cell area | reported | 17,363.8 um2 | same | 19,951.0 um2 |
+| Cells, synthesized / routed | reported | 91,283 / 103,755 | same | 104,867 / 122,698 |
+| Static drop, worst rail (estimate) | at most 3% | 2.06% | 2.19% | 1.68% |
+| Power at TT, workload (estimate) | reported | 286.3 mW | 304.1 mW | 241.4 mW |
 | Throughput, workload run | at least 3.59 pixels a cycle | 3.85 | 3.85 | 3.85 |
-| Line and branch coverage | at least 90% | 99.54% / 98.93% | same bench | 99.41% / 98.83% |
+| Line and branch coverage | at least 90% | 99.54% / 98.92% | same bench | 99.40% / 98.82% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | same bench | 29 / 19 |
 | Read-to-port depth, D_ROW | at most 18 cycles, 24 | 16 and 17, 24 | same | 16 and 17 on every lane, 24, asserted in every run |
-| Scan chains, shift simulation | 16 by clock region | 16, all 24,296 flops | same | 16, all 27,390 flops |
+| Scan chains, shift simulation | 16 by clock region | 16, all 24,295 flops | same | 16, all 27,389 flops |
 | Final netlist against the RTL | proven equal | equivalent | same | equivalent |
 
 ## Open items
@@ -89,25 +88,33 @@ model.
   ([tb/README.rst](tb/README.rst), section 3), 5 and 91 in the derivative
   ([design review](doc/design_review.rst), section 6). No legal port sequence
   tells any of them apart from the design.
-- The mission's hold aim of +10 ps is missed by 0.02 ps in shift at FF on two
-  port inputs (release 1.3).
+- The mission's hold aim of +10 ps is missed by 0.58 ps at FF, from
+  `u_descriptor` into eye 1's inset buffer (+9.42 ps). The derivative's is missed
+  by 0.99 ps in shift at FF, from `u_descriptor.acknowledge` into its desc_clk
+  synchronizer (+9.01 ps). Its clock comes through the desc_clk mux, like the
+  reg_clk path that run 030 gave an allowance, and the desc_clk flops have
+  none.
 - The hold repair pads port-fed ingress ends beyond the aim in both
   configurations. Scan flops keep their hold check on `D` in shift, and
   sign-off keeps every clocked port's hold check, so no exception can take it
-  out. In the derivative the scan clock's own delay to the clock muxes, which
-  added 12 ps of shift hold to every such end, was removed
-  (`flow/scan_clock.tcl`); what is left comes from the repair's margin and
-  allowance, the size of the hold cells and the tree's early-to-late spread
-  ([runs/025](runs/025-fast-grade.rst) section 5, [runs/027](runs/027-wide-floorplan.rst)).
-- The derivative's hold allowances (4.0 to 6.5 ps by region) were derived once,
-  on run 027b. Its longest scan chain holds 1,943 flops (mission 1,721).
-- The locked bench applies only 16, 32 and 1,920 pixels a lane and never makes
-  the ingress hold a write back for a read, so the derivative's rounding of
-  LANE_PIXELS and the hold-back are covered by two directed tests
-  (`make w256-directed`). The bench's panel sink rejects a legal three-cycle
-  core reset that takes effect on a header edge; the locked runs never make one.
-- The bench's twelve runs take about 38 s on the derivative and 46 s on the
-  mission configuration.
+  out ([runs/025](runs/025-fast-grade.rst) section 5,
+  [runs/027](runs/027-wide-floorplan.rst)).
+- The derivative's hold allowances were derived once, on run 027b, except the
+  reg_clk group (run 030). Its tree now balances to 398 ps because two lane
+  spine taps carry 1,000 to 2,250 sinks each, so its insertion delay is
+  357.6 to 376.6 ps at SS against the limit of 380 ps. The sink split was not
+  looked into ([runs/030](runs/030-ingress-crossing-repair.rst) section 3.3).
+- The locked bench applies only 16, 32 and 1,920 pixels a lane, never makes
+  an inset packet meet the swap of its bank and never resets a domain during
+  a crossing's handshake. The directed tests cover these cases (`make
+  w256-directed`, `make directed`). They check the held words of the crossings
+  by name inside the block and cannot see metastability. The bench's panel
+  sink rejects a legal three-cycle core reset that takes effect on a header
+  edge; the locked runs never make one.
+- Status events gathered in the core but not yet sent when a core reset comes
+  are lost.
+- The bench's twelve runs take about 35 s on the mission configuration and
+  39 s on the derivative.
 - Capture (scan_en at 0 in test) is not timed at block level.
 
 ## Releases
@@ -123,6 +130,11 @@ release is rebuilt from its own commit.
 | 1.2 | `6c4bbff` | SIGNOFF PASS (run 024) |
 | 1.3 | `13e05d0` | SIGNOFF PASS at both grades (run 026) |
 | 1.4 | `d37039c` | derivative SIGNOFF PASS (run 029); mission configuration: release 1.3's database and SIGNOFF PASS |
+| 1.5 | `f8e2a2d` | SIGNOFF PASS at both mission grades and for the derivative (run 031) |
+
+The functional-ECO stage of release 1.2 (`eco/eco.mk`, `eco/functional_eco.tcl`
+and the netlist patcher) stays in the tree for later ECOs. Neither the layout
+flow nor CI calls it; release 1.2 ran it at `ac09a59`.
 
 ## Documents
 
