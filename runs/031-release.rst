@@ -59,3 +59,15 @@ The release databases were not rebuilt from a clean checkout, and CI rebuilds
 at six threads, which gives other digests. The derivative's hold aim of +10 ps
 is missed by 0.99 ps on the desc_clk synchronizer of ``u_descriptor``, which
 has no allowance, and the mission's by 0.58 ps.
+
+3 CI
+====
+
+``.ci/run`` ran end to end with an empty HOME on a fresh clone of ``057b99d``
+after the release runs had ended, on an otherwise idle machine. It passed in
+1,513 s (25 min): the model test, both placements, both flows through finish
+with their gates, floorplan and bump checks and equivalence proofs, early
+sign-off of the three grades on the placements (SIGNOFF PARTIAL, 5 checks
+passed each), the function checks of both configurations, ``make
+w256-directed`` and the 16 runs of ``make directed``, and the back-end check
+tests.

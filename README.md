@@ -176,9 +176,9 @@ its equivalence proof. Beside the flows, early sign-off (`signoff run --early`)
 judges each placement at every grade of its configuration, and sign-off's
 function checks of both configurations and the directed tests (`make
 w256-directed` and `make directed`) run on the last three cores. The back-end check tests come last, and CI fails when
-any of these steps fails. `.ci/run` passed with an empty HOME on a fresh clone
-of `a9f445c` in 1,320 s (22 min) against the aim of 30 minutes (run 029). That
-run was made before early sign-off joined CI, and CI has not been timed with it.
+any of these steps fails. `.ci/run` passed with an empty HOME on a fresh clone of `057b99d` in 1,513 s
+(25 min) against the aim of 30 minutes (run 031), early sign-off of all three
+grades included.
 
 | Target | Does |
 |---|---|
