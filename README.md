@@ -168,17 +168,18 @@ project's own checks and the equivalence proof, and sign off: the mission at
 both grades, the derivative at 709 ps.
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs the
-model test, then places both configurations and takes each flow through
-detailed routing, the ECO stage and finish, side by side. Each flow is followed
-by its gate on router violations and on setup and hold slack of both modes at
-every corner against `signoff/pending`, its floorplan and bump-table checks and
-its equivalence proof. Beside the flows, early sign-off (`signoff run --early`)
+model test, then places both configurations and takes each flow through detailed
+routing, the ECO stage and finish, side by side. Each flow is followed by its
+gate on router violations and on setup and hold slack of both modes at every
+corner against `signoff/pending`, its floorplan and bump-table checks and its
+equivalence proof. Beside the flows, early sign-off (`signoff run --early`)
 judges each placement at every grade of its configuration, and sign-off's
 function checks of both configurations and the directed tests (`make
-w256-directed` and `make directed`) run on the last three cores. The back-end check tests come last, and CI fails when
-any of these steps fails. `.ci/run` passed with an empty HOME on a fresh clone of `057b99d` in 1,513 s
-(25 min) against the aim of 30 minutes (run 031), early sign-off of all three
-grades included.
+w256-directed` and `make directed`) run on the last three cores. The back-end
+check tests come last, and CI fails when any of these steps fails. `.ci/run`
+passed with an empty HOME on a fresh clone of `057b99d` in 1,513 s (25 min)
+against the aim of 30 minutes (run 031), early sign-off of all three grades
+included.
 
 | Target | Does |
 |---|---|
