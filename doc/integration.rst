@@ -230,8 +230,8 @@ The configuration reaches the core only after the core has settled from its
 reset. The first frame start after a core reset must therefore come at least
 72 core_clk cycles and 4 reg_clk cycles after core_rst_n rises (129 core_clk
 cycles at the mission grade, 132 at the fast grade, with reg_clk at 10 ns). An
-earlier frame start applies the reset values (CONTROL.ENABLE = 0), so its frame
-sends no rows, although FRAME is set.
+earlier frame start can apply the reset values (CONTROL.ENABLE = 0), and its
+frame then sends no rows, although FRAME is set.
 
 A reset of one domain alone has the effects given in the following table. The
 full rules are in *FOYER-FTU interface*, section 9.

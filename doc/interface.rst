@@ -502,8 +502,8 @@ frame start, so ``CONTROL.ENABLE`` is 0. The copy after the reset reaches the
 core only after the settling time and a crossing each way. The first frame
 start must therefore come at least 72 core_clk cycles and 4 reg_clk cycles
 after ``core_rst_n`` rises (129 core_clk cycles at 709 ps, 132 at 667 ps). An
-earlier one applies the reset values, so its frame sends no rows, although
-FRAME is set.
+earlier one can apply the reset values, so that its frame sends no rows,
+although FRAME is set.
 
 8.4 Frame-start event
 ---------------------
@@ -575,8 +575,8 @@ core_rst_n      ``ing_ready`` falls first, then the core logic resets. A row pac
                 descriptor not yet committed is discarded. The register file keeps its
                 values and sends them again once the core is out of reset, and
                 accesses to core registers wait for that copy. No row is sent before
-                the next frame start, nor in its frame if it comes earlier than
-                section 8.3 allows.
+                the next frame start, and none may be sent in its frame if it comes
+                earlier than section 8.3 allows.
 desc_rst_n      ``desc_ready`` falls first. A descriptor not yet committed is
                 discarded. Region sets already in the core are kept.
 reg_rst_n       The register file returns to its reset values, and no ``reg_ack`` is
