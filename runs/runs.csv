@@ -67,3 +67,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030e,08288ef,finish,16.7,0.0,14.1,71,0,59053,derivative with a 14.0 ps hold allowance for the reg_clk flops after the record run on 030c read +2.87 ps in shift into the status_request synchronizer; same tree; 2623 hold cells; SLVT 11.2%
 031,f8e2a2d,signoff,36.5,0.0,9.01,,0,59053,release 1.5: signoff --release SIGNOFF PASS 30 checks for foyer_ftu (709 ps at d941815; setup +52.0 hold +9.42) foyer_ftu_1500 (667 ps at 5a89fe7; setup +11.3) and foyer_ftu_w256 (setup +36.5 hold +9.01)
 032,0f1d3f8,simulation,,,,,,,frame start after a core reset: written values applied from 98.3 cycles (709 ps) and 102.4 (667 ps) against the limit of 129/132; reset values up to 108.6; documents changed only
+033,f8e2a2d,finish,,,,,,,clean checkout of release 1.5: mission and derivative rebuilt at eight threads to the released DEF and GDS digests
