@@ -77,8 +77,8 @@ Sign-off             ``signoff run --release`` of ``signoff/foyer_ftu.toml`` (at
 Build (run 030)      ``make finish gds clock-report handoff``, ``own-checks`` and ``equivalence``
                      at eight threads for each configuration, in the working tree; the mission
                      was rebuilt from the trunk at ``08288ef`` to the same digests
-Clean rebuild        a clean checkout of ``f8e2a2d`` built both configurations with the rebuild
-(run 033)            lines below to the digests below
+Build (run 033)      a clean checkout of ``f8e2a2d`` built both configurations with the rebuild
+                     lines below to the digests below
 Rebuild, mission     ``git checkout f8e2a2d``, then ``make finish gds THREADS=8 CPUS=0-7`` and
                      ``make digests``
 Rebuild, derivative  ``git checkout f8e2a2d``, then ``make finish gds CONFIG=foyer_ftu_w256
