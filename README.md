@@ -44,7 +44,8 @@ configuration pass.
 The figures below come from sign-off's record runs on these databases (run
 030, commits `acdbd6a` for the mission and `08288ef` for the derivative, both
 equal in what they build to `f8e2a2d`) and from the project's own checks on
-them. The full digests and build lines are in
+them. A clean checkout of `f8e2a2d` builds both databases to these digests
+at eight threads (run 033). The full digests and build lines are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
