@@ -126,7 +126,9 @@ set eco_hold_margin  13.0
 # sign-off read 9.87 ps of hold on a scan hop between two of them in run 027c. The
 # reg_clk flops joined in run 030, where sign-off read 2.87 ps in shift on the path from
 # status_request to its synchronizer against 16.9 ps in the flow: the capture clock
-# through the reg_clk mux comes 12.8 to 14.0 ps later on sign-off's extraction.
+# through the reg_clk mux comes 12.8 to 14.0 ps later on sign-off's extraction. The
+# desc_clk flops joined in run 034, after sign-off read +9.01 ps in shift from
+# acknowledge to its synchronizer against 22.5 ps in the flow, through the desc_clk mux.
 set hold_uncertainty 8.0
 set hold_allowance {
     ingress      6.5
@@ -138,6 +140,7 @@ set hold_allowance {
     packer       6.5
     ungated      5.0
     reg_clk      14.0
+    desc_clk     14.0
     line_macros  4.0
     inset_macros 4.5
 }
