@@ -35,18 +35,69 @@ Release  Commit       Content                                             Record
 1.5      ``f8e2a2d``  inset discard at the strobe of its row and held     run 031
                       words kept through a core reset, both
                       configurations laid out again
+1.6      ``09f04b5``  hold allowance for the derivative's desc_clk        run 035
+                      flops, mission configuration of release 1.5
 =======  ===========  ==================================================  ========
 
 To rebuild a release, make ``build/`` a link to an empty scratch folder, run
 ``git checkout`` on the release's commit and then the build line that section
-2.2, 3.2, 4.2, 5.2, 6.1 or 7.1 gives for it. The flow is deterministic at a pinned thread
+2.2, 3.2, 4.2, 5.2, 6.2, 7.1 or 8.1 gives for it. The flow is deterministic at a pinned thread
 count, so the final DEF and GDS must come out with the digests given there.
 Sign-off then compares its figures with ``runs/signoff.csv`` of that commit.
 
-2 Release 1.5
+2 Release 1.6
 =============
 
 2.1 Change
+----------
+
+Release 1.6 gives the derivative's desc_clk flops the hold allowance of 14.0 ps
+that its reg_clk flops took in release 1.5, after sign-off read +9.01 ps in
+shift from ``u_descriptor.acknowledge`` to its synchronizer (run 034). The
+derivative was laid out again from the new setting, and its worst hold is
++10.32 ps. Nothing else changed in the design, its constraints or the flow.
+The mission configuration keeps release 1.5's database, digest for digest.
+
+2.2 Release data
+----------------
+
+The release is identified by the items in the following table.
+
+===================  ==============================================================================
+Item                 Value
+===================  ==============================================================================
+Commit               ``09f04b5``
+Sign-off             ``signoff run signoff/foyer_ftu_w256.toml --release`` at ``09f04b5``, SIGNOFF
+                     PASS, 30 checks passed, nothing open (run 035, 52 min).
+                     The mission configuration keeps release 1.5's sign-off (run 031). Between
+                     ``f8e2a2d`` and ``09f04b5`` the files that its sign-off reads changed only in
+                     ``doc/interface.rst``, which it checks for existence, and in the derivative's
+                     rows of ``runs/signoff.csv``.
+Build (run 034)      ``make finish gds`` and then ``digests clock-report handoff views own-checks
+                     equivalence`` for the derivative at eight threads, in a checkout of
+                     ``f0f939b`` with an empty build folder
+Build (run 035)      a clean checkout of ``09f04b5`` built the derivative with the rebuild line
+                     below to the digests below
+Rebuild, mission     as release 1.5, section 3.2
+Rebuild, derivative  ``git checkout 09f04b5``, then ``make finish gds CONFIG=foyer_ftu_w256
+                     THREADS=8 CPUS=0-7`` and ``make digests CONFIG=foyer_ftu_w256``
+Derivative DEF       ``22b5918a52dc01001c166b695d3dcae45c257bce1e1a16bfdf38139a3830f0b9``
+Derivative GDS       ``7657da39a8aa889227a62a0a3f84613179dbb682e756694715bb44fdbdbc4b9d``
+                     (write dates cleared)
+Committed views      ``views/`` (mission, unchanged) and ``views/w256/`` (derivative)
+===================  ==============================================================================
+
+2.3 Results
+-----------
+
+The derivative's figures are given in the README, from its record run (run
+034) and its release run (run 035), and against release 1.5 in run 034,
+section 3.
+
+3 Release 1.5
+=============
+
+3.1 Change
 ----------
 
 Release 1.5 repairs two faults of the RTL in both configurations. An inset
@@ -59,7 +110,7 @@ changes while the other side can take it (*FOYER-FTU specification*, sections
 5 and 9). Both configurations were laid out again from the new RTL. The
 ports, pins, outline, register map and cycle counts are unchanged.
 
-2.2 Release data
+3.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -92,16 +143,16 @@ Derivative GDS       ``abd08c8651d11dd2043e53db57ab098cb08d0dd126de4c2c68bfbce7d
 Committed views      ``views/`` and ``views/w256/``
 ===================  ==============================================================================
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures against the targets are given in the README, from the record runs
 of run 030 and the release runs of run 031.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.4 adds the wide-memory derivative ``foyer_ftu_w256``
@@ -117,7 +168,7 @@ and its database is release 1.3's, digest for digest. The hand-off
 constraints of both configurations are now written from the constraints as
 read on the routed database (*FOYER-FTU integration notes*, section 2.4).
 
-3.2 Release data
+4.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -146,7 +197,7 @@ Derivative GDS       ``eec921978de7d61bd782b2a818f0f52f19645a2488a23fbcb717a3195
 Committed views      ``views/`` (mission, unchanged) and ``views/w256/`` (derivative)
 ===================  ==============================================================================
 
-3.3 Results
+4.3 Results
 -----------
 
 The derivative's figures against the targets and against release 1.3 are
@@ -154,10 +205,10 @@ given in the README and in run 027, section 9, from its record run on the
 database that the clean checkout reproduced. Its function checks are given in
 run 028 and its review in the *FOYER-FTU design review*, section 6.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 takes the frame-start interrupt of release 1.2 into ``rtl/`` and
@@ -172,7 +223,7 @@ ECO stage's repair with a 7 ps allowance at the ingress and packer gates and
 at the inset macros (run 025). The outline, 427.14 x 213.57 um, and the pins
 are those of release 1.2.
 
-4.2 Release data
+5.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -203,7 +254,7 @@ Constraints          one hand-off SDC file a grade and mode (``foyer_ftu_func_14
 The final DEF and GDS of the clean checkout equal those of the working build
 of run 025d. Nothing stood in ``signoff/pending``.
 
-4.3 Results
+5.3 Results
 -----------
 
 The figures of release 1.3 come from the record runs on the database of run
@@ -236,10 +287,10 @@ The hold aim of +10 ps is missed by 0.02 ps in shift at FF, on the pin
 registers of ``egr_frame_start`` and ``egr_row_strobe``. The path that limits
 the fast grade's setup is given in run 025, section 6.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 adds STATUS bit 4 (FRAME) and IRQ_ENABLE bit 4 (*FOYER-FTU
@@ -261,7 +312,7 @@ base database: 32 cells of the change and 2 hold cells that its timing needed.
 No base cell is moved, removed or resized. The outline, 427.14 x 213.57 um, and
 the pins are those of release 1.1. The record of the work is run 023.
 
-5.2 Release data
+6.2 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -294,7 +345,7 @@ checks and the equivalence proof, and signs off. The ECO's DEF of the clean
 checkout equals the working one byte for byte, and its hand-off models equal
 the committed views. Nothing stood in ``signoff/pending``.
 
-5.3 Results
+6.3 Results
 -----------
 
 The sign-off figures of release 1.2 come from the record run on the ECO
@@ -338,7 +389,7 @@ Cells as placed                             about 80,000         91,280 synthesi
 The clock report of this database is committed as ``runs/022-clock-report.txt``
 and that of release 1.0 as ``runs/018-clock-report.txt``.
 
-5.4 Comparison with release 1.1
+6.4 Comparison with release 1.1
 -------------------------------
 
 The following table compares release 1.2 with release 1.1. The figures of
@@ -367,7 +418,7 @@ Line and branch coverage                                        99.54% / 98.92% 
 Mutants caught, all / control                                   96.7% / 90.0%           96.7% / 90.0%
 ==============================================================  ======================  ===========================================
 
-5.5 Open points of the ECO
+6.5 Open points of the ECO
 --------------------------
 
 The following points of release 1.2 concern its ECO:
@@ -383,10 +434,10 @@ The following points of release 1.2 concern its ECO:
   simulation and by sign-off's timing in shift, where the reg_clk to core_clk
   synchronizer input needed two hold cells.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Release data
+7.1 Release data
 ----------------
 
 The release is identified by the items in the following table.
@@ -407,7 +458,7 @@ Final GDS, sha256    ``452032a7a8c5f68a9bc8a7922cf1bf006b7352c160057413eb3c555ad
 Committed views      ``views/``: Liberty models at SS, TT and FF and the LEF abstract of release 1.1
 ===================  ==============================================================================
 
-6.2 Comparison with release 1.0
+7.2 Comparison with release 1.0
 -------------------------------
 
 The following table compares release 1.1 with release 1.0. Sign-off figures
@@ -431,7 +482,7 @@ Scan region crossings along the chains    2,377                   7
 SLVT share                                9.0%                    8.2%
 ========================================  ======================  ======================
 
-6.3 Breakdown by kind
+7.3 Breakdown by kind
 ---------------------
 
 The breakdown by kind of release 1.1 is given in the following table. Cells
@@ -455,7 +506,7 @@ Macros (estimate)           28       39,325.4    110.75 in the SRAM model,      
                                                  specification's 3.5 mW each
 ==========================  =======  ==========  =============================  ==========
 
-6.4 Notes
+7.4 Notes
 ---------
 
 The clock tree has 1,841 cells against 1,559 in release 1.0, because the tree
@@ -468,10 +519,10 @@ ends of the trunk up to 6 ps earlier at FF than sign-off's does. The flow's ECO
 stage therefore repairs hold behind the ingress and packer gates with a fixed
 allowance of 7 ps (run 021).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release data
+8.1 Release data
 ----------------
 
 The release is identified by the items in the following table.

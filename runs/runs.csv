@@ -68,3 +68,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,f8e2a2d,signoff,36.5,0.0,9.01,,0,59053,release 1.5: signoff --release SIGNOFF PASS 30 checks for foyer_ftu (709 ps at d941815; setup +52.0 hold +9.42) foyer_ftu_1500 (667 ps at 5a89fe7; setup +11.3) and foyer_ftu_w256 (setup +36.5 hold +9.01)
 032,0f1d3f8,simulation,,,,,,,frame start after a core reset: written values applied from 98.3 cycles (709 ps) and 102.4 (667 ps) against the limit of 129/132; reset values up to 108.6; documents changed only
 033,f8e2a2d,finish,,,,,,,clean checkout of release 1.5: mission and derivative rebuilt at eight threads to the released DEF and GDS digests
+034a,6f3f1b5,signoff-slack,51.6,0.0,9.47,,,56963,mission trial with an allowance for every clock group (settings in run 034 not committed): func FF hold +12.4 ps but shift FF +9.47 ps on the egress pin registers; 6784 hold cells against 2098; setup +10.9 ps at 667 ps; not adopted
+034b,09f04b5,signoff-record,36.5,0.0,10.32,,0,59056,derivative with a 14.0 ps hold allowance for the desc_clk flops; acknowledge to its synchronizer +22.1 ps (was +9.05); 2666 hold cells; SLVT 11.1%
+035,09f04b5,signoff,36.5,0.0,10.32,,0,59056,release 1.6: signoff --release SIGNOFF PASS 30 checks for foyer_ftu_w256 in 52 min; a clean checkout rebuilt the derivative to the same DEF and GDS digests; the mission keeps release 1.5

@@ -25,28 +25,34 @@ The block builds in two configurations from one commit, chosen by `CONFIG`:
 
 ## Status
 
-Release 1.5 repairs two faults of the RTL in both configurations and lays
-both out again. An inset packet that is still being written when the strobe
-of its row comes is discarded, so it costs its own row only, and the held
-words of the register crossings no longer change under a core reset
-([specification](doc/specification.rst), sections 5 and 9). The release is
-commit `f8e2a2d`. `signoff run --release` ended SIGNOFF PASS, 30 checks
-passed and nothing open, for `signoff/foyer_ftu.toml` (709 ps),
-`signoff/foyer_ftu_1500.toml` (667 ps) and `signoff/foyer_ftu_w256.toml`
-(run 031). Every own check and both equivalence proofs of each
-configuration pass.
+Release 1.6 gives the derivative's desc_clk flops the hold allowance that its
+reg_clk flops took in release 1.5, which lifts its worst hold from +9.01 to
++10.32 ps. The mission configuration keeps release 1.5's database and
+sign-off. Release 1.5 repaired two faults of the RTL in both configurations
+and laid both out again. An inset packet that is still being written when the
+strobe of its row comes is discarded, so it costs its own row only, and the
+held words of the register crossings no longer change under a core reset
+([specification](doc/specification.rst), sections 5 and 9).
 
-| Configuration | Final DEF, sha256 | GDS, write dates cleared |
-|---|---|---|
-| Mission (both grades) | `4c6ed229…3933` | `70f52418…babc` |
-| Derivative | `047c0f8a…0abb` | `abd08c86…0329` |
+`signoff run --release` ended SIGNOFF PASS, 30 checks passed and nothing
+open, for `signoff/foyer_ftu_w256.toml` at commit `09f04b5` (run 035), and
+for `signoff/foyer_ftu.toml` (709 ps) and `signoff/foyer_ftu_1500.toml`
+(667 ps) at release 1.5 (run 031). Between the two commits the files that the
+mission's sign-off reads changed only in `doc/interface.rst`, which it checks
+for existence, and in the derivative's rows of `runs/signoff.csv`. Every own
+check and both equivalence proofs of each configuration pass.
+
+| Configuration | Final DEF, sha256 | GDS, write dates cleared | Release |
+|---|---|---|---|
+| Mission (both grades) | `4c6ed229…3933` | `70f52418…babc` | 1.5 |
+| Derivative | `22b5918a…f0b9` | `7657da39…4b9d` | 1.6 |
 
 The figures below come from sign-off's record runs on these databases (run
-030, commits `acdbd6a` for the mission and `08288ef` for the derivative, both
-equal in what they build to `f8e2a2d`) and from the project's own checks on
-them. A clean checkout of `f8e2a2d` builds both databases to these digests
-at eight threads (run 033). The full digests and build lines are in
-[doc/releases.rst](doc/releases.rst).
+030 at commit `acdbd6a` for the mission, equal in what it builds to
+`f8e2a2d`, and run 034 at `09f04b5` for the derivative) and from the
+project's own checks on them. Clean checkouts of `f8e2a2d` and `09f04b5`
+build the two databases to these digests at eight threads (runs 033 and 035).
+The full digests and build lines are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
@@ -57,16 +63,16 @@ model.
 | Target | Limit | Mission, 709 ps | Mission, 667 ps | Derivative, 709 ps |
 |---|---|---|---|---|
 | Setup slack, func, SS | at least 0 | +52.0 ps | +11.3 ps | +36.5 ps |
-| Hold slack, worst scene | at least 0, aim +10 ps | +9.42 ps (func, FF) | +9.42 ps | +9.01 ps (shift, FF) |
-| core_clk insertion delay, nominal | at most 380 ps | 331.1 to 355.9 ps (SS), 220.7 to 266.6 ps (FF) | same tree | 357.6 to 376.6 ps (SS), 233.5 to 273.8 ps (FF) |
-| core_clk skew, SS / FF | at most 60 ps | 24.8 / 45.9 ps | same tree | 19.0 / 40.3 ps |
+| Hold slack, worst scene | at least 0, aim +10 ps | +9.42 ps (func, FF) | +9.42 ps | +10.32 ps (func and shift, FF) |
+| core_clk insertion delay, nominal | at most 380 ps | 331.1 to 355.9 ps (SS), 220.7 to 266.6 ps (FF) | same tree | 357.6 to 376.7 ps (SS), 233.5 to 273.9 ps (FF) |
+| core_clk skew, SS / FF | at most 60 ps | 24.8 / 45.9 ps | same tree | 19.1 / 40.4 ps |
 | Flops behind a regional gate | at least 85% | 93.7% | 93.7% | 93.4% |
 | Enables at their gates, worst setup / hold | met, register within 15 um | 153.7 / 128.4 ps, 1.80 um | 113.0 / 128.4 ps | 121.0 / 162.0 ps, 1.61 um |
-| SLVT share of cells | at most 25% | 14.3% | 14.3% | 11.2% |
+| SLVT share of cells | at most 25% | 14.3% | 14.3% | 11.1% |
 | Die area, outline | at most 91,225 um2 | 91,224.3 um2 | same | 91,224.3 um2, same outline and pins |
 | Utilization, macros counted | reported | 62.7% | same | 65.3% |
-| Cell area | reported | 17,363.8 um2 | same | 19,951.0 um2 |
-| Cells, synthesized / routed | reported | 91,283 / 103,755 | same | 104,867 / 122,698 |
+| Cell area | reported | 17,363.8 um2 | same | 19,953.5 um2 |
+| Cells, synthesized / routed | reported | 91,283 / 103,755 | same | 104,867 / 122,741 |
 | Static drop, worst rail (estimate) | at most 3% | 2.06% | 2.19% | 1.68% |
 | Power at TT, workload (estimate) | reported | 286.3 mW | 304.1 mW | 241.4 mW |
 | Throughput, workload run | at least 3.59 pixels a cycle | 3.85 | 3.85 | 3.85 |
@@ -90,20 +96,21 @@ model.
   ([design review](doc/design_review.rst), section 6). No legal port sequence
   tells any of them apart from the design.
 - The mission's hold aim of +10 ps is missed by 0.58 ps at FF, from
-  `u_descriptor` into eye 1's inset buffer (+9.42 ps). The derivative's is missed
-  by 0.99 ps in shift at FF, from `u_descriptor.acknowledge` into its desc_clk
-  synchronizer (+9.01 ps). Its clock comes through the desc_clk mux, like the
-  reg_clk path that run 030 gave an allowance, and the desc_clk flops have
-  none.
+  `u_descriptor` into eye 1's inset buffer (+9.42 ps), whose flops have no
+  allowance. A trial with an allowance for every group cleared those paths
+  but stopped at +9.47 ps in shift on the pin registers of `egr_row_strobe`
+  and `egr_frame_start`, which the repair leaves for their setup at 667 ps
+  (22.5 and 20.6 ps), and took 3.2 times the hold cells, so it was not adopted
+  ([runs/034](runs/034-hold-allowances.rst)).
 - The hold repair pads port-fed ingress ends beyond the aim in both
   configurations. Scan flops keep their hold check on `D` in shift, and
   sign-off keeps every clocked port's hold check, so no exception can take it
   out ([runs/025](runs/025-fast-grade.rst) section 5,
   [runs/027](runs/027-wide-floorplan.rst)).
 - The derivative's hold allowances were derived once, on run 027b, except the
-  reg_clk group (run 030). Its tree now balances to 398 ps because two lane
-  spine taps carry 1,000 to 2,250 sinks each, so its insertion delay is
-  357.6 to 376.6 ps at SS against the limit of 380 ps. The sink split was not
+  reg_clk and desc_clk groups (runs 030 and 034). Its tree balances to 398 ps
+  because two lane spine taps carry 1,000 to 2,250 sinks each, so its
+  insertion delay is 357.6 to 376.7 ps at SS against the limit of 380 ps. The sink split was not
   looked into ([runs/030](runs/030-ingress-crossing-repair.rst) section 3.3).
 - The locked bench applies only 16, 32 and 1,920 pixels a lane, never makes
   an inset packet meet the swap of its bank and never resets a domain during
@@ -132,6 +139,7 @@ release is rebuilt from its own commit.
 | 1.3 | `13e05d0` | SIGNOFF PASS at both grades (run 026) |
 | 1.4 | `d37039c` | derivative SIGNOFF PASS (run 029); mission configuration: release 1.3's database and SIGNOFF PASS |
 | 1.5 | `f8e2a2d` | SIGNOFF PASS at both mission grades and for the derivative (run 031) |
+| 1.6 | `09f04b5` | derivative SIGNOFF PASS (run 035); mission configuration: release 1.5's database and SIGNOFF PASS |
 
 The functional-ECO stage of release 1.2 (`eco/eco.mk`, `eco/functional_eco.tcl`
 and the netlist patcher) stays in the tree for later ECOs. Neither the layout
