@@ -45,7 +45,14 @@ GDS with its write dates cleared
 (``7657da39a8aa889227a62a0a3f84613179dbb682e756694715bb44fdbdbc4b9d``) equal
 those of the signed-off database.
 
-3 Not checked
+3 CI
+====
+
+``.ci/run`` ran end to end with an empty HOME on a fresh clone of
+``2cb4a6c`` after the release run had ended, on an otherwise idle machine. It
+passed in 1,330 s (22 min), early sign-off of the three grades included.
+
+4 Not checked
 =============
 
 The mission configuration was not signed off again. Between ``f8e2a2d`` and

@@ -186,8 +186,8 @@ judges each placement at every grade of its configuration, and sign-off's
 function checks of both configurations and the directed tests (`make
 w256-directed` and `make directed`) run on the last three cores. The back-end
 check tests come last, and CI fails when any of these steps fails. `.ci/run`
-passed with an empty HOME on a fresh clone of `057b99d` in 1,513 s (25 min)
-against the aim of 30 minutes (run 031), early sign-off of all three grades
+passed with an empty HOME on a fresh clone of `2cb4a6c` in 1,330 s (22 min)
+against the aim of 30 minutes (run 035), early sign-off of all three grades
 included.
 
 | Target | Does |
